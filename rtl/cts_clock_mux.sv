@@ -1,0 +1,11 @@
+module cts_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // select_test is static in each mode
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule
