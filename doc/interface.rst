@@ -1,0 +1,564 @@
+Bissau-CTS interface
+====================
+
+Bissau-CTS receives eight JESD204B subclass 1 links, one per pixel ADC, and
+forms a 256-channel power spectrum of each link in every block of 1,024 core
+cycles. The top integrates the powers into ON and OFF sums for frequency
+switching and streams the sums out at the end of each integration period.
+This document states what is seen at the ports and registers of both levels,
+fully enough to verify the design from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain contents
+   * - ``core_clk``
+     - 1.0625 GHz
+     - lanes' processing, registers, tables, integrators, readout, pass-through
+   * - ``axi_clk``
+     - 531.25 MHz
+     - AXI4-Lite slave; synchronous to ``core_clk`` (divided by two)
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 265.625 MHz
+     - receiver and elastic buffer write side of lane N; asynchronous
+   * - ``scan_clk``
+     - 100 MHz
+     - every register while ``test_mode`` is 1
+
+Each reset port is asynchronous and active low. Inside the block each reset is
+synchronized to its own clock by two flip-flops, and all logic is reset
+synchronously from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - Stops the block, returns every register to its reset value, unaligns
+       the multiframe clock and asserts every ``rx_sync_nN``. Each lane's
+       core side clears its pointer copy and marks its powers invalid. An AXI
+       access that was accepted before the reset is completed with SLVERR,
+       and no new access is accepted until the core side is out of reset.
+       After the reset all eight integrators are cleared (256 cycles), and a
+       start is refused with SLVERR until the clear ends. ``ro_valid`` and
+       ``cd_out_valid`` are low during the reset.
+   * - ``axi_rst_n``
+     - 16 ``axi_clk`` cycles
+     - Returns the AXI slave to idle and drops any response not yet taken.
+       A request already passed to the core side is completed there and its
+       acknowledge is discarded before the slave accepts a new access. The
+       core side keeps running. ``s_axi_awready``, ``s_axi_wready`` and
+       ``s_axi_arready`` are low during the reset.
+   * - ``rx_rst_nN``
+     - 8 ``rx_clkN`` cycles
+     - Drops lane N's link: the receiver returns to code group
+       synchronization and ``rx_sync_nN`` is asserted. The core side sees the
+       link go down through a synchronizer, clears its copy of the write
+       pointer and marks the lane's powers invalid. The other lanes are not
+       affected. The lane rejoins through code group synchronization and
+       ILAS, and its first data multiframe lands in entry 0 of the elastic
+       buffer again.
+
+Top ports
+---------
+
+Input and output delays are stated against ``core_clk`` unless another clock
+is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``, ``axi_clk``, ``scan_clk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``core_rst_n``, ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - resets, active low
+   * - ``rx_clkN``
+     - in
+     - 1
+     -
+     - recovered link clock of lane N (N = 0 to 7)
+   * - ``rx_rst_nN``
+     - in
+     - 1
+     - async
+     - link reset of lane N, active low
+   * - ``rx_dataN``
+     - in
+     - 20
+     - ``rx_clkN``
+     - two 10-bit characters of lane N, as delivered by the PHY
+   * - ``rx_sync_nN``
+     - out
+     - 1
+     - ``core_clk``
+     - JESD204B ``SYNC~`` of lane N, active low
+   * - ``sysref``
+     - in
+     - 1
+     - ``core_clk``
+     - JESD204B SYSREF, rising edge marks a multiframe boundary
+   * - ``s_axi_*``
+     - in/out
+     -
+     - ``axi_clk``
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data, no protection
+       signals
+   * - ``seq_phase``
+     - in
+     - 1
+     - ``core_clk``
+     - frequency-switching phase: 1 is ON, 0 is OFF
+   * - ``seq_blank``
+     - in
+     - 1
+     - ``core_clk``
+     - 1 while the sequencer's data are not to be integrated
+   * - ``ro_data``, ``ro_valid``, ``ro_last``
+     - out
+     - 64, 1, 1
+     - ``core_clk``
+     - readout stream
+   * - ``ro_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - readout back-pressure
+   * - ``cd_in_data``, ``cd_in_valid``
+     - in
+     - 128, 1
+     - ``core_clk``
+     - continuum detector bus from the west
+   * - ``cd_out_data``, ``cd_out_valid``
+     - out
+     - 128, 1
+     - ``core_clk``
+     - continuum detector bus to the east
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture: every register is clocked by
+       ``scan_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 while shifting
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``scan_clk``
+     - scan chains; ``scan_out`` is low in the RTL and is connected when
+       the chains are stitched
+
+Lane ports
+----------
+
+The lane ``cts_lane`` is placed eight times as ``u_lane0`` to ``u_lane7``.
+Every input and output on ``core_clk`` is registered at the lane boundary.
+Lane cycle numbers below are counted at the lane pins: cycle 0 of a block is
+the cycle in which ``bc_block`` is high at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, already passed through the top's test clock mux
+   * - ``core_rst_n``
+     - in
+     - 1
+     - synchronous reset from the top, active low
+   * - ``scan_clk``, ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test clock and controls; ``rx_clk`` is replaced by ``scan_clk`` in
+       the lane's own test clock mux
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - the lane's two scan chains
+   * - ``rx_clk``, ``rx_rst_n``, ``rx_data``
+     - in
+     - 1, 1, 20
+     - link clock, asynchronous link reset and link characters
+   * - ``rx_sync_n``
+     - out
+     - 1
+     - ``SYNC~``, on ``core_clk``
+   * - ``bc_chirp``
+     - in
+     - 32
+     - chirp coefficient, ``{imag, real}``, two's complement Q1.15
+   * - ``bc_spec``
+     - in
+     - 32
+     - spectrum coefficient, same format
+   * - ``bc_block``
+     - in
+     - 1
+     - high for one cycle at cycle 0 of every block while running
+   * - ``bc_release``
+     - in
+     - 1
+     - high for one cycle at every multiframe boundary plus the release
+       delay, while the multiframe clock is aligned
+   * - ``bc_link``
+     - in
+     - 1
+     - 1 while links may run: ``SYNC~`` is held asserted while it is 0
+   * - ``cfg_enable``
+     - in
+     - 1
+     - lane enabled; a disabled lane holds ``SYNC~`` asserted and
+       gives no powers
+   * - ``cfg_descramble``
+     - in
+     - 1
+     - 1 when the link is scrambled
+   * - ``pw_valid``, ``pw_channel``, ``pw_data``
+     - out
+     - 1, 8, 24
+     - one channel power of a valid window
+   * - ``st_link_up``
+     - out
+     - 1
+     - link in the data phase, synchronized to ``core_clk``
+   * - ``st_running``
+     - out
+     - 1
+     - the elastic buffer is being read
+   * - ``st_eb_error``
+     - out
+     - 1
+     - one-cycle pulse on an elastic buffer underflow or overflow
+   * - ``st_code_error``
+     - out
+     - 1
+     - one-cycle pulse for a receiver error: a character not in the 8b/10b
+       table, a disparity error, or an alignment character out of place
+
+Link format
+-----------
+
+Each link is JESD204B subclass 1 with L = 1, M = 2, F = 2, S = 1, N = N' = 8,
+K = 32, CS = 0, CF = 0 and HD = 0. Octet 0 of a frame is the real (I) sample
+and octet 1 the imaginary (Q) sample, both in two's complement. A frame is
+one complex sample, so a multiframe is 32 samples and 128 core cycles.
+Scrambling (1 + x^14 + x^15) is used when ``cfg_descramble`` is 1.
+
+``rx_dataN`` carries 20 line bits per ``rx_clkN`` cycle. Bit 0 is the
+earliest bit on the line, and the character boundary is at any bit position.
+The receiver finds it from the K28.5 comma. Within a character, line bits are
+in the order a, b, c, d, e, i, f, g, h, j.
+
+The receiver asserts ``SYNC~`` while it is not in code group
+synchronization, and deasserts it once it has seen four consecutive K28.5
+characters, ``bc_link`` is 1 and the lane is enabled. It then expects the
+four ILAS multiframes, each starting with K28.0 and ending with K28.3, the
+second with K28.4 as its second character. The first data multiframe
+follows. In the data phase K28.7 at the end of a frame and K28.3 at the end
+of a multiframe are replaced as JESD204B states. A K28.3 or K28.7 at any
+other position, a character outside the 8b/10b table and a running disparity
+error each give one ``st_code_error`` pulse and do not drop the link.
+
+Elastic buffer and release
+--------------------------
+
+Each lane's elastic buffer holds 32 samples (one multiframe). The write
+pointer starts at entry 0 with the first sample of the lane's first data
+multiframe. The read side advances one entry every four core cycles, on the
+common slot, from entry 0 at each ``bc_release``. A lane starts reading at
+the first ``bc_release`` at which its first entry is written and
+synchronized, and ``st_running`` rises. An underflow or an overflow gives an
+``st_eb_error`` pulse and stops the lane, which starts again at a later
+``bc_release``.
+
+The release delay (register ``RELEASE_DELAY``) is chosen so that at
+``bc_release`` the latest lane has written and synchronized its first entry
+and the earliest lane has not wrapped. Up to 16 ``rx_clk`` cycles of
+lane-to-lane skew are absorbed, and all lanes start reading on the same
+core cycle.
+
+Block timing
+------------
+
+A block is 1,024 core cycles. Blocks start on a ``bc_release`` cycle, so the
+elastic buffer is read at block cycles 0, 4, ..., 1020, and block b receives
+256 samples. Window b holds the 512 samples received during blocks b-2 and
+b-1, oldest first. The forward transform of window b runs during block b and
+its inverse during block b+1. The lane gives the window's 256 powers in block
+b+2, at cycles L+1, L+3, ..., L+511 at its pins, where L is the package
+constant ``POWER_LATENCY``.
+
+The chirp coefficient for window position j (0 to 511) must be on
+``bc_chirp`` at lane cycle (j + ``CHIRP_OFFSET``) mod 1024. The spectrum
+coefficient for forward output sequence index k must be on ``bc_spec`` at
+lane cycle (k + ``SPEC_OFFSET``) mod 1024. Both offsets are constants of the
+package.
+
+A lane marks a block's samples good when it read all 256 of them with the
+link up, without an elastic buffer error and after ``bc_block`` started its
+block count. Window b is valid when blocks b-2 and b-1 are both good, and the
+flag travels with the window to its power frame. ``pw_valid`` is asserted
+only for powers of valid windows. After an aligned start at block 0, the
+first valid powers therefore leave in block 4. After a rejoin within block 0,
+they leave in block 5.
+
+Arithmetic
+----------
+
+The model in ``model/`` is bit-exact with the RTL. W is ``FFT_WIDTH`` (12).
+``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift, and
+``sat(x)`` limits x to the W-bit two's complement range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - Premultiplier
+     - window sample x (8+8 bits) times chirp coefficient c:
+       ``re = sat(rnd(xr*cr - xi*ci, 24-W))``,
+       ``im = sat(rnd(xr*ci + xi*cr, 24-W))``
+   * - Butterfly
+     - ``sat(rnd(u + v, 1))`` and ``sat(rnd(u - v, 1))``, computed at full
+       width, in every one of the nine stages
+   * - Trivial rotation
+     - in stages 2, 4, 6 and 8, the lower input v is multiplied by -j
+       (``(vr, vi)`` becomes ``(vi, -vr)``) where its position in the group
+       of 4D samples is 3D or above, D being the stage's span
+   * - Twiddle
+     - after stages 2, 4, 6 and 8, sample at position q = pD + r in its group
+       of G = 4D samples (p from 0 to 3, r from 0 to D-1) is multiplied by
+       ``exp(-j*2*pi*e/G)``, with e = r times 0, 2, 1, 3 for p = 0, 1, 2, 3.
+       The factor is ``wr = floor(cos(2*pi*e/G) * 2^W + 0.5)``,
+       ``wi = floor(-sin(2*pi*e/G) * 2^W + 0.5)``, and the product is
+       ``sat(rnd(ar*wr - ai*wi, W))``, ``sat(rnd(ar*wi + ai*wr, W))``
+   * - Spectrum multiplier
+     - forward output y times spectrum coefficient s:
+       ``sat(rnd(yr*sr - yi*si, 15))``, ``sat(rnd(yr*si + yi*sr, 15))``
+   * - Inverse frame
+     - real and imaginary parts are swapped at the transform's input and
+       output
+   * - Power
+     - ``re*re + im*im``; where 2W is above 24 it is ``rnd`` shifted by
+       2W-24 and limited to 2^24-1
+   * - Channel
+     - inverse output sequence index k holds time index t = bitrev9(k); the
+       powers of t = 256 to 511 are kept, as channel t-256
+
+Stage s (1 to 9) has span D = 2^(9-s) and pairs positions n and n+D of each
+group of 2D samples. The transform's output sequence index k holds bin
+bitrev9(k), scaled by 1/512.
+
+Registers
+---------
+
+Registers are 32 bits wide at 4-byte aligned addresses. Accesses to an
+unmapped address, writes to a read-only register, and writes marked "stopped
+only" while running are answered with SLVERR and have no effect. Reads of an
+unmapped address return 0 with SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x43545301
+     - identification
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``RUN``: writing 1 starts, writing 0 stops. A start while the
+       integrators are being cleared, or before the multiframe clock is
+       aligned, is refused with SLVERR and ``RUN`` stays 0
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 running, bit 1 clearing, bit 2 multiframe clock aligned, bit 3
+       relinking, bit 4 draining
+   * - 0x000C
+     - ``INT_LENGTH``
+     - RW, stopped only
+     - 1
+     - bits 15:0, windows in one integration period (1 to 65535; 0 reads
+       and acts as 1)
+   * - 0x0010
+     - ``LANE_ENABLE``
+     - RW, stopped only
+     - 0xFF
+     - bits 7:0, one per lane
+   * - 0x0014
+     - ``RELEASE_DELAY``
+     - RW, stopped only
+     - 64
+     - bits 6:0, core cycles from the multiframe boundary to ``bc_release``
+   * - 0x0018
+     - ``SEQ_DELAY``
+     - RW, stopped only
+     - 0
+     - bits 9:0, core cycles by which ``seq_phase`` and ``seq_blank`` are
+       delayed to match the samples
+   * - 0x001C
+     - ``LINK_CONFIG``
+     - RW, stopped only
+     - 0
+     - bit 0, links are scrambled
+   * - 0x0020
+     - ``LINK_STATUS``
+     - RO
+     -
+     - bits 7:0 link up, bits 15:8 lane running, one bit per lane
+   * - 0x0024
+     - ``ERROR``
+     - W1C
+     - 0
+     - bits 7:0 elastic buffer error, bits 15:8 receiver error, one per
+       lane; bit 16 SYSREF at a new phase while running
+   * - 0x0028
+     - ``SYSREF_COUNT``
+     - RO
+     - 0
+     - bits 15:0 SYSREF edges seen, bits 31:16 of them at a new phase
+   * - 0x002C
+     - ``DROPPED``
+     - RO
+     - 0
+     - bits 15:0, power frames not integrated because a drain was running
+   * - 0x0030
+     - ``PERIODS``
+     - RO
+     - 0
+     - bits 15:0, integration periods read out since the last start
+   * - 0x1000 to 0x17FC
+     - ``CHIRP[0..511]``
+     - RW, stopped only
+     -
+     - chirp coefficient j at 0x1000 + 4j, ``{imag[31:16], real[15:0]}``
+   * - 0x1800 to 0x1FFC
+     - ``SPECTRUM[0..511]``
+     - RW, stopped only
+     -
+     - spectrum coefficient of natural bin m at 0x1800 + 4m, same format
+
+Table reads while running are answered with SLVERR and return 0. Each table
+word holds two coefficients (even index in bits 31:0 of the macro word), and
+the macro has no write mask, so a table write is a read, a merge under
+``s_axi_wstrb`` and a write.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- One read and one write may be outstanding together. When both reach the
+  core side in one cycle the read is served first, so a read and a write to
+  one register or one table word return the value from before the write.
+- Writes to the two coefficients of one table word in either order each
+  keep the other coefficient, and a partial strobe changes only its bytes.
+- A table write or read while running is answered with SLVERR and leaves
+  the table unchanged.
+- A write of ``RUN`` = 0 during a drain stops accumulation at once. The drain
+  finishes, and the partial sums are cleared at the next start.
+
+Sequencer, integration and readout
+----------------------------------
+
+``seq_phase`` and ``seq_blank`` are sampled every core cycle and delayed by
+``SEQ_DELAY``. Window b is discarded when the delayed ``seq_blank`` was 1 in
+any cycle of blocks b-2 and b-1, or when the delayed ``seq_phase`` changed
+within them. Otherwise its powers go to the ON sums when the phase was 1 and
+to the OFF sums when it was 0.
+
+A start clears all eight integrators and the period count (256 cycles, after
+any drain in progress has finished). The first period starts with the power
+frame of window 2, which is block 4 after the start. A period is
+``INT_LENGTH`` power frames. In each frame, each enabled lane's valid powers
+are added to the 32-bit saturating sum of their channel. The header records
+how many frames went to each sum and which enabled lanes missed a frame that
+was integrated.
+
+At the end of a period accumulation stops, and the readout streams one
+header and 2,048 words, lane 0 channel 0 first and lane 7 channel 255 last
+with ``ro_last``, clearing each word as it is read. ``ro_valid`` and
+``ro_data`` are held while ``ro_ready`` is low. Power frames that end while
+the drain runs are counted in ``DROPPED`` and not integrated. The next
+period starts with the first power frame after the drain ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - 63:48
+     - period number since the start, from 0
+   * - header
+     - 47:40
+     - lanes that missed an integrated frame
+   * - header
+     - 39:32
+     - 0
+   * - header
+     - 31:16
+     - frames added to the ON sums
+   * - header
+     - 15:0
+     - frames added to the OFF sums
+   * - channel word
+     - 63:32
+     - ON sum
+   * - channel word
+     - 31:0
+     - OFF sum
+
+SYSREF and multiframe clock
+---------------------------
+
+After a core reset the multiframe clock is unaligned. The first SYSREF rising
+edge aligns it, and ``bc_release``, ``bc_block`` and ``SYNC~`` deassertion
+wait for that edge. Each later edge is counted. An edge at another phase is
+counted separately and, while running, sets ``ERROR`` bit 16 and is not
+followed. While stopped, an edge at a new phase is adopted: the multiframe
+clock moves, and ``bc_link`` is held low for 1,024 cycles so that every lane
+asserts ``SYNC~``, returns to code group synchronization and rejoins with
+its first data multiframe in entry 0 before the next release.
+
+Pass-through
+------------
+
+``cd_out_data`` and ``cd_out_valid`` are ``cd_in_data`` and ``cd_in_valid``
+delayed by exactly two ``core_clk`` cycles. ``cd_out_valid`` is 0 while the
+core side is in reset.
