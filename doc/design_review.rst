@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work began,
+by working concrete cases through it and recomputing its budgets. Findings
+R1 to R10 come from that review and are fixed in the plan and the interface
+document. Findings C1 to C5 come from a later review of the interface
+document and are fixed there. The testbench runs named below are in ``tb/``
+and are selected with ``+test=NAME``.
+
+None of the testbench runs, sign-off checks or project scripts named here has
+run yet. The reference model in ``model/`` passes its own tests, including
+the two-bin inverse case of R7, and the FFT vectors in ``tests/cases/`` are
+generated from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The forward pass needs window position 256+n at cycle 256+n, but
+       sample n of the current block leaves the elastic buffer near cycle
+       4n, so for n above 84 it has not arrived. Flags and rejoin marking
+       based on blocks b-1 and b are then a block off.
+     - serious
+     - Window b holds the samples of blocks b-2 and b-1. The sequencer
+       flags are delayed to match (C4), and powers are marked invalid after
+       an event (C1).
+     - ``+test=sequencer`` with a phase switch and a blank on a block
+       boundary, every power checked against the model for the block that
+       holds its samples
+   * - R2
+     - After a core reset alone the multiframe clock restarts at an
+       arbitrary phase. For phase errors of 31 to 103 cycles two lanes
+       release on multiframes 32 samples apart, and a later SYSREF shortens
+       one block.
+     - serious
+     - Release, block start and ``SYNC~`` deassertion wait for the first
+       SYSREF after a core reset. A later SYSREF at another phase is counted
+       and flagged, and followed only while stopped.
+     - ``+test=deskew`` with core resets among its 20 resets, and
+       ``+test=sysref`` with an off-phase SYSREF while running
+   * - R3
+     - A lone link reset moves the write pointer from entry 21 to 0, five
+       Gray bits at once. A reader gated by the synchronized pointer resumes
+       a few cycles behind the writer, and the lane stays about 22 samples
+       newer than the others while marked valid.
+     - serious
+     - Every reader advances on the common slot from the multiframe count.
+       The synchronized pointer only starts the lane and flags errors, and a
+       link-down clears the core side's pointer copy, so the rejoined lane
+       writes entry 0 again.
+     - ``+test=deskew`` with lone link resets in mid-traffic, and
+       ``+test=rejoin`` checking the rejoined lane against the model
+   * - R4
+     - SRAM contents survive reset. From an all-ones start every integrator
+       word is saturated, a core reset in mid-drain leaves old sums, and
+       after a start stale buffer contents are integrated as valid.
+     - serious
+     - After a core reset all integrators are cleared in parallel (256
+       cycles) and a start is refused until then. Powers are invalid until
+       the first window that follows a core reset, start or rejoin (C1).
+     - ``+test=resets`` with a core reset in mid-drain, the gate-level runs
+       of sign-off from all ones, and the four-state reset simulation
+   * - R5
+     - With the FFT's 23 extra cycles and the boundary registers, the
+       read-modify-writes run to cycle 538 (547 at the full allowance), so a
+       drain starting at cycle 512 collides with the last 11 to 17 of them.
+     - moderate
+     - The power window is cycles L to L+511, with L the lane's fixed power
+       latency. The drain uses the other 512 cycles and starts after the
+       period's last write.
+     - ``+test=readout`` with periods of one and two frames and
+       ``ro_ready`` stalls, every channel of every lane checked
+   * - R6
+     - The table SRAM has no write mask. Writing coefficient 7 after
+       coefficient 6 erases coefficient 6, and a partial strobe loses the
+       other bytes.
+     - moderate
+     - A table write is a read, a merge under the strobes and a write, only
+       while stopped. A read and a write on one word are served read first.
+     - ``+test=axi`` writing both coefficients of a word in both orders and
+       with partial strobes, and a read and a write to one word together
+   * - R7
+     - An inverse frame that conjugates only the multiplier twiddles keeps
+       the -j rotation. With bins 1 and 128 set, output 1 is 1.000 - j0.988
+       instead of 1.000 + j1.012.
+     - moderate
+     - An inverse frame swaps real and imaginary parts at the FFT input and
+       output, so every stage is the same in both directions.
+     - tests/unit FFT test against the vectors in ``tests/cases/``,
+       including ``inv_bins1_128``
+   * - R8
+     - The SRAM Liberty charges 1.345 pJ on each clock edge (about 2.9 mW a
+       pin), and sign-off adds the specification's figure. A two-port with
+       free-running clocks counts about 7.2 mW against 1.5 mW planned.
+     - moderate
+     - The grids are sized for the Liberty power plus the specification's
+       figure, and SRAM clocks are gated by their port enables.
+     - sign-off power and IR drop at each level, with the SRAM share stated
+       in the run record
+   * - R9
+     - A register in a 10 um channel gets no tap and possibly no supply, and
+       the direct link connections lack the port buffers that sign-off
+       requires.
+     - moderate
+     - Channels hold no cells. A south strip holds the link port buffers and
+       the SYSREF capture register, which is registered north through the
+       centre channel.
+     - sign-off early tap and placement checks on the top, the electrical
+       port-buffer check, and the CI floorplan check
+   * - R10
+     - The lanes are copies, so block skew is a lane's skew plus the lane pin
+       spread. A lane at 78 ps with pins 25 ps apart gives 103 ps, over the
+       block's 100 ps.
+     - moderate
+     - The lane tree is built to 60 ps, leaving 40 ps for pin spread and the
+       top's registers at both corners.
+     - the project's skew script on the lane and the flat block at the slow
+       and fast corners
+   * - C1
+     - Marking a fixed three blocks invalid after a start or rejoin is too
+       few when the event falls inside a block, and a partly filled window
+       is integrated.
+     - serious
+     - A valid flag travels with each window. The first valid powers leave
+       in block 4 after an aligned start and in block 5 after a rejoin within
+       block 0.
+     - ``+test=workload`` checking the first valid block after a start, and
+       ``+test=rejoin`` with a link reset in mid-block
+   * - C2
+     - Following a SYSREF at a new phase after a stop moves the multiframe
+       clock under running links, and lanes end up 32 samples apart.
+     - serious
+     - Adopting a new phase holds ``bc_link`` low for 1,024 cycles, so every
+       lane relinks and rejoins with its first data multiframe in entry 0.
+     - ``+test=sysref`` moving SYSREF while stopped and checking every lane
+       against the model after the next start
+   * - C3
+     - A stop in mid-period leaves partial sums and the period count, which
+       the next start adds to.
+     - moderate
+     - Every start clears the integrators and the period count, after any
+       drain in progress has finished.
+     - ``+test=readout`` with a stop in mid-period and in mid-drain, then a
+       start, checking period 0 and sums from zero
+   * - C4
+     - ``seq_phase`` and ``seq_blank`` are used without the delay of the
+       samples, so windows are classified by the wrong blocks.
+     - serious
+     - ``SEQ_DELAY`` delays both flags, and a window whose delayed phase
+       changed or whose delayed blank was set is discarded.
+     - ``+test=sequencer`` with several ``SEQ_DELAY`` values and phase
+       changes inside a window
+   * - C5
+     - A core reset alone can leave an AXI access that was already accepted
+       without a response.
+     - moderate
+     - A core reset completes accepted accesses with SLVERR. An AXI reset
+       discards the old request and its acknowledge before the slave
+       accepts a new access.
+     - ``+test=resets`` with each reset alone during an access, and
+       ``+test=axi`` with an access in the first cycle after each reset

@@ -1,0 +1,680 @@
+Bissau-CTS plan
+===============
+
+Bissau-CTS is the eight-lane chirp-transform spectrometer back end of the
+sounder ASIC. Each lane receives one JESD204B subclass 1 link from a pixel
+ADC, premultiplies a 512-sample window by a chirp, convolves it with the
+conjugate chirp by fast convolution, and delivers the powers of 256 channels
+in every block of 1,024 core cycles. The top integrates the powers of all
+eight lanes into ON and OFF sums for frequency switching and streams the sums
+out at the end of each integration period. The ports, registers and
+arithmetic are specified in the interface document. This plan gives the
+architecture, the floorplan and clocking, and the derivation of the main
+sizes and margins.
+
+The block is built in ASAP7 at a core clock of 1.0625 GHz, on two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing layers
+     - Cells (estimate)
+     - SRAMs
+   * - Lane
+     - ``cts_lane``
+     - ``u_lane0`` to ``u_lane7``
+     - M1 to M5
+     - 29,000 each
+     - four 128x64 and two 64x64 two-ports
+   * - Top
+     - ``bissau_cts``
+     - 1
+     - M1 to M7
+     - 13,000 own
+     - ten 256x64 single-ports
+
+The block holds 8 x 29,000 + 13,000 = 245,000 cells and 8 x 6 + 10 = 58
+SRAMs. Every level keeps SLVT cells to at most 32% of its cells.
+
+Rates
+-----
+
+A lane carries 5.3125 Gb/s of 8b/10b characters. One frame is two octets
+(I and Q) and one complex sample, so the sample rate is
+5.3125 Gb/s / 20 = 265.625 MS/s. This is the core clock divided by four, and
+the lane takes one sample in every four core cycles (the common slot). A
+multiframe of K = 32 frames is 32 samples and 128 core cycles. A block of
+1,024 core cycles is 256 samples and eight multiframes.
+
+The FFT runs every cycle. Cycles 0 to 511 of a block feed the forward pass
+of the current window, and cycles 512 to 1023 feed the inverse pass of the
+previous window, so one 512-point pipeline serves both directions at one
+sample a cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Source
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 941.176 ps
+     - 28 ps
+     - 8 ps
+     - chip PLL
+   * - ``axi_clk``
+     - 531.25 MHz
+     - 1,882.353 ps
+     - 56 ps
+     - 8 ps
+     - PLL divided by two, synchronous with ``core_clk`` and timed both
+       ways
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 265.625 MHz
+     - 3,764.706 ps
+     - 113 ps
+     - 8 ps
+     - recovered by each PHY, frequency-locked to the core at unknown phase,
+       asynchronous to the core and to each other
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - tester, shift mode only
+
+The setup uncertainty is 3% of each period. Inside the lane the recovered
+clock port is ``rx_clk``.
+
+There are two modes. In ``func`` the test clock muxes pass the functional
+clocks and the scan chains are closed. In ``shift`` (``test_mode`` = 1) the
+test clock mux at every clock root passes ``scan_clk``, and the functional
+clocks are blocked by case analysis on ``test_mode``.
+
+Lane datapath
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+     - Memory
+   * - Receiver
+     - comma alignment over the 20-bit word, two 8b/10b decoders, code group
+       synchronization, ILAS, optional descrambling, character replacement,
+       frame and multiframe monitoring, ``SYNC~``
+     - ``rx_clk``, ``SYNC~`` on ``core_clk``
+     - flops
+   * - Elastic buffer
+     - 32 entries of one complex sample with Gray-coded write and read
+       pointers. The writer restarts at entry 0 with the first data
+       multiframe, and the reader follows the common multiframe count from
+       ``bc_release``
+     - write ``rx_clk``, read ``core_clk``
+     - flops
+   * - Overlap-save buffer
+     - 512 samples of 8+8 bits in a ring, four samples a word. One sample is
+       written every four cycles and the window is read at one sample a
+       cycle
+     - ``core_clk``
+     - one 128x64 two-port
+   * - Premultiplier
+     - window sample times ``bc_chirp``, rounded to the FFT width
+     - ``core_clk``
+     - none
+   * - FFT
+     - 512-point radix-2² single-path delay feedback pipeline with nine
+       butterflies and four twiddle multipliers. An inverse frame has its
+       real and imaginary parts swapped at the input and output, so both
+       directions use the same stages
+     - ``core_clk``
+     - delay lines of 256, 128 and 64 samples in one 128x64 and two 64x64
+       two-ports, the shorter ones in flops
+   * - Spectrum multiplier
+     - forward output times ``bc_spec`` in the bit-reversed output order
+     - ``core_clk``
+     - none
+   * - Bit-reversal buffer
+     - one 512-sample frame, two samples a word with the half chosen by the
+       write mask. The addressing alternates between natural and bit-reversed
+       order from frame to frame, so it works in place
+     - ``core_clk``
+     - two 128x64 two-ports
+   * - Power detector
+     - ``re*re + im*im`` of the inverse output, keeping window times 256 to
+       511, which are the odd output cycles
+     - ``core_clk``
+     - none
+
+Block schedule
+~~~~~~~~~~~~~~
+
+Window b holds the 512 samples received during blocks b-2 and b-1, oldest
+first. The samples of block b cannot be in window b, because sample n of a
+block leaves the elastic buffer near cycle 4n while the forward pass needs
+window position 256+n at cycle 256+n. The forward pass of window b runs
+during block b and writes the bit-reversal buffer. The inverse pass reads it
+in natural order during cycles 512 to 1023 of block b+1, and the powers
+leave the lane during block b+2 at cycles L+1, L+3, ..., L+511, where L is
+``POWER_LATENCY``. The top integrates them in cycles L to L+511 and keeps the
+other 512 cycles of the block for the drain.
+
+The transform's own delay is 511 cycles. Registers and SRAM read latency may
+add at most 32 cycles, so the FFT latency must stay at or below 543 cycles.
+The planned extra is 23 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - butterfly output registers, one per stage
+     - 9
+   * - twiddle multipliers, three stages each
+     - 4 x 3 = 12
+   * - input and output registers
+     - 2
+   * - total beyond 511 (``FFT_LATENCY`` = 534)
+     - 23
+   * - spare
+     - 32 - 23 = 9
+
+SRAM read latency inside a delay line is absorbed by its read address
+offset and adds nothing. With ``CHIRP_OFFSET`` = 3 the package gives
+L = ``CHIRP_OFFSET`` + ``FFT_LATENCY`` - 505 = 32, and every cycle added to
+the FFT moves L by one. The power window of cycles L to L+511 therefore stays
+within one block for any FFT latency inside the allowance.
+
+A lane marks its powers invalid after a core reset, a start or a rejoin, and
+the valid flag travels with each window. The first valid window after an
+aligned start at block 0 is window 2, whose powers leave in block 4. After a
+rejoin within block 0 the first complete block is block 1, so the first valid
+window is window 3 and its powers leave in block 5.
+
+Chirp transform
+~~~~~~~~~~~~~~~
+
+Let x[j] be the window sample at position j (0 to 511). The chirp and
+spectrum tables are
+
+.. math::
+
+   c[j] = e^{-j\pi j (j-255)/256}, \qquad
+   h[n] = e^{j\pi n^2/256} \text{ for } n < 256, \quad h[n] = 0 \text{ for } n \ge 256,
+
+   S[m] = \sigma \sum_{n=0}^{511} h[n]\, e^{-j 2\pi n m / 512}.
+
+The premultiplier forms a[j] = x[j] c[j]. The forward pass, the spectrum
+multiplier and the inverse pass give the circular convolution
+
+.. math::
+
+   y[t] = \frac{\sigma}{512} \sum_{n=0}^{255} h[n]\, a[(t-n) \,\mathrm{mod}\, 512].
+
+The filter has 256 taps, so no term wraps for t from 255 to 511, and the
+outputs at t = 256 to 511 are the valid outputs of overlap-save. Since
+c[t-n] h[n] = c[t] exp(j 2 pi n (t - 127.5)/256), output t = 256 + k is
+
+.. math::
+
+   y[256+k] = \frac{\sigma}{512}\, c[256+k] \sum_{n=0}^{255} x[256+k-n]\, e^{j 2\pi n (k+128.5)/256}.
+
+Its power is the power of the 256-point DFT of window positions k+1 to
+k+256 at (k - 127.5)/256 of the sample rate. The chirp c[256+k] has unit
+magnitude, so no dechirp is needed. Consecutive windows are 256 positions
+apart, so every channel sees every sample once. Channel k lags channel 0 by
+k samples.
+
+The channels are offset by half a channel from DC. The band edges at ±fs/2
+are then channel edges, and each channel lies inside the band with 128
+channels on either side of DC. A tone at DC falls between channels 127 and
+128. The offset also lets the link tests see a shift of one multiframe. With
+channels on multiples of 1/256, the powers of a pattern that repeats every
+64 samples would not change when the pattern moves by 32 samples.
+
+H[m] = S[m]/sigma has a magnitude of 16 at even m, and up to 21.5 at odd m.
+sigma is the inverse of the largest magnitude of H, so no coefficient exceeds
+unit magnitude and the largest component is 32767. Coefficients are rounded
+to Q1.15 with a full scale of 32767, and both tables are the same for every
+FFT width.
+
+Signal levels
+~~~~~~~~~~~~~
+
+The premultiplier scales an 8-bit sample by about 2^(W-9), both passes scale
+by 1/512 and the spectrum multiplier by sigma, so a tone of amplitude A on a
+channel centre gives an output magnitude of about A sigma 2^(W-10). At
+W = 12 that is 0.19 A, and a full-scale tone gives a power of about 580.
+Noise-like input is spread over the band by the chirp, and both passes lose
+4.5 bits on it. The reference model gives the following powers for one
+window. The noise rows are means over all channels and three windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input (8-bit I and Q)
+     - W = 12
+     - W = 14
+     - W = 12, spectrum multiplier rounded by 11 bits
+   * - tone of amplitude 127 on channel 40, peak channel
+     - 578
+     - 570
+     - 144,185
+   * - tone of amplitude 127, largest other channel
+     - 2
+     - 0
+     - 5
+   * - Gaussian noise, sigma 20 LSB
+     - 0.87
+     - 0.07
+     - 28.2
+   * - Gaussian noise, sigma 40 LSB
+     - 1.17
+     - 0.46
+     - 107.9
+   * - zero input
+     - 0
+     - 0
+     - 0
+
+Note that at W = 12 noise at usual ADC levels lies at the rounding floor,
+since noise of sigma 5 LSB already gives a mean of 0.69. The integrated ON
+and OFF sums of a noise spectrum then mostly hold rounding. Rounding the
+spectrum multiplier by 11 bits instead of 15 (a gain of 16) raises the mean
+power of sigma 20 noise from 0.87 to 28, and the model saw no saturation
+with it, even for full-scale binary noise. The interface document keeps 15
+bits.
+
+Top datapath
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memory
+   * - Clock and test control
+     - test clock muxes for ``core_clk`` and ``axi_clk``, reset
+       synchronizers, scan routing
+     - none
+   * - AXI4-Lite slave
+     - 32-bit data, 16-bit byte address, one read and one write
+       outstanding, on ``axi_clk``
+     - none
+   * - Registers
+     - control, integration length, lane enables, release delay, sequencer
+       delay, status and counters, on ``core_clk``
+     - flops
+   * - Tables
+     - chirp and spectrum tables, 512 coefficients of 16+16 bits each, two a
+       word. A write is a read, a merge under ``s_axi_wstrb`` and a write,
+       because the macro has no write mask
+     - two 256x64 single-ports
+   * - Broadcast
+     - reads both tables at one coefficient a cycle and drives ``bc_chirp``,
+       ``bc_spec``, ``bc_block``, ``bc_release`` and ``bc_link`` to all lanes
+       through pipelines of equal depth
+     - none
+   * - SYSREF and multiframe clock
+     - samples ``sysref``, keeps the local multiframe clock of 128 cycles and
+       issues ``bc_release`` at each boundary plus ``RELEASE_DELAY``
+     - none
+   * - Sequencer flags
+     - delays ``seq_phase`` and ``seq_blank`` by ``SEQ_DELAY`` and classifies
+       each window as ON, OFF or discarded
+     - flops
+   * - Integrators
+     - per lane, adds each valid power into the 32-bit saturating ON or OFF
+       sum of its channel by read-modify-write
+     - eight 256x64 single-ports, one word {ON, OFF} per channel
+   * - Readout
+     - at the end of a period, streams a header and 2,048 words, clearing
+       each word as it is read
+     - none
+   * - Pass-through
+     - continuum detector bus of 128 bits and valid, two register stages
+     - none
+
+The integrator of a lane reads a word in one cycle and writes it in the
+next, on every cycle of the power window. The drain uses the other 512
+cycles of the block and starts after the last write of the period. After a
+core reset the eight integrators are written with zeros in parallel, which
+takes 256 cycles, and a start is refused until then.
+
+Elastic buffer and release
+--------------------------
+
+Every lane reader advances on the common four-cycle slot from entry 0 at
+``bc_release``. The synchronized write pointer only starts a lane and flags
+underflow or overflow. The release point must satisfy two conditions, stated
+in core cycles from the first write of the earliest lane:
+
+* The latest lane has written its first entry and that entry is visible
+  through the pointer synchronizer. Sixteen ``rx_clk`` cycles of skew are
+  64 core cycles. The pointer register adds one ``rx_clk`` cycle (4), the
+  two-flop synchronizer up to 3 cycles including clock phase, and the start
+  flag one more, so the release must be at or after cycle 64 + 4 + 3 + 1 =
+  72.
+* The earliest lane has not written entry 0 again. It wraps after
+  32 x 4 = 128 cycles, and the entry read at the release must be stable for
+  the cycle in which it is captured, so the release must be at or before
+  cycle 127.
+
+The release window is therefore cycles 72 to 127, about 55 core cycles wide.
+``RELEASE_DELAY`` (reset 64, at most 127) sets the release from the
+multiframe boundary. It must be chosen for the link latency of the system
+so that the release falls inside this window. The deskew simulation checks
+the window with 20 resets, random lane skew up to 16 ``rx_clk`` cycles and
+random clock phases, and requires all lanes to release on one core cycle at
+equal latency.
+
+A rejoined lane writes its first data multiframe into entry 0 again, and the
+common reader reaches entry 0 at the same multiframe phase as before. The
+lane starts reading again at a later ``bc_release``, and its samples line up
+with those of the other lanes.
+
+Clock domain crossings
+----------------------
+
+Each lane has two Gray pointers (the write pointer into ``core_clk`` and the
+read pointer into ``rx_clk``), each through a two-flop synchronizer. Each
+pointer is bounded by a maximum delay of 700 ps from launch to the first
+synchronizer flop, without clock latency and with hold not checked. Its bits
+are placed and routed together so that their arrival spread stays within
+120 ps. Status bits cross through synchronizers, and every asynchronous input
+and crossing is bounded at 700 ps. ``core_clk`` and ``axi_clk`` are
+synchronous and timed against each other on their nearest edges.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Basis
+   * - scan flops
+     - 2,190 um²
+     - 6,000 at 1.35 x 0.27 um (0.365 um²)
+   * - other cells
+     - 1,840 um²
+     - 23,000 at an average of 0.08 um²
+   * - SRAMs
+     - 1,592 um²
+     - four 8.36 x 33.6 um (1,124 um²) and two 8.36 x 28.0 um (468 um²)
+   * - core
+     - 10,610 um²
+     - (2,190 + 1,840 + 1,592) / 0.53
+   * - core outline
+     - about 56 x 190 um
+     - height to width 3.4, long side north to south
+
+Data flows from south to north. The receiver and elastic buffer sit at the
+south edge, the overlap-save buffer and premultiplier above them, then the
+FFT stages, and the spectrum multiplier, bit-reversal buffer and power
+detector near the north edge. The six SRAMs stand in two columns on the long
+edges in data-flow order, with their pins (all on the macro's west edge, M4)
+facing the interior. The west column holds the overlap-save buffer, the
+256-sample delay line and one bit-reversal macro, and the east column the
+128 and 64-sample delay lines and the other bit-reversal macro. Each column
+is at most 3 x 33.6 = 100.8 um high, which leaves rows along both edges.
+
+The link pins (23) are on the south edge. The ``bc_``, ``cfg_``, ``pw_`` and
+``st_`` pins, the scan pins, ``core_clk`` and ``core_rst_n`` (115 in all) are
+on the north edge on M5. At a 0.048 um track pitch the 56 um edge has about
+1,160 tracks, about ten per pin.
+
+Top
+~~~
+
+The outline is a 2:1 rectangle with the long side south. The eight lanes
+stand in one row in lane order from west to east, each above its own link
+pins, with seven plain channels of 10 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Estimate
+     - Basis
+   * - width
+     - about 550 um
+     - 8 x 56 + 7 x 10 = 518 um of lanes and channels, plus 16 um at each
+       side
+   * - height
+     - about 275 um
+     - half the width. 190 um of lanes, a south strip of 15 um and a north
+       strip of 60 um make 265 um, plus 5 um at each edge
+   * - top SRAMs
+     - 7,022 um²
+     - ten 16.72 x 42.0 um
+   * - top cells
+     - about 2,000 um²
+     - 13,000 cells, about a quarter of them flops
+
+The north strip holds the top's logic and its ten SRAMs. Each lane's
+integrator stands above its lane, and the two table SRAMs stand at the
+centre, above lanes 3 and 4. The 42 um macros leave 18 um of rows in the
+strip for the registers, the broadcast and the readout. The broadcast runs
+from the centre outward, with one register stage at the centre and one above
+each lane, so every lane sees the same depth. The readout collects the
+integrators from west to east and leaves at the east edge. The pass-through
+bus runs along the strip on M6 with its first stage about a third of the way
+from the west edge and its second about two thirds, so each of its three
+segments is about 180 um long.
+
+The south strip holds the link port buffers and the SYSREF capture register,
+because every switching port needs a buffer between it and a lane pin.
+``sysref`` is captured below the centre channel and registered north through
+that channel. The channels are plain, at most 12 um wide, and hold no cells,
+because rows under 14 um beside a macro get no taps. They carry ``sysref``
+and supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Budget
+   * - Lane links
+     - ``rx_clk0..7``, ``rx_data0..7[19:0]``
+     - south, under each lane
+     - input 1,320 ps max and 200 ps min against ``rx_clkN`` at the pin
+   * - Link resets and sync
+     - ``rx_rst_n0..7``, ``rx_sync_n0..7``
+     - south, under each lane
+     - asynchronous, bounded by a maximum delay
+   * - SYSREF
+     - ``sysref``
+     - south, centre channel
+     - input 470 ps
+   * - Register bus
+     - ``s_axi_*``
+     - north
+     - 1,030 ps in and out on ``axi_clk``
+   * - Sequencer
+     - ``seq_phase``, ``seq_blank``
+     - north
+     - input 420 ps
+   * - Readout
+     - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_ready``
+     - east
+     - 470 ps in and out
+   * - Pass-through
+     - ``cd_in_*`` (west), ``cd_out_*`` (east)
+     - west, east
+     - 510 ps in and out
+   * - Clocks and resets
+     - ``core_clk``, ``axi_clk``, ``scan_clk``, ``core_rst_n``,
+       ``axi_rst_n``
+     - north
+     - resets asynchronous, bounded by a maximum delay
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - 4 ns in and out on ``scan_clk``
+
+The pass-through has a fixed latency of three cycles from the continuum
+detector's register to the formatter's register, so exactly two of its stages
+are inside the outline.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every ``core_clk`` input and output of the lane is registered at the lane
+boundary, and the top drives or reads it from one register stage in the north
+strip, above the lane. The top's share of such a path is 420 ps, 45% of the
+period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top share of a lane ``core_clk`` path
+     - ps
+   * - top register, clock to output
+     - 60
+   * - two buffers and up to 80 um of wire
+     - 120
+   * - skew between the top and lane registers
+     - 100
+   * - margin
+     - 140
+   * - total, as input and output delay at the lane pins
+     - 420
+
+The lane keeps 941 - 420 - 28 = 493 ps for its own buffer, wire and register
+in both directions.
+
+Each ``rx_data`` bit passes one buffer in the south strip and at most 30 um
+of wire (60 ps), and ``rx_clk`` its own buffer and wire (at most 50 ps).
+Against ``rx_clk`` at the lane pin the top's 1,320 ps maximum and 200 ps
+minimum become 1,320 + 60 = 1,380 ps and 200 - 50 = 150 ps. The link capture
+registers must therefore keep their clock latency below about 140 ps, or the
+data would need hold buffers.
+
+Clock distribution
+------------------
+
+``core_clk`` enters at the north centre, passes the test mux and is
+distributed along the north strip to the top's registers and to each lane's
+``core_clk`` pin. Each lane builds its own tree, and the top balances its
+registers against the lane's internal latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Specification
+     - Top
+     - Lane
+     - Margin
+   * - ``core_clk`` insertion delay
+     - 600 ps
+     - 300 ps
+     - 250 ps
+     - 50 ps
+   * - ``core_clk`` skew
+     - 80 ps in a lane, 100 ps across the block
+     - 40 ps for lane pin spread and top registers
+     - 60 ps
+     - 20 ps in the lane
+   * - ``rx_clk`` insertion delay
+     - 600 ps
+     - 50 ps (port buffer and wire)
+     - 550 ps
+     -
+   * - ``rx_clk`` skew
+     - 80 ps
+     -
+     - 80 ps
+     -
+
+The lanes are copies, so the block skew is at least a lane's own skew plus
+the spread of the eight lane pins. A lane built to the specification's
+80 ps would leave the top 20 ps, and a lane at 78 ps with pins 25 ps apart
+would already reach 103 ps. The lane tree is therefore built to 60 ps, which
+leaves 40 ps for the pin spread and the top's registers at the slow and the
+fast corner. ``axi_clk`` is built to the same insertion as the top's
+``core_clk`` registers.
+
+Each ``rx_clkN`` goes straight from its south pin to lane N, where a small
+tree serves the receiver and the write side of the elastic buffer.
+
+Power grid
+----------
+
+The lane grid uses the M1 and M2 rails of the rows and vertical M5 straps
+(0.12 um wide at a 4.32 um pitch), which are also the lane's supply pins.
+The SRAM supply pins on M4 connect to the M5 straps above them. The top adds
+M6 and M7 straps that reach the lanes' M5 straps and its own rows, with M7 as
+the block's supply pins.
+
+The specification allows a static drop of 3% on each rail at the slow corner
+(0.63 V, so 18.9 mV). The drops of the two levels add, so the budget is split
+into 1.5% (9.45 mV) inside the lane and 1.5% at the top.
+
+Sign-off charges each SRAM with the specification's figure (1.5 mW for a
+two-port and 1.0 mW for a 256x64) on top of the energy that the SRAM Liberty
+charges on each clock edge, 1.345 pJ, or 2.86 mW for a clock pin toggling
+at 1.0625 GHz. The grids are sized for that sum. The SRAM clock pins are
+gated by their port enables in the wrappers, so idle ports cost nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM power, every clock pin toggling (upper bound, estimate)
+     - Per macro
+     - Per level
+   * - lane, six two-ports
+     - 2 x 2.86 + 1.5 = 7.2 mW
+     - 43.3 mW
+   * - top, ten single-ports
+     - 2.86 + 1.0 = 3.9 mW
+     - 38.6 mW
+
+The logic power comes from the activity of the workload run, which has not
+been run yet, so the grids are not yet checked against a total.
+
+Scan
+----
+
+Full scan uses mux scan flops. Each lane has two chains of about 3,000 flops
+(estimate). The top has sixteen chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, and chains 2N and 2N+1 each pass a segment of the top's
+own registers and then one of lane N's chains, with a lockup latch where the
+clock tree changes. Every chain is then about 3,200 flops long (estimate),
+which takes about 32 us to load at 100 MHz.
+
+Clock gates are integrated gates whose test enable is tied to ``scan_en`` or
+``test_mode``. SRAMs, clock gates, clock muxes and synchronizers are
+instantiated through wrappers. A scan shift simulation passes a pattern
+through every chain at each level.
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration with the locked limits. The
+lane is signed off first, and then the top with the lane as a hardened
+block. The project's own scripts check flat timing across the hierarchy,
+skew and insertion, utilization, the SLVT share, the Gray pointer spread and
+delay, the scan shift of every chain, the four-state reset simulation and
+the deskew simulation. The workload run prints ``FIGURE cycles_per_block``
+with the core cycles per 256-channel block of a lane, which must be 1,024.
