@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# SIM_RUN, where set, is the simulator command (it takes -f, --top and -G).
+# Verilator runs otherwise.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/fft}
+width=${FFT_WIDTH:-$(sed -n 's/.*localparam int FFT_WIDTH = \([0-9]*\);.*/\1/p' "$root/rtl/cts_pkg.sv")}
+mkdir -p "$build"
+
+python3 "$root/tests/unit/gen_fft_vectors.py" --out "$build" --width "$width"
+
+{
+  echo "$root/rtl/cts_pkg.sv"
+  echo "$root/rtl/cts_clock_gate.sv"
+  echo "$root/rtl/cts_tp_ram_128x64.sv"
+  echo "$root/rtl/cts_tp_ram_64x64.sv"
+  ls "$root"/rtl/cts_fft*.sv
+  echo "$root/tb/models/ICGx1_ASAP7_75t_R.v"
+  echo "$root/tb/models/fakeregfile_128x64.v"
+  echo "$root/tb/models/fakeregfile_64x64.v"
+  echo "$root/tests/unit/fft_tb.sv"
+} > "$build/files.f"
+
+cd "$build"
+if [ -n "${SIM_RUN:-}" ]; then
+  $SIM_RUN -f files.f --top fft_tb -GWIDTH="$width"
+else
+  verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top fft_tb -GWIDTH="$width"
+  obj_dir/Vfft_tb
+fi
