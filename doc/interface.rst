@@ -361,7 +361,8 @@ The model in ``model/`` is bit-exact with the RTL. W is ``FFT_WIDTH`` (12).
        ``sat(rnd(ar*wr - ai*wi, W))``, ``sat(rnd(ar*wi + ai*wr, W))``
    * - Spectrum multiplier
      - forward output y times spectrum coefficient s:
-       ``sat(rnd(yr*sr - yi*si, 15))``, ``sat(rnd(yr*si + yi*sr, 15))``
+       ``sat(rnd(yr*sr - yi*si, 11))``, ``sat(rnd(yr*si + yi*sr, 11))``, a gain of 16
+       on the Q1.15 coefficient
    * - Inverse frame
      - real and imaginary parts are swapped at the transform's input and
        output

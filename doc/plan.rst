@@ -289,13 +289,13 @@ window. The noise rows are means over all channels and three windows.
      - 0
      - 0
 
-Note that at W = 12 noise at usual ADC levels lies at the rounding floor,
-since noise of sigma 5 LSB already gives a mean of 0.69. The integrated ON
-and OFF sums of a noise spectrum then mostly hold rounding. Rounding the
-spectrum multiplier by 11 bits instead of 15 (a gain of 16) raises the mean
-power of sigma 20 noise from 0.87 to 28, and the model saw no saturation
-with it, even for full-scale binary noise. The interface document keeps 15
-bits.
+Note that at W = 12 noise at usual ADC levels would lie at the rounding
+floor with a spectrum multiplier rounded by 15 bits, since noise of sigma
+5 LSB already gives a mean of 0.69, and the ON and OFF sums of a noise
+spectrum would mostly hold rounding. The spectrum multiplier is therefore
+rounded by 11 bits (a gain of 16). That raises the mean power of sigma 20
+noise from 0.87 to 28, and the model saw no saturation with it, even for
+full-scale binary noise.
 
 Top datapath
 ------------

@@ -4,6 +4,7 @@ POINTS = 512
 CHANNELS = 256
 COEF_ONE = 32767
 POWER_WIDTH = 24
+SPECTRUM_SHIFT = 11
 
 
 def bitrev9(k):
@@ -97,8 +98,8 @@ def premultiply(xr, xi, cr, ci, width):
 
 
 def spectrum_multiply(yr, yi, sr, si, width):
-    re = sat(rnd(yr * sr - yi * si, 15), width)
-    im = sat(rnd(yr * si + yi * sr, 15), width)
+    re = sat(rnd(yr * sr - yi * si, SPECTRUM_SHIFT), width)
+    im = sat(rnd(yr * si + yi * sr, SPECTRUM_SHIFT), width)
     return re, im
 
 

@@ -7,7 +7,7 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cts_model import (bitrev9, chirp_tables, fft_frame, ifft_frame, power, premultiply,
+from cts_model import (SPECTRUM_SHIFT, bitrev9, chirp_tables, fft_frame, ifft_frame, power, premultiply,
                        spectrum_multiply, table_words, twiddle, window_powers)
 
 WIDTH = 12
@@ -154,7 +154,7 @@ def test_chirp_transform_against_dft():
 
     # channel k is the DFT of window positions k+1..k+256 at (k-127.5)/256
     sigma = math.hypot(*spectrum[0]) / 16
-    gain = 32767 / 2 ** (24 - WIDTH) * sigma / 32768 / 512
+    gain = 32767 / 2 ** (24 - WIDTH) * sigma / 2 ** SPECTRUM_SHIFT / 512
     x = numpy.array(xr) + 1j * numpy.array(xi)
     for k in range(256):
         segment = x[k + 256 - numpy.arange(256)]

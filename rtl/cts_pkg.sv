@@ -6,6 +6,9 @@ package cts_pkg;
   localparam int FFT_WIDTH = 12;
   localparam int TWIDDLE_WIDTH = FFT_WIDTH + 2;
   localparam int POWER_WIDTH = 24;
+  // the spectrum multiplier keeps a gain of 16 so that noise stays above
+  // the rounding floor of the inverse pass
+  localparam int SPECTRUM_SHIFT = 11;
   localparam int SUM_WIDTH = 32;
 
   // block structure
@@ -20,5 +23,14 @@ package cts_pkg;
   // pipeline latencies, in core cycles
   // FFT_LATENCY: first input sample of a frame to first output sample
   localparam int FFT_LATENCY = 534;
+  // LINK_READ_LATENCY: read slot to sample_valid at the link output (1 to 3)
+  localparam int LINK_READ_LATENCY = 2;
+
+  // lane schedule, in cycles from bc_block at the lane pins
+  // CHIRP_OFFSET may be 2 to 4, so that the overlap-save buffer reads the
+  // first word of a window before the block's first sample lands in it
+  localparam int CHIRP_OFFSET = 3;
+  localparam int SPEC_OFFSET = CHIRP_OFFSET + FFT_LATENCY + 2;
+  localparam int POWER_LATENCY = CHIRP_OFFSET + FFT_LATENCY - 505;
 
 endpackage
