@@ -490,14 +490,24 @@ Requests that meet
   keep the other coefficient, and a partial strobe changes only its bytes.
 - A table write or read while running is answered with SLVERR and leaves
   the table unchanged.
-- A write of ``RUN`` = 0 during a drain stops accumulation at once. The drain
-  finishes, and the partial sums are cleared at the next start.
+- A write of ``RUN`` = 0 stops accumulation at once. A read-modify-write
+  already begun completes, a drain in progress finishes, and the partial sums
+  of the cut period are not read out. They are cleared at the next start.
+- Writing ``RUN`` = 1 while running returns OKAY and changes nothing. A start
+  while the links are being relinked is accepted.
+- Register writes follow ``s_axi_wstrb`` byte by byte. A new error event
+  wins over a W1C clear of the same ``ERROR`` bit in the same cycle.
+- An access accepted before a core reset is answered with SLVERR and read
+  data 0, even if the core side had already carried it out.
+- A write of ``RELEASE_DELAY`` while stopped moves ``bc_release`` at once, so
+  one release interval differs from 128 cycles.
 
 Sequencer, integration and readout
 ----------------------------------
 
 ``seq_phase`` and ``seq_blank`` are sampled every core cycle and delayed by
-``SEQ_DELAY``. Window b is discarded when the delayed ``seq_blank`` was 1 in
+``SEQ_DELAY``: a sample taken at the port in cycle t counts for the block
+that holds lane pin cycle t + ``SEQ_DELAY``. Window b is discarded when the delayed ``seq_blank`` was 1 in
 any cycle of blocks b-2 and b-1, or when the delayed ``seq_phase`` changed
 within them. Otherwise its powers go to the ON sums when the phase was 1 and
 to the OFF sums when it was 0.
@@ -513,9 +523,18 @@ was integrated.
 At the end of a period accumulation stops, and the readout streams one
 header and 2,048 words, lane 0 channel 0 first and lane 7 channel 255 last
 with ``ro_last``, clearing each word as it is read. ``ro_valid`` and
-``ro_data`` are held while ``ro_ready`` is low. Power frames that end while
-the drain runs are counted in ``DROPPED`` and not integrated. The next
-period starts with the first power frame after the drain ends.
+``ro_data`` are held while ``ro_ready`` is low. A power frame is taken or
+dropped when it starts: frames that start while the drain runs are counted
+in ``DROPPED`` and not integrated, and no frame is taken while a clear is
+running or pending. The drain ends when the ``ro_last`` word is taken, and
+the next period starts with the first power frame after that. Drain reads use
+only the 512 cycles of each block outside the power window, so a drain takes
+at least four blocks.
+
+An enabled lane is marked in the header as having missed a frame when the
+frame was integrated and the lane gave no valid power in it. ``DROPPED``
+counts from core reset, ``PERIODS`` is cleared at a start, and every counter
+wraps at 16 bits. ``SYSREF_COUNT`` bits 15:0 include the aligning edge.
 
 .. list-table::
    :header-rows: 1
