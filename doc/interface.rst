@@ -332,7 +332,7 @@ they leave in block 5.
 Arithmetic
 ----------
 
-The model in ``model/`` is bit-exact with the RTL. W is ``FFT_WIDTH`` (12).
+The model in ``model/`` is bit-exact with the RTL. W is ``FFT_WIDTH`` (14).
 ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift, and
 ``sat(x)`` limits x to the W-bit two's complement range.
 

@@ -250,13 +250,24 @@ unit magnitude and the largest component is 32767. Coefficients are rounded
 to Q1.15 with a full scale of 32767, and both tables are the same for every
 FFT width.
 
+FFT width
+~~~~~~~~~
+
+``FFT_WIDTH`` sets the word width of every stage from the premultiplier to
+the power detector and moves the lane's size most. The plan allowed 10 to 14
+bits and set the width at the first synthesis to come nearest 29,000 cells
+per lane. That synthesis gave 22,179 cells at 12 bits and 26,545 at 14, so
+the width is 14. Two complex samples of 14+14 bits still fit in one 64-bit
+SRAM word.
+
 Signal levels
 ~~~~~~~~~~~~~
 
 The premultiplier scales an 8-bit sample by about 2^(W-9), both passes scale
 by 1/512 and the spectrum multiplier by sigma, so a tone of amplitude A on a
-channel centre gives an output magnitude of about A sigma 2^(W-10). At
-W = 12 that is 0.19 A, and a full-scale tone gives a power of about 580.
+channel centre gives an output magnitude of about A sigma 2^(W-10), before
+the spectrum multiplier's gain of 16. At W = 12 and without that gain it is
+0.19 A, and a full-scale tone gives a power of about 580.
 Noise-like input is spread over the band by the chirp, and both passes lose
 4.5 bits on it. The reference model gives the following powers for one
 window. The noise rows are means over all channels and three windows.

@@ -3,7 +3,7 @@ package cts_pkg;
   // datapath widths
   localparam int SAMPLE_WIDTH = 8;
   localparam int COEF_WIDTH = 16;
-  localparam int FFT_WIDTH = 12;
+  localparam int FFT_WIDTH = 14;
   localparam int TWIDDLE_WIDTH = FFT_WIDTH + 2;
   localparam int POWER_WIDTH = 24;
   // the spectrum multiplier keeps a gain of 16 so that noise stays above
