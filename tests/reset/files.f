@@ -1,0 +1,6 @@
+--timescale 1ps/1fs
+../../tb/models/ICGx1_ASAP7_75t_R.v
+../../tb/models/fakeram_256x64.v
+../../tb/models/fakeregfile_128x64.v
+../../tb/models/fakeregfile_64x64.v
+reset_tb.sv
