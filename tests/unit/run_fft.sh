@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# SIM_RUN, where set, is the simulator command (it takes -f, --top and -G).
+# SIM, where set, is the simulator command (it takes -f, --top and -G).
 # Verilator runs otherwise.
 set -euo pipefail
 
@@ -23,8 +23,8 @@ python3 "$root/tests/unit/gen_fft_vectors.py" --out "$build" --width "$width"
 } > "$build/files.f"
 
 cd "$build"
-if [ -n "${SIM_RUN:-}" ]; then
-  $SIM_RUN -f files.f --top fft_tb -GWIDTH="$width"
+if [ -n "${SIM:-}" ]; then
+  $SIM -f files.f --top fft_tb -GWIDTH="$width"
 else
   verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top fft_tb -GWIDTH="$width"
   obj_dir/Vfft_tb

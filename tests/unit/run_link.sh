@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Link unit test. The simulator command comes from SIM_RUN (it is given -f
+# Link unit test. The simulator command comes from SIM (it is given -f
 # and --top), and Verilator is used where it is unset. Extra arguments go to
 # the simulation, for example +seed=7.
 set -euo pipefail
@@ -23,8 +23,8 @@ mkdir -p "$build"
 } > "$build/files.f"
 
 cd "$build"
-if [ -n "${SIM_RUN:-}" ]; then
-  $SIM_RUN -f files.f --top link_tb "$@"
+if [ -n "${SIM:-}" ]; then
+  $SIM -f files.f --top link_tb "$@"
 else
   verilator --binary --timing -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top link_tb
   obj_dir/Vlink_tb "$@"

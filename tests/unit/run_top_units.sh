@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Unit tests of the top level, run with lane stand-ins. The simulator command
-# comes from SIM_RUN (it is given -f and --top), and Verilator is used where
+# comes from SIM (it is given -f and --top), and Verilator is used where
 # it is unset. Arguments name benches to run, all of them by default.
 set -uo pipefail
 
@@ -45,8 +45,8 @@ for bench in "${benches[@]}"; do
   } > "$build/$bench.f"
 
   echo "== $bench"
-  if [ -n "${SIM_RUN:-}" ]; then
-    (cd "$build" && $SIM_RUN -f "$bench.f" --top "$bench")
+  if [ -n "${SIM:-}" ]; then
+    (cd "$build" && $SIM -f "$bench.f" --top "$bench")
   else
     (cd "$build" && verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir "obj_$bench" -f "$bench.f" --top "$bench" > "$bench.build.log" 2>&1 \
       && "obj_$bench/V$bench") || { [ -f "$build/obj_$bench/V$bench" ] || tail -20 "$build/$bench.build.log"; false; }
