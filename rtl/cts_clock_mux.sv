@@ -5,7 +5,21 @@ module cts_clock_mux (
   output logic clk_out
 );
 
-  // select_test is static in each mode
-  assign clk_out = select_test ? clk_test : clk_func;
+  // Kit cells keep each clock in a term of its own, so case analysis on the
+  // select blocks the other clock. select_test is static in each mode.
+  logic select_func;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A(select_test),
+    .Y(select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(clk_func),
+    .A2(select_func),
+    .B1(clk_test),
+    .B2(select_test),
+    .Y (clk_out)
+  );
 
 endmodule

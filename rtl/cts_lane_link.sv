@@ -160,6 +160,21 @@ module cts_lane_link (
     .out_im   (write_im)
   );
 
+  // The framer decodes these from its state, so they are registered here to
+  // avoid glitches into the synchronizers.
+  logic cgs_done_held;
+  logic data_phase_held;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_reset_n) begin
+      cgs_done_held <= 1'b0;
+      data_phase_held <= 1'b0;
+    end else begin
+      cgs_done_held <= cgs_done_rx;
+      data_phase_held <= data_phase_rx;
+    end
+  end
+
   // link status on the core side
   logic       cgs_done;
   logic       code_error_core;
@@ -167,13 +182,13 @@ module cts_lane_link (
 
   cts_sync u_cgs_done_sync (
     .clk(core_clk),
-    .d  (cgs_done_rx),
+    .d  (cgs_done_held),
     .q  (cgs_done)
   );
 
   cts_sync u_link_up_sync (
     .clk(core_clk),
-    .d  (data_phase_rx),
+    .d  (data_phase_held),
     .q  (link_up)
   );
 

@@ -20,6 +20,8 @@ common() {
   echo "$root/rtl/cts_clock_gate.sv"
   echo "$root/rtl/cts_sp_ram_256x64.sv"
   echo "$root/tb/models/ICGx1_ASAP7_75t_R.v"
+  echo "$root/tb/models/INVx1_ASAP7_75t_R.v"
+  echo "$root/tb/models/AO22x2_ASAP7_75t_R.v"
   echo "$root/tb/models/fakeram_256x64.v"
 }
 
