@@ -1,0 +1,56 @@
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CI_CHECKS ?= lock,design,bench
+LEVEL ?= cts_lane
+CI_FILES ?= -f Makefile
+CI_MAKE := $(MAKE) --no-print-directory $(CI_FILES)
+
+# the lane is judged on its placed layout, the top on its synthesized netlist
+early_input_cts_lane := build/cts_lane/5_place.def
+early_input_bissau_cts := build/bissau_cts/1_synth.v
+
+# step, level and time limit in minutes, in the order they run
+CI_STEPS := \
+  ci-signoff:cts_lane:30 \
+  ci-signoff:bissau_cts:30 \
+  ci-place:cts_lane:60 \
+  ci-equiv:cts_lane:30 \
+  ci-early:cts_lane:20 \
+  ci-floorplan:cts_lane:5 \
+  ci-early:bissau_cts:40
+
+.PHONY: ci ci-signoff ci-early ci-floorplan ci-top-netlist
+
+# each step runs in a make of its own level, without the settings that this make exports
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  target=$${step%%:*}; rest=$${step#*:}; level=$${rest%%:*}; minutes=$${rest#*:}; \
+	  echo "== $$target LEVEL=$$level"; \
+	  if [ $$target = ci-place ] || [ $$target = ci-equiv ]; then \
+	    command="$(MAKE) --no-print-directory -f Makefile $$target LEVEL=$$level"; \
+	  else \
+	    command="$(CI_MAKE) $$target LEVEL=$$level"; \
+	  fi; \
+	  if timeout $$((minutes * 60)) env -u SETTINGS -u SDC_FILE $$command; then \
+	    passed=$$((passed + 1)); echo "PASS $$target LEVEL=$$level"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$target LEVEL=$$level"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
+
+ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
+	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL))
+
+# the top's synthesis reads the lane's timing view, which the flow makes from its placed layout
+ci-top-netlist:
+	$(MAKE) --no-print-directory -f Makefile synth LEVEL=bissau_cts
+
+ci-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) build/$(LEVEL)/5_place.def

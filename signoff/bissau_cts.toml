@@ -1,0 +1,60 @@
+include = "signoff/bissau_cts.limits.toml"
+design = "designs/bissau_cts.json"
+
+# axi_clk is core_clk divided by two in the PLL, and the SDC times them together
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/bissau_cts/1_synth.v"
+def = "build/bissau_cts/final.def"
+gds = "build/bissau_cts/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_drivers.sdc", "constraints/bissau_cts_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_drivers.sdc", "constraints/bissau_cts_shift.sdc"]
+
+[[macro]]
+name = "cts_lane"
+lef = "build/cts_lane/cts_lane.lef"
+gds = "build/cts_lane/final.gds"
+lib = { slow = "build/cts_lane/cts_lane_slow.lib", typical = "build/cts_lane/cts_lane_typical.lib", fast = "build/cts_lane/cts_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in the clock control"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+reason = "each link reset goes through a buffer to its lane, whose own sign-off checks the reset synchronizer inside"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit where a scan chain passes from one clock tree to the next"
