@@ -1,0 +1,52 @@
+source $::env(SETTINGS)
+source flow/platform.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(BUILD_DIR)/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails and straps
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+define_pdn_grid -name core -pins $supply_pin_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
+foreach strap $straps {
+  lassign $strap layer width spacing pitch offset
+
+  # a centred set of straps crosses the macros on both long edges alike
+  if {$offset eq "centred"} {
+    set span [expr {[$core dx] / double([$block getDefUnits]) - 2 * $width - $spacing}]
+    set offset [expr {round(fmod($span, $pitch) / 2 * 1000) / 1000.0}]
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -extend_to_boundary
+}
+foreach connect $grid_connects {
+  lassign $connect lower upper cut_pitch
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}[expr {$cut_pitch eq "" ? {} : [list -cut_pitch $cut_pitch]}]
+}
+
+# macros reach the straps above them
+foreach macro_grid $macro_grids {
+  lassign $macro_grid name masters macro_straps connects
+  define_pdn_grid -name $name -macro -cells $masters -halo [lrepeat 4 $macro_halo]
+  foreach strap $macro_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  foreach connect $connects {
+    lassign $connect lower upper cut_pitch
+    add_pdn_connect -grid $name -layers [list $lower $upper] {*}[expr {$cut_pitch eq "" ? {} : [list -cut_pitch $cut_pitch]}]
+  }
+}
+
+pdngen
+
+write_db $::env(BUILD_DIR)/3_power_grid.odb
+write_def $::env(BUILD_DIR)/3_power_grid.def

@@ -1,0 +1,130 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its time. Slack is the worst
+of all clocks at the slow corner, with ideal clocks before clock tree
+synthesis, and estimated from placement. Overflow and DRC stay empty until
+the router has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um²)
+   * - lane_place_1
+     - ``cts_lane``
+     - placement
+     - -4726.6
+     - -743226
+     - -10.4
+     -
+     -
+     - 22,907
+     - 3,649.8
+   * - lane_place_2
+     - ``cts_lane``
+     - placement
+     - 11.4
+     - 0
+     - -6.5
+     -
+     -
+     - 23,300
+     - 3,753.0
+   * - lane_place_3
+     - ``cts_lane``
+     - placement
+     - -6.8
+     - -6.8
+     - -6.3
+     -
+     -
+     - 27,685
+     - 4,371.1
+   * - lane_place_4
+     - ``cts_lane``
+     - placement
+     - 1.0
+     - 0
+     - -6.2
+     -
+     -
+     - 27,702
+     - 4,370.1
+   * - lane_place_5
+     - ``cts_lane``
+     - placement
+     - -44.5
+     - -365.5
+     - 12.7
+     -
+     -
+     - 27,834
+     - 4,381.7
+   * - lane_place_6
+     - ``cts_lane``
+     - placement
+     - 9.3
+     - 0
+     - 12.4
+     -
+     -
+     - 27,650
+     - 4,376.8
+   * - lane_place_7
+     - ``cts_lane``
+     - placement
+     - 19.3
+     - 0
+     - 12.5
+     -
+     -
+     - 27,651
+     - 4,376.8
+   * - top_place_1
+     - ``bissau_cts``
+     - placement
+     - -375.2
+     - -62781
+     - 7.3
+     -
+     -
+     - 10,842
+     - 1,454.2
+   * - top_place_2
+     - ``bissau_cts``
+     - placement
+     - -448.2
+     - -50941
+     - -5.7
+     -
+     -
+     - 10,602
+     - 1,420.0
+   * - top_place_3
+     - ``bissau_cts``
+     - placement
+     - -226.0
+     - -33609
+     - 17.8
+     -
+     -
+     - 10,697
+     - 1,422.4
+
+Records
+-------
+
+- ``lane_place_1.rst``: the scan clock in the functional mode
+- ``lane_place_3.rst``: supply straps over both SRAM columns
+- ``lane_place_6.rst``: margin in synthesis for the FFT adders
+- ``top_place_2.rst``: register stages held in place, and the long paths
+  of the top's RTL
