@@ -150,6 +150,10 @@ module bissau_cts (
   logic [7:0][1:0]  lane_scan_out;
 
   logic             accumulate;
+  logic [63:0]      stream_data;
+  logic             stream_last;
+  logic             stream_valid;
+  logic             stream_ready;
   logic [7:0]       lane_accumulate;
   logic             phase_on;
   logic             clear;
@@ -833,10 +837,24 @@ module bissau_cts (
     .draining     (draining),
     .dropped      (dropped),
     .periods      (periods),
-    .ro_data      (ro_data),
-    .ro_valid     (ro_valid),
-    .ro_last      (ro_last),
-    .ro_ready     (ro_ready)
+    .ro_data      (stream_data),
+    .ro_valid     (stream_valid),
+    .ro_last      (stream_last),
+    .ro_ready     (stream_ready)
+  );
+
+  // ro_ready arrives late from the east edge, so it stops at this buffer
+  cts_stream_buffer u_ro_buffer (
+    .clk      (core_clock),
+    .rst_n    (core_reset_n),
+    .in_data  (stream_data),
+    .in_last  (stream_last),
+    .in_valid (stream_valid),
+    .in_ready (stream_ready),
+    .out_data (ro_data),
+    .out_last (ro_last),
+    .out_valid(ro_valid),
+    .out_ready(ro_ready)
   );
 
   // continuum detector pass-through

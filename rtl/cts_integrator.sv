@@ -46,13 +46,28 @@ module cts_integrator (
     end
   end
 
-  assign rmw_read = power_seen & accumulate;
+  // Local copies cut the fan-out from the readout. Both change only at a
+  // frame start, two cycles before the frame's first read.
+  logic accumulate_local;
+  logic phase_on_local;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_local <= 1'b0;
+      phase_on_local <= 1'b0;
+    end else begin
+      accumulate_local <= accumulate;
+      phase_on_local <= phase_on;
+    end
+  end
+
+  assign rmw_read = power_seen & accumulate_local;
 
   // saturating add into the ON or OFF half
-  assign old_sum = phase_on ? word[63:32] : word[31:0];
+  assign old_sum = phase_on_local ? word[63:32] : word[31:0];
   assign new_sum = {1'b0, old_sum} + {9'd0, power};
   assign saturated = new_sum[32] ? 32'hFFFFFFFF : new_sum[31:0];
-  assign merged = phase_on ? {saturated, word[31:0]} : {word[63:32], saturated};
+  assign merged = phase_on_local ? {saturated, word[31:0]} : {word[63:32], saturated};
 
   // clear and drain write zeros, and a drain read returns the old word
   assign ram_en = rmw_read | rmw_write | clear | drain_read;

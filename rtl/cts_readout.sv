@@ -34,7 +34,8 @@ module cts_readout (
 
   // Powers reach the integrator input registers at cycles L+2, L+4, ...,
   // L+512, and the last write of a frame is at L+513. A frame is taken or
-  // dropped in the cycle before its first power.
+  // dropped two cycles before its first power, because each integrator
+  // keeps a registered copy of accumulate and phase_on.
   localparam int FRAME_START = (cts_pkg::POWER_LATENCY + 2) % cts_pkg::BLOCK_CYCLES;
   localparam int FRAME_LAG = (cts_pkg::BLOCK_CYCLES - FRAME_START) % cts_pkg::BLOCK_CYCLES;
 
@@ -73,8 +74,8 @@ module cts_readout (
 
   // frame timing
   assign frame_offset = cycle + 10'(FRAME_LAG);
-  assign frame_start = frame_offset == 10'd1023;
-  assign frame_end = frame_offset == 10'd511;
+  assign frame_start = frame_offset == 10'd1022;
+  assign frame_end = frame_offset == 10'd510;
   assign in_window = ~frame_offset[9];
 
   // blocks since the start, saturating at 5

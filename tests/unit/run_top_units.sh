@@ -28,7 +28,7 @@ common() {
 top_files() {
   for unit in cts_clock_mux cts_reset_sync cts_clock_control cts_axi_slave cts_registers cts_tables \
     cts_broadcast cts_broadcast_stage cts_sysref_capture cts_sysref cts_sequencer_flags \
-    cts_integrator cts_readout cts_passthrough_stage bissau_cts; do
+    cts_integrator cts_readout cts_stream_buffer cts_passthrough_stage bissau_cts; do
     echo "$root/rtl/$unit.sv"
   done
   echo "$root/tests/unit/cts_lane_stub.sv"
