@@ -5,6 +5,10 @@ EQUIV_TOOL := eqcheck
 
 SYNTH_EFFORT ?= medium
 
+# the simulator command for the test scripts, which take -f, --top and plusargs
+SIM ?= $(SIM_TOOL) sim --threads 2
+export SIM
+
 # synthesis of one level: $(call run_synth,LOG)
 run_synth = $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1
 
