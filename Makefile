@@ -132,3 +132,5 @@ clean:
 	rm -rf $(B)
 
 -include ci.mk
+
+include flow/back.mk

@@ -62,10 +62,18 @@ proc write_summary {path {clocks {}}} {
     set slowest [expr {max($slowest, [get_property $pin slew_max])}]
   }
   puts $handle [format "%-28s %.1f" clock_pin_slew_ps $slowest]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
   set cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    incr cells [expr {[[$inst getMaster] getType] eq "CORE"}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+      incr cells
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
   }
   puts $handle [format "%-28s %d" cells $cells]
+  puts $handle [format "%-28s %.1f" cell_area_um2 $cell_area]
   close $handle
 }
