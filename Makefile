@@ -31,8 +31,9 @@ cts_lane_BLACK_BOXES :=
 bissau_cts_MACROS := fakeram_256x64
 bissau_cts_BLACK_BOXES := cts_lane
 BLACK_BOXES := $($(LEVEL)_BLACK_BOXES)
-BLOCK_LEFS := $(foreach block,$(BLACK_BOXES),build/$(block)/$(block).lef)
-BLOCK_LIBS := $(foreach block,$(BLACK_BOXES),build/$(block)/$(block)_slow.lib)
+# a hardened block is read from the views of its finished layout
+BLOCK_LEFS := $(foreach block,$(BLACK_BOXES),build/$(block)/views/$(block).lef)
+BLOCK_LIBS := $(foreach block,$(BLACK_BOXES),build/$(block)/views/$(block)_slow.lib)
 MACRO_LEFS := $(foreach macro,$($(LEVEL)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
 MACRO_LIBS := $(foreach macro,$($(LEVEL)_MACROS),$(LIB_DIR)/$(macro).lib) $(BLOCK_LIBS)
 KEEP_MODULES := cts_sync cts_reset_sync cts_clock_gate cts_clock_mux
@@ -121,8 +122,11 @@ $(B)/$(LEVEL).lef: $(B)/6_abstract.sum
 
 # a hardened block is brought up to date by its own make
 $(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
-	$(MAKE) --no-print-directory abstract LEVEL=$(notdir $(@D)) \
-	  SETTINGS=flow/$(notdir $(@D)).tcl SDC_FILE=constraints/$(notdir $(@D))_func.sdc
+	$(MAKE) --no-print-directory views gds LEVEL=$(notdir $(patsubst %/,%,$(dir $(@D)))) \
+	  SETTINGS=flow/$(notdir $(patsubst %/,%,$(dir $(@D)))).tcl \
+	  SDC_FILE=constraints/$(notdir $(patsubst %/,%,$(dir $(@D))))_func.sdc \
+	  SHIFT_SDC_FILE=constraints/$(notdir $(patsubst %/,%,$(dir $(@D))))_shift.sdc \
+	  BACK_SETTINGS=flow/$(notdir $(patsubst %/,%,$(dir $(@D))))_back.tcl
 
 doc/images/$(LEVEL)_placed.png: $(B)/5_place.odb flow/picture.tcl
 	@mkdir -p $(@D)

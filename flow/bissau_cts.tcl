@@ -64,8 +64,9 @@ proc place_macros {} {
 }
 
 # register stages fenced near their loads: the broadcast stage just above its lane, the
-# pass-through stages at a third and two thirds of the width, and the sysref capture
-# in the south strip under the centre channel
+# pass-through stages at a third and two thirds of the width, the readout's skid buffer
+# at the east end beside the ro_ ports, and the sysref capture in the south strip
+# under the centre channel
 proc place_groups {} {
   global lane_count south_strip core_bottom core_left core_right macro_halo
   set lane_top [expr {$core_bottom + $south_strip + [microns [[[ord::get_db] findMaster cts_lane] getHeight]]}]
@@ -78,6 +79,9 @@ proc place_groups {} {
     set x [expr {$core_left + $share * ($core_right - $core_left)}]
     lappend regions [list $name [expr {$x - 12}] [expr {$lane_top + $macro_halo}] [expr {$x + 12}] [expr {$lane_top + $macro_halo + 24}]]
   }
+  set east_sram [macro_named u_integrator[expr {$lane_count - 1}].*]
+  lappend regions [list u_ro_buffer [expr {$core_right - 40}] [expr {$lane_top + 2 * $macro_halo + 8}] \
+    $core_right [expr {[microns [[$east_sram getBBox] yMin]] - $macro_halo}]]
   set middle [expr {$lane_count / 2}]
   set channel_left [expr {[lane_left [expr {$middle - 1}]] + [lane_width]}]
   lappend regions [list u_sysref_capture [expr {$channel_left - 4}] $core_bottom \
@@ -119,7 +123,14 @@ proc pin_sides {} {
   set west [microns [[[macro_named u_lane[expr {$middle - 1}]] getBBox] xMax]]
   set east [microns [[[macro_named u_lane$middle] getBBox] xMin]]
   lappend sides [list south sysref $west $east]
-  lappend sides {north {core_clk axi_clk scan_clk core_rst_n axi_rst_n test_mode scan_en scan_in* scan_out* s_axi_* seq_*}}
+
+  # the scan ports of chains 2N and 2N+1 stand above lane N, whose chains close them
+  for {set index 0} {$index < $lane_count} {incr index} {
+    set box [[macro_named u_lane$index] getBBox]
+    set ports [lmap chain [list [expr {2 * $index}] [expr {2 * $index + 1}]] {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]
+    lappend sides [list north [concat {*}$ports] [microns [$box xMin]] [microns [$box xMax]]]
+  }
+  lappend sides {north {core_clk axi_clk scan_clk core_rst_n axi_rst_n test_mode scan_en s_axi_* seq_*}}
   lappend sides {east {ro_* cd_out_*}}
   lappend sides {west {cd_in_*}}
   return $sides
@@ -155,8 +166,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 16
 set sync_first_stage *sync*stage1*
-set scan_bands columns
-set scan_band_width 10.0
+set scan_bands rows
+set scan_band_width 5.4
 
 # chains 2N and 2N+1 close through lane N's two chains
 proc chain_block {chain} {
@@ -166,3 +177,11 @@ proc chain_block {chain} {
 # placement
 set place_density 0.60
 set slvt_limit_pct 32
+
+# cells between the srams of the north strip draw wires across them, where M6 is
+# the only horizontal layer, so the placer weighs routing as well
+set place_routability 1
+
+# the read words of the integrators cross half the strip to the readout, and
+# buffering for length alone leaves them short, so setup is repaired once placed
+set place_setup_margin 10

@@ -11,13 +11,20 @@ set reports $::env(BUILD_DIR)/reports
 # a first placement orders the pins, the second the scan chains
 global_placement -skip_io -density $place_density
 place_block_pins [pin_sides] $pin_hor_layer $pin_ver_layer
-global_placement -timing_driven -density $place_density
+set placement_aims -timing_driven
+if {[info exists place_routability] && $place_routability} {
+  lappend placement_aims -routability_driven
+}
+global_placement {*}$placement_aims -density $place_density
 source flow/scan_stitch.tcl
 
 # every switching port gets its own buffer
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -24,8 +24,10 @@ foreach strap $straps {
     set span [expr {[$core dx] / double([$block getDefUnits]) - 2 * $width - $spacing}]
     set offset [expr {round(fmod($span, $pitch) / 2 * 1000) / 1000.0}]
   }
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
-    -extend_to_boundary
+
+  # only the supply pin layer reaches the die edge, where its straps become the pins
+  set extend [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : ""}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$extend
 }
 foreach connect $grid_connects {
   lassign $connect lower upper cut_pitch

@@ -38,7 +38,7 @@ proc clock_root {iterm} {
 proc lockup_latch {source clock_net location} {
   global block lockup_latch latch_count
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_latch] scan_lockup_$latch_count]
-  set net [odb::dbNet_create $block scan_lockup_$latch_count]
+  set net [odb::dbNet_create $block scan_lockup_${latch_count}_q]
   [$latch findITerm D] connect $source
   [$latch findITerm CLK] connect $clock_net
   [$latch findITerm Q] connect $net
@@ -48,61 +48,117 @@ proc lockup_latch {source clock_net location} {
   return $net
 }
 
-# flops by clock root, then along bands that alternate in direction
+# a point as {along across}: along the scan bands, and across them
+proc band_position {x y} {
+  global scan_bands
+  expr {$scan_bands eq "columns" ? [list $y $x] : [list $x $y]}
+}
+
+proc port_position {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  band_position [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# flops band by band, moving away from a reference across the bands, or with
+# approach set, towards it. each band runs the other way from the one before, and
+# forward is the direction of the first band, or with finish set, of the last
+proc band_order {members reference approach forward {finish 0}} {
+  global band
+  set bands {}
+  foreach member $members {
+    dict lappend bands [expr {[lindex $member 3] / $band}] $member
+  }
+  set keys [lsort -real -index 1 [lmap key [dict keys $bands] {
+    list $key [expr {abs(($key + 0.5) * $band - $reference)}]
+  }]]
+  set keys [lmap key $keys {lindex $key 0}]
+  if {$approach} {
+    set keys [lreverse $keys]
+  }
+  if {$finish} {
+    set forward [expr {$forward ^ (([llength $keys] - 1) % 2)}]
+  }
+  set ordered {}
+  foreach key $keys {
+    set row [lsort -integer -index 2 [dict get $bands $key]]
+    lappend ordered {*}[expr {$forward ? $row : [lreverse $row]}]
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+# flops of every clock root, as {root flop along across}
 set band [expr {round($scan_band_width * $dbu)}]
-set domains {}
+set flops {}
+set domain_sizes {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
     continue
   }
-  lassign [$inst getLocation] x y
-  if {$scan_bands eq "columns"} {
-    lassign [list $y $x] x y
-  }
-  set index [expr {$y / $band}]
-  set key [expr {$index % 2 ? -$x : $x}]
-  dict lappend domains [clock_root [$inst findITerm CLK]] [list $index $key $inst]
+  set root [clock_root [$inst findITerm CLK]]
+  lappend flops [list $root $inst {*}[band_position {*}[$inst getLocation]]]
+  dict incr domain_sizes $root
 }
-set ordered_domains [lsort -command {apply {{a b} {
-  expr {[llength [dict get $::domains $b]] - [llength [dict get $::domains $a]]}
-}}} [dict keys $domains]]
-# each domain after the first runs from the end nearer to where the last one stopped
-proc distance {first second} {
-  lassign [$first getLocation] x0 y0
-  lassign [$second getLocation] x1 y1
-  expr {abs($x1 - $x0) + abs($y1 - $y0)}
-}
-set flops {}
-foreach domain $ordered_domains {
-  set sorted [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $domain]]] {
-    lindex $entry 2
-  }]
-  if {[llength $flops] > 0} {
-    set last [lindex $flops end 1]
-    if {[distance $last [lindex $sorted end]] < [distance $last [lindex $sorted 0]]} {
-      set sorted [lreverse $sorted]
-    }
-  }
-  lappend flops {*}[lmap flop $sorted {list $domain $flop}]
-}
+set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_sizes] 0]
 
-# chains of equal length, each closed by a block's own chain where the level has one.
-# The largest clock domain comes first, so that a chain enters a block on its main clock.
+# each chain takes an equal share of the flops in order along the bands, so that
+# chains and the blocks that close them follow each other across the level
 set flop_count [llength $flops]
+set flops [lsort -integer -index 2 $flops]
 set chain_length [expr {($flop_count + $scan_chains - 1) / $scan_chains}]
 set latch_count 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  set main [lmap member $members {expr {[lindex $member 0] eq $main_domain ? $member : [continue]}}]
+  set others [lmap member $members {expr {[lindex $member 0] ne $main_domain ? $member : [continue]}}]
+  set centre [mean [lmap member $members {lindex $member 3}]]
+  lassign [port_position "$scan_in_port\[$chain\]"] entry_along entry_across
+  set hard_block ""
+  if {[info procs chain_block] ne ""} {
+    lassign [chain_block $chain] block_name scan_in_pin scan_out_pin
+    set hard_block [$block findInst $block_name]
+    lassign [[$hard_block findITerm $scan_in_pin] getAvgXY] found x y
+    lassign [band_position $x $y] exit_along exit_across
+  } else {
+    lassign [port_position "$scan_out_port\[$chain\]"] exit_along exit_across
+  }
+
+  # a chain that returns to the edge it entered from runs out on one half of its
+  # main clock's flops and back on the other, with the other clocks at the turn.
+  # any other chain closes in on its exit from the farthest band. either way it
+  # ends on the main clock, beside its exit
+  if {$hard_block eq "" && ($entry_across > $centre) == ($exit_across > $centre)} {
+    set main [lsort -integer -index 2 $main]
+    set half [expr {[llength $main] / 2}]
+    set legs [list [lrange $main 0 [expr {$half - 1}]] [lrange $main $half end]]
+    if {$exit_along < [lindex $main $half 2]} {
+      set legs [lreverse $legs]
+    }
+    lassign $legs out back
+    set ordered [concat \
+      [band_order $out $entry_across 0 [expr {$entry_along < [mean [lmap member $out {lindex $member 2}]]}]] \
+      [band_order $others $entry_across 0 1] \
+      [band_order $back $exit_across 1 [expr {$exit_along > [mean [lmap member $back {lindex $member 2}]]}] 1]]
+  } else {
+    set ordered [concat \
+      [band_order $others $exit_across 1 [expr {$entry_along < [mean [lmap member $others {lindex $member 2}]]}]] \
+      [band_order $main $exit_across 1 [expr {$exit_along > [mean [lmap member $main {lindex $member 2}]]}] 1]]
+  }
 
   # a chain never ends on the first stage of a synchronizer
-  set last [lindex $members end 1]
-  if {[string match $sync_first_stage [$last getName]] && [llength $members] > 1} {
-    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  set last [lindex $ordered end 1]
+  if {[string match $sync_first_stage [$last getName]] && [llength $ordered] > 1} {
+    set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
   }
 
   set source [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   set previous_domain ""
-  foreach member $members {
+  foreach member $ordered {
     lassign $member domain flop
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       lassign [$previous_flop getLocation] x0 y0
@@ -120,11 +176,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_flop $flop
   }
 
-  if {[info procs chain_block] ne ""} {
-    lassign [chain_block $chain] block_name scan_in_pin scan_out_pin
-    set hard_block [$block findInst $block_name]
-    set source [lockup_latch $source [[$previous_flop findITerm CLK] getNet] [$previous_flop getLocation]]
+  # the latch into a block stands at the block's pin, because it passes the bit
+  # on the falling edge and leaves only half a cycle for the wire beyond it
+  if {$hard_block ne ""} {
     set block_in [$hard_block findITerm $scan_in_pin]
+    lassign [$block_in getAvgXY] found x y
+    set source [lockup_latch $source [[$previous_flop findITerm CLK] getNet] [list [expr {round($x)}] [expr {round($y)}]]]
     $block_in disconnect
     $block_in connect $source
     set block_out [$hard_block findITerm $scan_out_pin]
@@ -138,7 +195,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set port [$block findBTerm "$scan_out_port\[$chain\]"]
   $port disconnect
   $port connect $source
-  puts "scan: chain $chain holds [llength $members] flops"
+  puts "scan: chain $chain holds [llength $ordered] flops"
 }
 
 # tie cells left without loads
@@ -161,4 +218,4 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "scan: $flop_count flops in $scan_chains chains, $latch_count lockup latches, [dict size $domains] clock roots"
+puts "scan: $flop_count flops in $scan_chains chains, $latch_count lockup latches, [dict size $domain_sizes] clock roots"

@@ -119,6 +119,86 @@ the router has run.
      -
      - 10,697
      - 1,422.4
+   * - top_place_4
+     - ``bissau_cts``
+     - placement
+     - -39.9
+     - -45.5
+     - 16.9
+     -
+     -
+     - 11,452
+     - 1,551.0
+   * - top_place_5
+     - ``bissau_cts``
+     - placement
+     - 58.9
+     - 0
+     - 16.8
+     -
+     -
+     - 10,773
+     - 1,476.6
+   * - top_place_6
+     - ``bissau_cts``
+     - placement
+     - 17.7
+     - 0
+     - 23.4
+     -
+     -
+     - 10,785
+     - 1,468.2
+   * - top_place_7
+     - ``bissau_cts``
+     - placement
+     - 49.8
+     - 0
+     - 23.6
+     -
+     -
+     - 10,876
+     - 1,484.3
+   * - top_back_1
+     - ``bissau_cts``
+     - GDS
+     - 34.9
+     - 0
+     - 30.9
+     - 494
+     - 0
+     - 14,903
+     - 1,877.7
+   * - top_place_8
+     - ``bissau_cts``
+     - placement
+     - 51.8
+     - 0
+     - 28.6
+     -
+     -
+     - 10,746
+     - 1,473.9
+   * - top_back_2
+     - ``bissau_cts``
+     - GDS
+     - 9.8
+     - 0
+     - 30.9
+     - 0
+     - 0
+     - 15,170
+     - 1,884.9
+   * - top_place_9
+     - ``bissau_cts``
+     - placement
+     - 8.7
+     - 0
+     - 16.1
+     -
+     -
+     - 10,810
+     - 1,479.1
 
 Records
 -------
@@ -128,3 +208,10 @@ Records
 - ``lane_place_6.rst``: margin in synthesis for the FFT adders
 - ``top_place_2.rst``: register stages held in place, and the long paths
   of the top's RTL
+- ``top_place_4.rst``: scan chains that end beside their exits
+- ``top_place_5.rst``: setup repair after the top's placement
+- ``top_place_6.rst``: the floorplan held to the plan
+- ``top_back_1.rst``: the top from clock tree to GDS, placed against the
+  lane's routed views (top_place_7)
+- ``top_back_2.rst``: global routing over the north strip's SRAMs, and the
+  top to GDS on the lane's final views (top_place_8)

@@ -497,14 +497,17 @@ def check_chains(report, level, target, design, lef):
                 if pin != f"scan_out[{index}]":
                     faults.append(f"chain {index} ends at {pin}")
                 break
-            if owner in on_chain:
+            # a hardened block carries two chains, one through each scan pin pair
+            block_pin = f"{owner}/{pin}"
+            if owner in on_chain or block_pin in on_chain:
                 faults.append(f"chain {index} meets {owner} a second time")
                 break
-            on_chain.add(owner)
             if lef[masters[owner]]["class"].startswith("BLOCK"):
-                blocks.append(f"{owner}/{pin}")
+                on_chain.add(block_pin)
+                blocks.append(block_pin)
                 net = at_pin.get((owner, pin.replace("scan_in", "scan_out")))
             else:
+                on_chain.add(owner)
                 length += 1
                 last = owner
                 net = at_pin.get((owner, "QN")) or at_pin.get((owner, "Q"))

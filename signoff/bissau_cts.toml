@@ -19,9 +19,9 @@ sdc = ["constraints/port_drivers.sdc", "constraints/bissau_cts_shift.sdc"]
 
 [[macro]]
 name = "cts_lane"
-lef = "build/cts_lane/cts_lane.lef"
+lef = "build/cts_lane/views/cts_lane.lef"
 gds = "build/cts_lane/final.gds"
-lib = { slow = "build/cts_lane/cts_lane_slow.lib", typical = "build/cts_lane/cts_lane_typical.lib", fast = "build/cts_lane/cts_lane_fast.lib" }
+lib = { slow = "build/cts_lane/views/cts_lane_slow.lib", typical = "build/cts_lane/views/cts_lane_typ.lib", fast = "build/cts_lane/views/cts_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

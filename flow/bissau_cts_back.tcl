@@ -1,0 +1,38 @@
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_port_buffer BUFx6f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_sink_slew 55
+
+# the tree reaches each lane pin early by the lane's own latency from its timing
+# view, so the bound is the top's share of the block skew, not the whole 100 ps
+set clock_max_skew 40
+
+# test clock muxes beside their functional clock pins, and each rx_clk port
+# buffered in the south strip with no tree at the top, since each lane builds its own
+set clock_root_cells {
+  {u_clock_control.u_core_mux/* core_clk}
+  {u_clock_control.u_axi_mux/* axi_clk}
+}
+for {set index 0} {$index < $lane_count} {incr index} {
+  lappend clock_root_cells [list {} rx_clk$index]
+}
+
+# timing repair after the tree and at global route
+set setup_margin 10
+set hold_margin 10
+
+# global route
+set route_slack_floor -30
+
+# wires that cross the srams of the north strip have M6 alone, and holding back
+# more than a twentieth of it left gcell edges over capacity beside them
+set route_layer_adjustment 0.05
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# eco on the routed layout
+set eco_setup_margin 0
+set eco_hold_margin 5
