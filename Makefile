@@ -138,3 +138,4 @@ clean:
 -include ci.mk
 
 include flow/back.mk
+-include signoff.mk

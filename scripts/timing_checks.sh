@@ -22,7 +22,7 @@ wants() { [[ " ${checks[*]} " == *" $1 "* ]]; }
 timer=${TIMER:-$(sed -n 's/^LAYOUT_TOOL *:= *//p' tools/tools.mk)}
 timer=${timer:-sta}
 threads=${THREADS:-2}
-work=${TIMING_WORK:-/var/cache/bissau/work/timing}
+work=${TIMING_WORK:-build/timing}
 kit=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 signoff_dir=${SIGNOFF_DIR:-build/signoff}
 mkdir -p "$work"
@@ -57,7 +57,7 @@ if [ $estimate = 1 ]; then
     def=${!def_var:-build/$level/5_place.def}
     lefs="$kit/lef/asap7_tech_1x_201209.lef $(ls "$kit"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)"
     lefs="$lefs $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeregfile_64x64.lef"
-    [ $level = bissau_cts ] && lefs="$lefs $kit/lef/fakeram_256x64.lef ${CTS_LANE_LEF:-build/cts_lane/cts_lane.lef}"
+    [ $level = bissau_cts ] && lefs="$lefs $kit/lef/fakeram_256x64.lef ${CTS_LANE_LEF:-build/cts_lane/views/cts_lane.lef}"
     for file in $def $lefs; do
       [ -f "$file" ] || { echo "missing: $file" >&2; exit 1; }
     done

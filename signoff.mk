@@ -1,0 +1,54 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+# every level from a clean checkout to GDS, the sign-off command on each, then
+# the project's own checks; every step runs and the tally decides
+SIGNOFF_STEPS := \
+  layout:cts_lane \
+  command:cts_lane \
+  layout:bissau_cts \
+  command:bissau_cts \
+  scan_shift:cts_lane \
+  scan_shift:bissau_cts \
+  timing_checks:all \
+  reset_check:all \
+  deskew:all \
+  slvt:cts_lane \
+  slvt:bissau_cts \
+  utilization:cts_lane
+
+.PHONY: signoff signoff-step
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS \
+	    $(MAKE) --no-print-directory signoff-step STEP=$${step%%:*} LEVEL=$${step#*:}; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-step:
+ifeq ($(STEP),layout)
+	$(MAKE) --no-print-directory views gds picture routed_picture LEVEL=$(LEVEL)
+else ifeq ($(STEP),command)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+else ifeq ($(STEP),scan_shift)
+	BUILD_DIR=build/$(LEVEL) scripts/scan_shift.sh build/$(LEVEL)/final.v \
+	  $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v)
+else ifeq ($(STEP),timing_checks)
+	scripts/timing_checks.sh clock gray flat
+else ifeq ($(STEP),reset_check)
+	BUILD_DIR=build/reset scripts/reset_check.sh
+else ifeq ($(STEP),deskew)
+	BUILD_DIR=build/deskew scripts/run_deskew.sh
+else ifeq ($(STEP),slvt)
+	$(PYTHON) scripts/slvt_share.py build/$(LEVEL)/final.v
+else ifeq ($(STEP),utilization)
+	$(PYTHON) scripts/utilization.py build/$(LEVEL)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
+endif
