@@ -69,6 +69,7 @@
       "rtl/cts_sp_ram_256x64.sv",
       "rtl/cts_passthrough_stage.sv",
       "rtl/cts_readout.sv",
+      "rtl/cts_stream_buffer.sv",
       "rtl/cts_integrator.sv",
       "rtl/cts_sequencer_flags.sv",
       "rtl/cts_broadcast_stage.sv",
@@ -101,7 +102,9 @@
       "+test=sequencer",
       "+test=sysref",
       "+test=rejoin",
-      "+test=random_start"
+      "+test=links",
+      "+test=random_start +seed=1",
+      "+test=random_start +seed=2"
     ],
     "instance": "dut.u_lane0"
   },
