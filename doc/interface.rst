@@ -230,7 +230,9 @@ the cycle in which ``bc_block`` is high at the pin.
    * - ``bc_link``
      - in
      - 1
-     - 1 while links may run: ``SYNC~`` is held asserted while it is 0
+     - 1 while links may run: ``SYNC~`` is held asserted while it is 0. It
+       rises 1,024 cycles after each multiframe clock alignment, so always at
+       one phase of the multiframe clock
    * - ``cfg_enable``
      - in
      - 1
@@ -277,8 +279,11 @@ The receiver finds it from the K28.5 comma. Within a character, line bits are
 in the order a, b, c, d, e, i, f, g, h, j.
 
 The receiver asserts ``SYNC~`` while it is not in code group
-synchronization, and deasserts it once it has seen four consecutive K28.5
-characters, ``bc_link`` is 1 and the lane is enabled. It then expects the
+synchronization, and for at least 64 core cycles each time. It deasserts it
+once it has seen four consecutive K28.5 characters, ``bc_link`` is 1 and the
+lane is enabled, and then only at the multiframe phase at which ``bc_link``
+rose, so that a lane rejoining after a lone link reset deasserts ``SYNC~`` at
+the same phase as all lanes did after SYSREF. It then expects the
 four ILAS multiframes, each starting with K28.0 and ending with K28.3, the
 second with K28.4 as its second character. The first data multiframe
 follows. In the data phase K28.7 at the end of a frame and K28.3 at the end
@@ -569,7 +574,9 @@ SYSREF and multiframe clock
 
 After a core reset the multiframe clock is unaligned. The first SYSREF rising
 edge aligns it, and ``bc_release``, ``bc_block`` and ``SYNC~`` deassertion
-wait for that edge. Each later edge is counted. An edge at another phase is
+wait for that edge. ``bc_link`` then stays low for 1,024 cycles, so that
+every lane has finished code group synchronization when it rises and all
+lanes deassert ``SYNC~`` in one cycle. Each later edge is counted. An edge at another phase is
 counted separately and, while running, sets ``ERROR`` bit 16 and is not
 followed. While stopped, an edge at a new phase is adopted: the multiframe
 clock moves, and ``bc_link`` is held low for 1,024 cycles so that every lane

@@ -219,6 +219,30 @@ module cts_lane_link (
 
   assign sync_allowed = cfg_enable && bc_link && cgs_done;
 
+  // bc_link rises at one phase of the multiframe clock, after SYSREF and after
+  // a relink alike. SYNC~ rises only at that phase, so that after a lone link
+  // reset every transmitter starts its ILAS on the same multiframe boundary
+  // as after SYSREF.
+  logic       link_previous;
+  logic [6:0] multiframe_phase;
+  logic       sync_phase;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      link_previous <= 1'b0;
+      multiframe_phase <= 7'd0;
+    end else begin
+      link_previous <= bc_link;
+      if (bc_link && !link_previous) begin
+        multiframe_phase <= 7'd1;
+      end else begin
+        multiframe_phase <= multiframe_phase + 7'd1;
+      end
+    end
+  end
+
+  assign sync_phase = (bc_link && !link_previous) || (multiframe_phase == 7'd0);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rx_sync_n <= 1'b0;
@@ -226,7 +250,7 @@ module cts_lane_link (
     end else if (!rx_sync_n) begin
       if (sync_hold_count != 6'(SYNC_HOLD - 1)) begin
         sync_hold_count <= sync_hold_count + 6'd1;
-      end else if (sync_allowed) begin
+      end else if (sync_allowed && sync_phase) begin
         rx_sync_n <= 1'b1;
       end
     end else if (!sync_allowed) begin

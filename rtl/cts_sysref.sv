@@ -89,12 +89,14 @@ module cts_sysref (
     end
   end
 
-  // relink after a new phase is adopted
+  // Links are held down for 1,024 cycles after every phase is adopted, the
+  // first one after reset included. Every lane then finishes code group
+  // synchronization before bc_link rises, and all deassert SYNC~ together.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       relinking <= 1'b0;
       relink_count <= 10'd0;
-    end else if (new_phase & ~run) begin
+    end else if (adopt) begin
       relinking <= 1'b1;
       relink_count <= 10'd0;
     end else if (relinking) begin

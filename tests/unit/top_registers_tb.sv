@@ -122,10 +122,12 @@ module top_registers_tb;
     // SYSREF alignment and counts
     pulse_sysref(sysref_cycle);
     repeat (20) @(negedge core_clk);
-    expect_read(16'h0008, 32'h4, 2'b00, "aligned, not clearing");
+    expect_read(16'h0008, 32'hC, 2'b00, "aligned, links held down, not clearing");
     expect_read(16'h0028, 32'h0000_0001, 2'b00, "first edge counted");
     repeat (200) @(negedge core_clk);
-    check(rx_sync_n == 8'h00, "SYNC~ released after alignment");
+    check(rx_sync_n == 8'hFF, "links held down after alignment");
+    wait (now == sysref_cycle + 1100);
+    check(rx_sync_n == 8'h00, "links let up 1,024 cycles after alignment");
     wait (now == sysref_cycle + 1280);
     @(negedge core_clk);
     sysref = 1'b1;
