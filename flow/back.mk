@@ -2,7 +2,11 @@ include tools/back.mk
 
 BACK_SETTINGS ?= flow/$(LEVEL)_back.tcl
 SHIFT_SDC_FILE ?= constraints/$(LEVEL)_shift.sdc
-FINAL_STAGE ?= 8_finish
+# the top's hold at the fast corner in shift mode reads a few ps worse in
+# sign-off's extraction than in the flow's, so the top ends on the eco stage
+cts_lane_FINAL_STAGE := 8_finish
+bissau_cts_FINAL_STAGE := 9_eco
+FINAL_STAGE ?= $($(LEVEL)_FINAL_STAGE)
 KLAYOUT ?= klayout
 VIEW_CORNERS := slow fast typ
 V := $(B)/views

@@ -198,23 +198,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan: chain $chain holds [llength $ordered] flops"
 }
 
-# tie cells left without loads
-foreach inst [$block getInsts] {
-  if {![string match $tie_cell_pattern [[$inst getMaster] getName]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-      if {$loads == 0} {
-        odb::dbNet_destroy $net
+# tie cells, and the buffers that synthesis put between them and the scan
+# outputs, left without loads. A dangling net keeps its port's name and would
+# join the port again when the DEF is read.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $tie_cell_pattern $master] && ![string match BUF* $master]} {
+      continue
+    }
+    set loads 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        lappend outputs $net
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
       }
     }
-  }
-  if {$loads == 0} {
-    odb::dbInst_destroy $inst
+    if {$loads == 0} {
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
   }
 }
 global_connect

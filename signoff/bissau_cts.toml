@@ -46,13 +46,18 @@ from = ["rx_rst_n*"]
 reason = "each link reset goes through a buffer to its lane, whose own sign-off checks the reset synchronizer inside"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out and the lanes' scan_in low, and the stitched chains drive the lanes' scan_in from lockup latches, which the lanes read only while scan_en is 1"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers and tables are 32 bits wide at word-aligned addresses, so the byte address bits below the word are not decoded"
 
 [[allow]]
 what = "latch"
