@@ -301,7 +301,10 @@ common slot, from entry 0 at each ``bc_release``. A lane starts reading at
 the first ``bc_release`` at which its first entry is written and
 synchronized, and ``st_running`` rises. An underflow or an overflow gives an
 ``st_eb_error`` pulse and stops the lane, which starts again at a later
-``bc_release``.
+``bc_release``. An underflow is a read slot that finds no entry written. An
+overflow is flagged on the write side when the buffer holds 32 entries as
+seen through the synchronized read pointer, so it can be flagged up to three
+entries before an unread entry would be overwritten, never after.
 
 The release delay (register ``RELEASE_DELAY``) is chosen so that at
 ``bc_release`` the latest lane has written and synchronized its first entry
@@ -446,7 +449,7 @@ unmapped address return 0 with SLVERR.
    * - 0x0020
      - ``LINK_STATUS``
      - RO
-     -
+     - 0
      - bits 7:0 link up, bits 15:8 lane running, one bit per lane
    * - 0x0024
      - ``ERROR``
