@@ -8,10 +8,11 @@ document. Findings C1 to C5 come from a later review of the interface
 document and are fixed there. The testbench runs named below are in ``tb/``
 and are selected with ``+test=NAME``.
 
-None of the testbench runs, sign-off checks or project scripts named here has
-run yet. The reference model in ``model/`` passes its own tests, including
-the two-bin inverse case of R7, and the FFT vectors in ``tests/cases/`` are
-generated from it.
+The testbench runs named below pass on the RTL, each under the sign-off
+bench check, and the deskew simulation passes 20 of 20 resets on eight
+seeds. Where a run does not check the case in full, the row says so. The
+skew and Gray-pointer scripts have run on the routed lane. Flat timing and
+the block-wide skew wait for the routed top's parasitics from sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +132,10 @@ generated from it.
      - A valid flag travels with each window. The first valid powers leave
        in block 4 after an aligned start and in block 5 after a rejoin within
        block 0.
-     - ``+test=workload`` checking the first valid block after a start, and
-       ``+test=rejoin`` with a link reset in mid-block
+     - the lane unit test (tests/unit) checks the first valid powers in
+       block 4 after a start and block 5 after a rejoin; ``+test=rejoin``
+       checks a rejoined lane's powers against the model. The top-level
+       bench does not yet check the first valid block
    * - C2
      - Following a SYSREF at a new phase after a stop moves the multiframe
        clock under running links, and lanes end up 32 samples apart.
@@ -147,8 +150,8 @@ generated from it.
      - moderate
      - Every start clears the integrators and the period count, after any
        drain in progress has finished.
-     - ``+test=readout`` with a stop in mid-period and in mid-drain, then a
-       start, checking period 0 and sums from zero
+     - ``+test=clear`` with a stop in mid-period then a start, checking
+       sums from zero, and ``+test=readout`` with a stop during a drain
    * - C4
      - ``seq_phase`` and ``seq_blank`` are used without the delay of the
        samples, so windows are classified by the wrong blocks.
@@ -166,3 +169,16 @@ generated from it.
        accepts a new access.
      - ``+test=resets`` with each reset alone during an access, and
        ``+test=axi`` with an access in the first cycle after each reset
+   * - C6
+     - Found by the deskew simulation. After a lone link reset a lane
+       deasserted ``SYNC~`` at any multiframe phase, and after a core reset
+       a lane could finish code group synchronization after ``bc_link``
+       rose. Its transmitter then started ILAS a multiframe later, and the
+       lane started reading a release after the others (1 to 5 of 20 resets
+       on most seeds).
+     - serious
+     - ``bc_link`` rises 1,024 cycles after every alignment, and a lane
+       deasserts ``SYNC~`` only at the multiframe phase at which ``bc_link``
+       rose.
+     - deskew simulation (scripts/run_deskew.sh), 20 of 20 resets on seeds
+       1 to 8 and 11
