@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 LEVEL ?= cts_lane
 CI_FILES ?= -f Makefile
 CI_MAKE := $(MAKE) --no-print-directory $(CI_FILES)

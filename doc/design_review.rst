@@ -180,5 +180,5 @@ the block-wide skew wait for the routed top's parasitics from sign-off.
      - ``bc_link`` rises 1,024 cycles after every alignment, and a lane
        deasserts ``SYNC~`` only at the multiframe phase at which ``bc_link``
        rose.
-     - deskew simulation (scripts/run_deskew.sh), 20 of 20 resets on seeds
-       1 to 8 and 11
+     - deskew simulation (scripts/run_deskew.sh), 20 of 20 resets on seeds 1,
+       2, 3, 5, 6, 7, 8 and 11
