@@ -26,6 +26,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
+# hold repair in the functional mode leaves shift-mode misses on input paths
+# whose scan clock arrives late, so shift mode gets a hold pass of its own
+set_mode shift
+repair_timing -hold -hold_margin $eco_hold_margin
+set_mode func
+
 # only new and resized cells move while the rows are legalized
 set unchanged {}
 foreach inst [$block getInsts] {

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of its time. Slack is the worst
-of all clocks at the slow corner, with ideal clocks before clock tree
-synthesis, and estimated from placement. Overflow and DRC stay empty until
-the router has run.
+of all clocks at the slow corner: with ideal clocks and estimated parasitics
+up to placement, and with the tree and extracted parasitics after routing.
+Hold is the worst over the corners. Overflow and DRC stay empty until the
+router has run.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +200,56 @@ the router has run.
      -
      - 10,810
      - 1,479.1
+   * - cts_lane_back_1
+     - ``cts_lane``
+     - clock tree
+     - 31.8
+     - 0
+     - 10.0
+     - -
+     - -
+     - 28,478
+     - -
+   * - cts_lane_back_2
+     - ``cts_lane``
+     - fill and extraction
+     - 30.4
+     - 0
+     - -28.1 (sign-off, shift FF)
+     - -
+     - 0
+     - 28,622
+     - -
+   * - cts_lane_back_3
+     - ``cts_lane``
+     - fill and extraction
+     - 96.5
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 28,553
+     - 4,489.6
+   * - cts_lane_back_4
+     - ``cts_lane``
+     - eco
+     - 85.9
+     - 0
+     - 20.0
+     - -
+     - 0
+     - 29,988
+     - 4,599.6
+   * - cts_lane_back_5
+     - ``cts_lane``
+     - GDS
+     - 29.6
+     - 0
+     - 9.4
+     - 0
+     - 4 (sign-off)
+     - 28,407
+     - 4,474.7
 
 Records
 -------
@@ -215,3 +266,8 @@ Records
   lane's routed views (top_place_7)
 - ``top_back_2.rst``: global routing over the north strip's SRAMs, and the
   top to GDS on the lane's final views (top_place_8)
+- ``cts_lane_back_1.rst`` to ``cts_lane_back_4.rst``: the lane's clock
+  tree, the link clock mux moved onto its pin, repairs in both modes, and
+  the ECO stage
+- ``cts_lane_back_5.rst``: the lane rebuilt after the SYNC~ change, judged
+  by a whole sign-off run

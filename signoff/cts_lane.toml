@@ -55,6 +55,11 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_link.cgs_done_held", "u_link.data_phase_held"]
+reason = "the link's code group and data phase states, registered on rx_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["*write_gray[*", "*read_gray[*"]
 reason = "Gray-coded pointers of the elastic buffer, each bit through a two-flop synchronizer"
 
