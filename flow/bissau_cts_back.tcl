@@ -26,9 +26,10 @@ set hold_margin 10
 # global route
 set route_slack_floor -30
 
-# wires that cross the srams of the north strip have M6 alone, and holding back
-# more than a twentieth of it left gcell edges over capacity beside them
-set route_layer_adjustment 0.05
+# wires that cross the srams of the north strip have M6 alone. Holding back
+# any share of it left a few gcell edges one or two tracks over the adjusted
+# capacity, though every one had free tracks, so none is held back
+set route_layer_adjustment 0.0
 
 # fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
