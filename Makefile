@@ -91,25 +91,25 @@ $(B)/1_synth.v: $(B)/1_synth.sum
 	$(call run_synth,$(B)/logs/1_synth.log)
 
 $(B)/2_floorplan.sum: $(B)/1_synth.v $(BLOCK_LEFS) FORCE
-	$(call record_sum,$(B)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(BLOCK_LEFS) $(BLOCK_LIBS))
+	$(call record_sum,$(B)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS) $(BLOCK_LEFS) $(BLOCK_LIBS), threads $(THREADS))
 
 $(B)/2_floorplan.odb: $(B)/2_floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(B)/logs/2_floorplan.log)
 
 $(B)/3_power_grid.sum: $(B)/2_floorplan.odb FORCE
-	$(call record_sum,$(B)/2_floorplan.odb flow/power_grid.tcl $(LAYOUT_SCRIPTS))
+	$(call record_sum,$(B)/2_floorplan.odb flow/power_grid.tcl $(LAYOUT_SCRIPTS), threads $(THREADS))
 
 $(B)/3_power_grid.odb: $(B)/3_power_grid.sum
 	$(call run_layout,flow/power_grid.tcl,$(B)/logs/3_power_grid.log)
 
 $(B)/4_scan.sum: $(B)/3_power_grid.odb FORCE
-	$(call record_sum,$(B)/3_power_grid.odb flow/scan.tcl $(LAYOUT_SCRIPTS))
+	$(call record_sum,$(B)/3_power_grid.odb flow/scan.tcl $(LAYOUT_SCRIPTS), threads $(THREADS))
 
 $(B)/4_scan.odb: $(B)/4_scan.sum
 	$(call run_layout,flow/scan.tcl,$(B)/logs/4_scan.log)
 
 $(B)/5_place.sum: $(B)/4_scan.odb FORCE
-	$(call record_sum,$(B)/4_scan.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS))
+	$(call record_sum,$(B)/4_scan.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS), threads $(THREADS))
 
 $(B)/5_place.odb: $(B)/5_place.sum
 	$(call run_layout,flow/place.tcl,$(B)/logs/5_place.log)

@@ -27,25 +27,25 @@ routed_picture: doc/images/$(LEVEL)_routed.png
 BACK_SCRIPTS := $(LAYOUT_SCRIPTS) flow/query.tcl $(SHIFT_SDC_FILE) $(BACK_SETTINGS) $(BACK_HOOK) flow/corners.tcl flow/modes.tcl flow/summary.tcl
 
 $(B)/6_cts.sum: $(B)/5_place.odb FORCE
-	$(call record_sum,$(B)/5_place.odb flow/cts.tcl $(BACK_SCRIPTS))
+	$(call record_sum,$(B)/5_place.odb flow/cts.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/6_cts.odb: $(B)/6_cts.sum
 	$(call run_layout,flow/cts.tcl,$(B)/logs/6_cts.log)
 
 $(B)/7_route.sum: $(B)/6_cts.odb FORCE
-	$(call record_sum,$(B)/6_cts.odb flow/route.tcl $(BACK_SCRIPTS))
+	$(call record_sum,$(B)/6_cts.odb flow/route.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/7_route.odb: $(B)/7_route.sum
 	$(call run_layout,flow/route.tcl,$(B)/logs/7_route.log)
 
 $(B)/8_finish.sum: $(B)/7_route.odb FORCE
-	$(call record_sum,$(B)/7_route.odb flow/finish.tcl $(BACK_SCRIPTS))
+	$(call record_sum,$(B)/7_route.odb flow/finish.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/8_finish.odb: $(B)/8_finish.sum
 	$(call run_layout,flow/finish.tcl,$(B)/logs/8_finish.log)
 
 $(B)/9_eco.sum: $(B)/8_finish.odb FORCE
-	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl $(BACK_SCRIPTS))
+	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/9_eco.odb: $(B)/9_eco.sum
 	$(call run_layout,flow/eco.tcl,$(B)/logs/9_eco.log)
