@@ -184,7 +184,8 @@
       "+test=rejoin",
       "+test=links",
       "+test=random_start +seed=1",
-      "+test=random_start +seed=2"
+      "+test=random_start +seed=2",
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",

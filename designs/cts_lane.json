@@ -104,7 +104,8 @@
       "+test=rejoin",
       "+test=links",
       "+test=random_start +seed=1",
-      "+test=random_start +seed=2"
+      "+test=random_start +seed=2",
+      "+test=buffer"
     ],
     "instance": "dut.u_lane0"
   },

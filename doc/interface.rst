@@ -310,7 +310,15 @@ The release delay (register ``RELEASE_DELAY``) is chosen so that at
 ``bc_release`` the latest lane has written and synchronized its first entry
 and the earliest lane has not wrapped. Up to 16 ``rx_clk`` cycles of
 lane-to-lane skew are absorbed, and all lanes start reading on the same
-core cycle.
+core cycle. With the reset value of 64, the deskew simulation passes when
+the converters' multiframe boundary leads the block's multiframe clock by 41
+to 85 core cycles (measured at that value only).
+
+A lane that has stopped on an elastic buffer error starts again at a later
+release, but its fill is then whatever the link left it. A lane whose
+writer has drifted against the common slot keeps overflowing or
+underflowing until its link is reset (``rx_rst_nN``) or the block is
+relinked.
 
 Block timing
 ------------
