@@ -120,13 +120,15 @@ $(B)/6_abstract.sum: $(B)/5_place.odb FORCE
 $(B)/$(LEVEL).lef: $(B)/6_abstract.sum
 	$(call run_layout,flow/abstract.tcl,$(B)/logs/6_abstract.log)
 
-# a hardened block is brought up to date by its own make
+# a hardened block is brought up to date by its own make, with none of this
+# level's settings, since make passes its variables down
 $(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
 	$(MAKE) --no-print-directory views gds LEVEL=$(notdir $(patsubst %/,%,$(dir $(@D)))) \
 	  SETTINGS=flow/$(notdir $(patsubst %/,%,$(dir $(@D)))).tcl \
 	  SDC_FILE=constraints/$(notdir $(patsubst %/,%,$(dir $(@D))))_func.sdc \
 	  SHIFT_SDC_FILE=constraints/$(notdir $(patsubst %/,%,$(dir $(@D))))_shift.sdc \
-	  BACK_SETTINGS=flow/$(notdir $(patsubst %/,%,$(dir $(@D))))_back.tcl
+	  BACK_SETTINGS=flow/$(notdir $(patsubst %/,%,$(dir $(@D))))_back.tcl \
+	  FINAL_STAGE=$($(notdir $(patsubst %/,%,$(dir $(@D))))_FINAL_STAGE)
 
 doc/images/$(LEVEL)_placed.png: $(B)/5_place.odb flow/picture.tcl
 	@mkdir -p $(@D)

@@ -1,6 +1,6 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 LEVEL ?= cts_lane
 CI_FILES ?= -f Makefile
 CI_MAKE := $(MAKE) --no-print-directory $(CI_FILES)
