@@ -35,5 +35,5 @@ set route_layer_adjustment 0.0
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # eco on the routed layout
-set eco_setup_margin 0
+set eco_setup_margin 10
 set eco_hold_margin 20
