@@ -96,3 +96,10 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit where a scan chain passes from one clock tree to the next"
+
+# lane-level bench. The design's own files, mutated or not, are put ahead of
+# these, so the lane's RTL must not be listed again here
+[[extra_bench]]
+top = "cts_lane_tb"
+files = ["tb/cts_tb_pkg.sv", "tb/clock_source.sv", "tb/jesd_transmitter.sv", "tb/cts_lane_tb.sv"]
+plusargs = ["+test=powers", "+test=code_errors", "+test=resync"]
