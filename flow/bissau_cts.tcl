@@ -142,14 +142,14 @@ set clock_layers M4-M7
 
 # power grid: M6 straps join the lanes' M5 pins, M7 straps are the block's supply pins,
 # and M5 straps over the rows and srams carry the rails up. The M7 straps carry
-# all eight lanes' current from the north and south edges to the middle of the
-# lanes, where 0.288 um straps dropped 3.8%, so they are four times as wide
+# all eight lanes' current from the north and south edges, so they are as wide
+# as the deck allows on M7 (at most 0.64 um)
 set supply_pin_layer M7
 set rail_layers {M1 M2}
 set straps {
   {M5 0.12 0.12 4.32 1.0}
   {M6 0.288 0.096 10.8 2.0}
-  {M7 1.152 0.096 10.8 2.0}
+  {M7 0.544 0.096 10.8 2.0}
 }
 set grid_connects {
   {M1 M2}

@@ -250,6 +250,26 @@ router has run.
      - 4 (sign-off)
      - 28,407
      - 4,474.7
+   * - cts_lane_back_6
+     - ``cts_lane``
+     - sign-off
+     - 35.3
+     - 0
+     - 9.6
+     - 0
+     - 4 (sign-off)
+     - 28,407
+     - 4,474.7
+   * - top_back_3
+     - ``bissau_cts``
+     - sign-off
+     - -2.0
+     - -2.0
+     - 15.0
+     - 0
+     - 106 M7.W.2 (sign-off)
+     - 16,913
+     - 2,010.9
 
 Records
 -------
@@ -271,3 +291,7 @@ Records
   the ECO stage
 - ``cts_lane_back_5.rst``: the lane rebuilt after the SYNC~ change, judged
   by a whole sign-off run
+- ``cts_lane_back_6.rst``: the lane at RTL freeze, judged by a whole
+  sign-off run (open on routing and record)
+- ``top_back_3.rst``: the top at RTL freeze, judged by a whole sign-off run
+  (static drop, one setup miss, M7 width)
