@@ -46,7 +46,10 @@ Skew, insertion and Gray-pointer figures come from
 `scripts/timing_checks.sh clock gray` on the parasitics of those runs; the
 others from the sign-off command. The top's judged layout had M7 straps of
 1.152 um, which broke the deck's 0.64 um width limit; the committed flow now
-draws them 0.544 um wide, and that layout has not been judged yet.
+draws them 0.544 um wide. That layout routes with no router violations in
+the flow's own check and reads -4.8 ps of setup at the slow corner in the
+flow's extraction, on the core_clk to axi_clk paths that the unbalanced
+axi_clk tree shortens; it has not been judged by sign-off yet.
 
 Closed: both levels go from RTL to GDS with `make`. In the lane's whole run
 26 checks pass, timing, clocks, crossings, equivalence, gate-level
