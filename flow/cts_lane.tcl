@@ -41,7 +41,29 @@ proc place_macros {} {
     } else {
       place_on_grid $inst [expr {$core_right - $width}] $y R0
     }
+    block_pin_vias $inst
   }
+}
+
+# The pins are 24 nm squares, 24 nm from the macro's own supply rows, and its M4
+# obstruction stops 0.1 um inside the edge. A V4 via on a pin has an M4 enclosure
+# that reaches into that strip against both, so V4 is blocked over the strip and
+# the router reaches every pin along its M4 track from outside the macro.
+set pin_via_keepout 0.2
+
+proc block_pin_vias {inst} {
+  global pin_via_keepout
+  set block [ord::get_db_block]
+  set depth [expr {round($pin_via_keepout * [$block getDefUnits])}]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] - $depth}]
+    set x1 [$box xMax]
+  } else {
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMin] + $depth}]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer V4] $x0 [$box yMin] $x1 [$box yMax]
 }
 
 # pins
@@ -63,7 +85,7 @@ set clock_layers M4-M5
 set supply_pin_layer M5
 set rail_layers {M1 M2}
 set straps {
-  {M5 0.12 0.12 4.32 centred}
+  {M5 0.216 0.12 4.32 centred}
 }
 set grid_connects {
   {M1 M2}

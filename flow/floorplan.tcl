@@ -39,9 +39,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$db_site getWidth]]
 set row_height [microns [$db_site getHeight]]
+# whole sites and rows inside the outline, so the die never exceeds the plan's outline
 lassign [core_outline $cell_area $macro_area] core_width core_height
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {floor($core_width / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor($core_height / $row_height + 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
