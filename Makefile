@@ -54,7 +54,7 @@ export OUTPUT_NETLIST := $(B)/1_synth.v
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan power_grid scan place ci-place picture abstract clean FORCE
+.PHONY: synth floorplan power_grid scan place ci-place picture abstract ir_estimate clean FORCE
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -133,6 +133,19 @@ $(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
 doc/images/$(LEVEL)_placed.png: $(B)/5_place.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_HEIGHT=$(PICTURE_HEIGHT) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+# static drop of the grid stage, with the macros' and blocks' power from an
+# earlier workload run. The open OpenROAD runs it, since it spreads a block's
+# current over its pins as sign-off does (tools/README.rst)
+IR_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
+IR_BLOCK_MW ?= 43.5
+
+ir_estimate: $(B)/3_power_grid.odb
+	@mkdir -p $(B)/ir_estimate
+	IR_DEF=$(B)/3_power_grid.def IR_POWER=$(IR_POWER) IR_BLOCK_MW=$(IR_BLOCK_MW) IR_BLOCKS="$(BLACK_BOXES)" \
+	  IR_OUT=$(B)/ir_estimate $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/ir_estimate.tcl \
+	  > $(B)/logs/ir_estimate.log 2>&1
+	@grep -E "^(Net|Percentage drop)" $(B)/logs/ir_estimate.log
 
 clean:
 	rm -rf $(B)

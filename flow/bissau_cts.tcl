@@ -64,7 +64,7 @@ proc place_macros {} {
 }
 
 # register stages fenced near their loads: the broadcast stage just above its lane, the
-# pass-through stages at a third and two thirds of the width, the readout's skid buffer
+# pass-through stages a fifth of the width from each edge, the readout's skid buffer
 # at the east end beside the ro_ ports, and the sysref capture in the south strip
 # under the centre channel
 proc place_groups {} {
@@ -75,7 +75,7 @@ proc place_groups {} {
     lappend regions [list u_bc_stage$index [lane_left $index] [expr {$lane_top + $macro_halo}] \
       [expr {[lane_left $index] + [lane_width]}] [expr {$lane_top + $macro_halo + 8}]]
   }
-  foreach {name share} {u_cd_stage1 0.333 u_cd_stage2 0.667} {
+  foreach {name share} {u_cd_stage1 0.2 u_cd_stage2 0.8} {
     set x [expr {$core_left + $share * ($core_right - $core_left)}]
     lappend regions [list $name [expr {$x - 12}] [expr {$lane_top + $macro_halo}] [expr {$x + 12}] [expr {$lane_top + $macro_halo + 24}]]
   }
@@ -140,15 +140,31 @@ proc pin_sides {} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# power grid: M6 straps join the lanes' M5 pins, M7 straps are the block's supply pins,
-# and M5 straps over the rows and srams carry the rails up. The M7 straps carry
-# all eight lanes' current from the north and south edges, so they are as wide
-# as the deck allows on M7 (at most 0.64 um)
+# power grid: M6 straps join the lanes' M5 pins, M7 straps are the block's supply
+# pins, and M5 straps over the rows and srams carry the rails up. A lane's current
+# enters the top at the ends and the middle of its M5 pins. The M6 pairs are set
+# so that a VDD strap lies on the south ends, a pair straddles the middle and a VSS
+# strap lies on the north ends, which needs a pitch that divides half the distance
+# between the two end straps. The plan's power-grid section derives the sizes.
+set m6_pitch_max 5.4
+set lane_pin_end 0.012
+
+proc lane_pin_rows {layer width spacing} {
+  global m6_pitch_max lane_pin_end
+  set lane [macro_named u_lane0]
+  set south_end [expr {[microns [[$lane getBBox] yMin]] + $lane_pin_end}]
+  set half [expr {([microns [[$lane getMaster] getHeight]] - 2 * $lane_pin_end - $width - $spacing) / 2}]
+  set pitch [expr {round($half / ceil($half / $m6_pitch_max) * 1000) / 1000.0}]
+  set core_bottom [microns [[[ord::get_db_block] getCoreArea] yMin]]
+  set offset [expr {round(fmod($south_end - $core_bottom, $pitch) * 1000) / 1000.0}]
+  list $pitch $offset POWER
+}
+
 set supply_pin_layer M7
 set rail_layers {M1 M2}
 set straps {
   {M5 0.12 0.12 4.32 1.0}
-  {M6 0.288 0.096 10.8 2.0}
+  {M6 0.416 0.096 - lane_pin_rows}
   {M7 0.544 0.096 10.8 2.0}
 }
 set grid_connects {

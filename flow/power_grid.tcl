@@ -1,5 +1,6 @@
 source $::env(SETTINGS)
 source flow/platform.tcl
+source flow/query.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/2_floorplan.odb
@@ -19,6 +20,13 @@ foreach layer $rail_layers {
 foreach strap $straps {
   lassign $strap layer width spacing pitch offset
 
+  # straps placed by the level's own rule, for example over a block's supply pins
+  set first {}
+  if {[info procs $offset] ne ""} {
+    lassign [$offset $layer $width $spacing] pitch offset first_net
+    set first [list -starts_with $first_net]
+  }
+
   # a centred set of straps crosses the macros on both long edges alike
   if {$offset eq "centred"} {
     set span [expr {[$core dx] / double([$block getDefUnits]) - 2 * $width - $spacing}]
@@ -27,7 +35,7 @@ foreach strap $straps {
 
   # only the supply pin layer reaches the die edge, where its straps become the pins
   set extend [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : ""}]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$extend
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$first {*}$extend
 }
 foreach connect $grid_connects {
   lassign $connect lower upper cut_pitch
