@@ -37,3 +37,13 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # eco on the routed layout
 set eco_setup_margin 10
 set eco_hold_margin 20
+
+# axi_clk has a short tree of its own, so its functional input to the test mux is
+# delayed to the insertion of the top's core_clk registers, which share paths with
+# it. While shifting, the tree builder balances scan_clk through both muxes itself,
+# and a delay behind the mux put the axi_clk registers 520 ps after the others.
+# The chain is of the tree's own buffers, so that it scales with the tree
+# between the corners
+set clock_balance {
+  {axi_clk core_clk u_clock_control.u_axi_mux/u_mux/A1 BUFx4f_ASAP7_75t_L}
+}

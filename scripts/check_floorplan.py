@@ -45,6 +45,8 @@ TARGETS = {
         "pin_layers": ["M6", "M7"],
         "supply_layer": "M7",
         "chains": 16,
+        "pass_through": {"u_cd_stage1": 0.2, "u_cd_stage2": 0.8},
+        "pass_through_tolerance": 0.03,
     },
 }
 
@@ -390,6 +392,22 @@ def check_layout(report, level, target, design, lef, halo, limits):
             if design["components"][name][1][2] not in ("N", "FN"):
                 faults.append(f"{name} does not keep its link edge south")
         report.item("lanes", faults, f"{len(lanes)} lanes in one row")
+
+    # pass-through stages, each held at its share of the die width from the west edge
+    if "pass_through" in target:
+        faults = []
+        placed = []
+        for stage, share in target["pass_through"].items():
+            centres = [(box[0] + box[2]) / 2 for box in (box_of(design, lef, name) for name, (_, where) in design["components"].items()
+                                                          if where is not None and name.startswith(stage + "."))]
+            if not centres:
+                faults.append(f"no cells of {stage}")
+                continue
+            at = (sum(centres) / len(centres) - die[0]) / (die[2] - die[0])
+            placed.append(f"{stage} at {at:.3f}")
+            if abs(at - share) > target["pass_through_tolerance"]:
+                faults.append(f"{stage} at {at:.3f} of the width, planned {share:.2f}")
+        report.item("pass-through stages", faults, ", ".join(placed))
 
     # pins
     faults = []

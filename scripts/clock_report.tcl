@@ -14,6 +14,7 @@ set lane_skew_limit [setting LANE_SKEW_LIMIT_PS 80]
 set block_skew_limit [setting BLOCK_SKEW_LIMIT_PS 100]
 set rx_skew_limit [setting RX_SKEW_LIMIT_PS 80]
 set insertion_limit [setting INSERTION_LIMIT_PS 600]
+set balance_limit [setting BALANCE_LIMIT_PS 30]
 
 # The path tag names the clock and its source edge, so an inverted branch is
 # still measured from the rising edge.
@@ -86,6 +87,28 @@ proc report_scope {clock scope latencies skew_limit insertion_limit} {
     [format %.1f $low] [format %.1f $high] [format %.1f $skew] $skew_limit $insertion_limit $result] \t]
 }
 
+# axi_clk against the top's own core_clk registers: the difference of the mean
+# insertions is judged, and the two ranges are listed beside it
+proc report_balance {clock reference clock_latencies reference_latencies limit} {
+  global table failed level mode corner
+  if {[dict size $clock_latencies] == 0 || [dict size $reference_latencies] == 0} {
+    puts $table [join [list $level $mode $corner $clock "against $reference" 0 - - - $limit - "FAIL (no sinks)"] \t]
+    incr failed
+    return
+  }
+  set mean [tcl::mathfunc::double [expr [join [dict values $clock_latencies] +]]]
+  set mean [expr {$mean / [dict size $clock_latencies]}]
+  set reference_mean [tcl::mathfunc::double [expr [join [dict values $reference_latencies] +]]]
+  set reference_mean [expr {$reference_mean / [dict size $reference_latencies]}]
+  set difference [expr {$mean - $reference_mean}]
+  set result [expr {abs($difference) > $limit ? "FAIL" : "pass"}]
+  if {$result eq "FAIL"} {
+    incr failed
+  }
+  puts $table [join [list $level $mode $corner $clock "against $reference" [dict size $clock_latencies] \
+    [format %.1f $reference_mean] [format %.1f $mean] [format %.1f $difference] $limit - $result] \t]
+}
+
 proc in_scope {latencies prefix} {
   dict filter $latencies key $prefix*
 }
@@ -109,6 +132,8 @@ if {$level eq "cts_lane"} {
   for {set lane 0} {$lane < 8} {incr lane} {
     report_scope rx_clk$lane u_lane$lane [sink_latencies rx_clk$lane] $rx_skew_limit $insertion_limit
   }
+  set top_core [dict filter $core script {name latency} {expr {![string match u_lane* $name]}}]
+  report_balance axi_clk core_clk [sink_latencies axi_clk] $top_core $balance_limit
 } else {
   # flat design while shifting
   set scan [sink_latencies scan_clk]
