@@ -5,9 +5,12 @@ LEVEL ?= cts_lane
 CI_FILES ?= -f Makefile
 CI_MAKE := $(MAKE) --no-print-directory $(CI_FILES)
 
-# the lane is judged on its placed layout, the top on its synthesized netlist
+# the lane is judged on its placed layout, the top on its synthesized netlist, as
+# the variant whose pending row covers the scan bounds that match no path before
+# the chains are stitched. make signoff judges the top's placed layout in full
 early_input_cts_lane := build/cts_lane/5_place.def
 early_input_bissau_cts := build/bissau_cts/1_synth.v
+early_options_bissau_cts := -D variant=-synth
 
 # step, level and time limit in minutes, in the order they run
 CI_STEPS := \
@@ -46,7 +49,7 @@ ci-signoff:
 
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
 	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL))
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL)) $(early_options_$(LEVEL))
 
 # the top's synthesis reads the lane's timing view, which the flow makes from its placed layout
 ci-top-netlist:

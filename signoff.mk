@@ -7,6 +7,8 @@ SIGNOFF_STEPS := \
   layout:cts_lane \
   command:cts_lane \
   layout:bissau_cts \
+  early:bissau_cts \
+  ir_sources:cts_lane \
   command:bissau_cts \
   scan_shift:cts_lane \
   scan_shift:bissau_cts \
@@ -38,6 +40,10 @@ ifeq ($(STEP),layout)
 	$(MAKE) --no-print-directory views gds picture routed_picture LEVEL=$(LEVEL)
 else ifeq ($(STEP),command)
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+else ifeq ($(STEP),early)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early build/$(LEVEL)/5_place.def --out build/signoff/$(LEVEL).early_place
+else ifeq ($(STEP),ir_sources)
+	$(PYTHON) scripts/lane_ir_sources.py --check build/bissau_cts/3_power_grid.def build/cts_lane/3_power_grid.def signoff/cts_lane.toml
 else ifeq ($(STEP),scan_shift)
 	BUILD_DIR=build/$(LEVEL) scripts/scan_shift.sh build/$(LEVEL)/final.v \
 	  $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v)

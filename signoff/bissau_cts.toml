@@ -1,8 +1,13 @@
 include = "signoff/bissau_cts.limits.toml"
+# CI's early check of the synthesized netlist runs as the variant bissau_cts-synth
+name = "bissau_cts$variant"
 design = "designs/bissau_cts.json"
 
 # axi_clk is core_clk divided by two in the PLL, and the SDC times them together
 related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+variant = ""
 
 [files]
 synth = "build/bissau_cts/1_synth.v"
