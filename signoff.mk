@@ -52,7 +52,7 @@ else ifeq ($(STEP),timing_checks)
 else ifeq ($(STEP),reset_check)
 	BUILD_DIR=build/reset scripts/reset_check.sh
 else ifeq ($(STEP),deskew)
-	BUILD_DIR=build/deskew scripts/run_deskew.sh
+	BUILD_DIR=build/deskew scripts/run_deskew.sh all
 else ifeq ($(STEP),slvt)
 	$(PYTHON) scripts/slvt_share.py build/$(LEVEL)/final.v
 else ifeq ($(STEP),utilization)

@@ -314,6 +314,18 @@ core cycle. With the reset value of 64, the deskew simulation passes when
 the converters' multiframe boundary leads the block's multiframe clock by 41
 to 85 core cycles (measured at that value only).
 
+Skew of more than 16 ``rx_clk`` cycles is not absorbed. A lane whose first
+entry is written and synchronized only after ``bc_release`` starts at the
+next release, 128 core cycles after the other lanes, with a latency one
+multiframe longer and no error. If its buffer is nearly full at that
+release, it flags an overflow instead, and it then gives an ``st_eb_error``
+pulse at every release without ever running. With the reset value of
+``RELEASE_DELAY`` and the converters' multiframe boundary 63 core cycles
+ahead, the deskew simulation sees all lanes start together up to 21 cycles
+of skew, the overflow at 24 cycles and the late start at 27 to 30 cycles.
+At 22, 23, 25 and 26 cycles the outcome depends on the clock phases, and a
+late start at equal latency is also seen there.
+
 A lane that has stopped on an elastic buffer error starts again at a later
 release, but its fill is then whatever the link left it. A lane whose
 writer has drifted against the common slot keeps overflowing or
