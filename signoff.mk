@@ -13,6 +13,7 @@ SIGNOFF_STEPS := \
   scan_shift:cts_lane \
   scan_shift:bissau_cts \
   timing_checks:all \
+  gray_report:cts_lane \
   reset_check:all \
   deskew:all \
   slvt:cts_lane \
@@ -48,7 +49,9 @@ else ifeq ($(STEP),scan_shift)
 	BUILD_DIR=build/$(LEVEL) scripts/scan_shift.sh build/$(LEVEL)/final.v \
 	  $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v)
 else ifeq ($(STEP),timing_checks)
-	scripts/timing_checks.sh clock gray flat
+	scripts/timing_checks.sh clock flat
+else ifeq ($(STEP),gray_report)
+	scripts/gray_report.sh build/$(LEVEL)
 else ifeq ($(STEP),reset_check)
 	BUILD_DIR=build/reset scripts/reset_check.sh
 else ifeq ($(STEP),deskew)

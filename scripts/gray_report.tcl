@@ -1,134 +1,164 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
+proc fail {message} {
+  puts "error: $message"
+  exit 2
 }
 
-set level [setting LEVEL cts_lane]
-set corner [setting CORNER slow]
-
-# targets, in ps
-set spread_limit [setting GRAY_SPREAD_LIMIT_PS 120]
-set delay_limit [setting GRAY_DELAY_LIMIT_PS 700]
-
-proc edge_latency {pin clock side} {
-  set vertex [lindex [$pin vertices] 0]
-  foreach transition {rise fall} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
-    if {$path eq "NULL" || $path eq ""} {
-      continue
-    }
-    if {[regexp {(\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> name] && $name eq $clock} {
-      return [expr {[$path arrival] * 1e12}]
-    }
-  }
-  return ""
+proc tool_report {command} {
+  with_output_to_variable text {uplevel 1 $command}
+  return $text
 }
 
-# Late path from any bit of the pointer to one first-stage D pin. The delay is
-# read from the printed path, from the clock pin to the D pin, because the
-# pointer's max_delay ignores clock latency, and the timers differ in whether the
-# arrivals of such a path still hold it.
-proc bit_timing {sources d_pin} {
-  set ends [find_timing_paths -from $sources -to $d_pin -path_delay max]
-  if {![llength $ends]} {
-    return {}
+# one corner of the routed lane with its own parasitics
+if {[catch {
+  set_thread_count 1
+  foreach library $::env(GRAY_LIBRARIES) {
+    read_liberty $library
   }
-  set end [lindex $ends 0]
-  set clock [get_property [get_property $end startpoint_clock] name]
-  set start [get_cells -of_objects [get_property $end startpoint]]
-  set clock_pin {}
-  foreach pin [get_pins -of_objects $start] {
-    if {[get_property $pin is_register_clock]} {
-      set clock_pin $pin
-    }
+  read_db $::env(GRAY_ODB)
+  foreach sdc $::env(GRAY_SDC) {
+    read_sdc $sdc
   }
-  if {$clock_pin eq ""} {
-    return {}
-  }
-
-  # sta frees the path ends on the next search, so nothing of them is read after this
-  set file [file join [setting REPORT_DIR .] gray_path.txt]
-  report_checks -from $sources -to $d_pin -path_delay max -format full -digits 3 > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set clock_arrival ""
-  set d_arrival ""
-  foreach line [split $text \n] {
-    if {$clock_arrival eq "" && [string first " [get_full_name $clock_pin] (" $line] >= 0} {
-      scan $line "%f %f" increment clock_arrival
-    }
-    if {[string first " [get_full_name $d_pin] (" $line] >= 0} {
-      scan $line "%f %f" increment d_arrival
-      break
-    }
-  }
-
-  set latency [edge_latency $clock_pin $clock max]
-  if {$clock_arrival eq "" || $d_arrival eq "" || $latency eq ""} {
-    return {}
-  }
-  set delay [expr {$d_arrival - $clock_arrival}]
-  list [get_full_name $start] $latency $delay
+  set_propagated_clock [all_clocks]
+  read_spef $::env(GRAY_SPEF)
+} message]} {
+  fail $message
 }
 
-# arrivals are read vertex by vertex, which sta does not bring up to date itself
-sta::find_timing
-
-# the lane alone, or each lane of the flat design
-set lanes {{}}
-if {$level eq "bissau_cts"} {
-  set lanes {u_lane0/ u_lane1/ u_lane2/ u_lane3/ u_lane4/ u_lane5/ u_lane6/ u_lane7/}
+if {![regexp -line {^\s*time\s+1ps\s*$} [tool_report report_units]]} {
+  fail "the timing tool does not report time in ps"
 }
 
-set table [open [file join [setting REPORT_DIR .] gray.tsv] a]
-set failed 0
+# drivers without parasitics, none of which may lie on a pointer path
+set annotation [tool_report {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  fail "parasitic annotation report not understood"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match Found* $line]} {
+    dict set unannotated $line 1
+  }
+}
 
-foreach lane $lanes {
-  foreach pointer {write_gray read_gray} {
-    set sources [get_cells -quiet ${lane}u_link?u_elastic_buffer?$pointer\[*]
-    set d_pins [get_pins -quiet ${lane}u_link?u_elastic_buffer?u_${pointer}_sync/stage1*/D]
-    # each bit from its own register to its own first stage
-    set arrivals {}
-    set delays {}
-    foreach d_pin $d_pins {
-      set timing [bit_timing $sources $d_pin]
-      if {![llength $timing]} {
-        continue
+# launching registers and first synchronizer stages, by bit
+proc bits_of {objects pattern kind pointer} {
+  set bits {}
+  foreach object $objects {
+    set name [get_full_name $object]
+    if {![regexp $pattern $name -> bit]} {
+      fail "$pointer: no bit index in $kind $name"
+    }
+    if {[dict exists $bits $bit]} {
+      fail "$pointer: bit $bit has two ${kind}s, [get_full_name [dict get $bits $bit]] and $name"
+    }
+    dict set bits $bit $object
+  }
+  return $bits
+}
+
+proc expect_width {bits kind pointer width} {
+  set expected {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend expected $bit
+  }
+  set found [lsort -integer [dict keys $bits]]
+  if {$found ne $expected} {
+    fail "$pointer: ${kind}s found for bits {$found}, expected bits 0 to [expr {$width - 1}]"
+  }
+}
+
+set corner $::env(GRAY_CORNER)
+set table [open $::env(GRAY_TABLE) w]
+puts $table [join {corner pointer bit launch_clock capture_clock clock_arrival_ps data_arrival_ps delay_ps} \t]
+
+dict for {pointer width} $::env(GRAY_POINTERS) {
+  set launch [list]
+  foreach cell [get_cells -quiet "*?${pointer}\[*"] {
+    if {[get_property $cell is_sequential]} {
+      lappend launch $cell
+    }
+  }
+  set launch [bits_of $launch "${pointer}\\\[(\\d+)\\\]" register $pointer]
+  set stages [bits_of [get_pins -quiet "*u_${pointer}_sync?stage1\[*/D"] {stage1\[(\d+)\]} "first stage" $pointer]
+  expect_width $launch register $pointer $width
+  expect_width $stages "first stage" $pointer $width
+
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set cell [dict get $launch $bit]
+    set d_pin [dict get $stages $bit]
+    set cell_name [get_full_name $cell]
+    set d_name [get_full_name $d_pin]
+    set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+      fail "$cell_name: [llength $clock_pins] clock pins"
+    }
+    set clock_name [get_full_name [lindex $clock_pins 0]]
+
+    # The pointer's max_delay ignores clock latency, so the printed path starts
+    # at 0 on the clock pin and the latency is read from the pin's own arrival.
+    # Each data edge is reported alone because the worst slack can belong to
+    # the earlier edge when the two setup times differ.
+    set clock_arrival ""
+    set data_arrival ""
+    set delay ""
+    foreach transition {rise fall} {
+      set text [tool_report {report_checks -from $cell -${transition}_to $d_pin -path_delay max -format full -digits 3}]
+      set start ""
+      set edge ""
+      set launch_clock ""
+      set capture_clock ""
+      set clock_time ""
+      set d_time ""
+      set d_direction ""
+      set path_pins {}
+      foreach line [split $text \n] {
+        if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+          continue
+        }
+        if {$launch_clock eq "" && [regexp {\((rising|falling) edge-triggered flip-flop clocked by (\S+)\)} $line -> edge launch_clock]} {
+          continue
+        }
+        if {$capture_clock eq "" && [regexp {edge-triggered flip-flop clocked by (\S+)\)} $line -> capture_clock]} {
+          continue
+        }
+        if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+([\^v])\s+(\S+)\s+\(} $line -> increment time direction pin]} {
+          lappend path_pins $pin
+          if {$pin eq $clock_name} {
+            set clock_time $time
+          }
+          if {$pin eq $d_name} {
+            set d_time $time
+            set d_direction $direction
+          }
+        }
       }
-      lassign $timing start latency delay
-      regexp {\[(\d+)\][^/]*/D$} [get_full_name $d_pin] -> d_bit
-      regexp {\[(\d+)\]} $start -> start_bit
-      if {$d_bit != $start_bit} {
-        continue
+      if {$start ne $cell_name || $clock_time eq "" || $d_time eq "" || $capture_clock eq ""
+          || $d_direction ne [dict get {rise ^ fall v} $transition]} {
+        fail "$pointer bit $bit: $transition path from $cell_name to $d_name not found or not understood:\n$text"
       }
-      lappend arrivals [expr {$latency + $delay}]
-      lappend delays $delay
-    }
+      foreach pin $path_pins {
+        if {[dict exists $unannotated $pin]} {
+          fail "$pointer bit $bit: $pin drives a net without parasitics"
+        }
+      }
 
-    set name [expr {$lane eq "" ? $level : [string trimright $lane /]}]
-    set bits [llength $delays]
-    if {$bits != 6 || [llength $sources] != 6} {
-      puts $table [join [list $corner $name $pointer "$bits of 6" - $spread_limit - $delay_limit "FAIL (bits unmatched)"] \t]
-      incr failed
-      continue
+      set launch_edge [dict get {rising rise falling fall} $edge]
+      set clock_arrival [get_property [lindex $clock_pins 0] arrival_max_$launch_edge]
+      set edge_arrival [get_property $d_pin arrival_max_$transition]
+      set edge_delay [expr {$d_time - $clock_time}]
+      if {abs($edge_arrival - $clock_arrival - $edge_delay) > 0.01} {
+        fail "$pointer bit $bit: D $transition arrival $edge_arrival ps is not the clock arrival $clock_arrival ps plus the path's $edge_delay ps"
+      }
+      if {$delay eq "" || $edge_delay > $delay} {
+        set delay $edge_delay
+        set data_arrival $edge_arrival
+      }
     }
-    # spread of launch latency plus delay, and the longest delay alone
-    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-    set delay [tcl::mathfunc::max {*}$delays]
-    set result pass
-    if {$spread > $spread_limit || $delay > $delay_limit} {
-      set result FAIL
-      incr failed
-    }
-    puts $table [join [list $corner $name $pointer $bits [format %.1f $spread] $spread_limit \
-      [format %.1f $delay] $delay_limit $result] \t]
+    puts $table [join [list $corner $pointer $bit $launch_clock $capture_clock \
+      [format %.3f $clock_arrival] [format %.3f $data_arrival] [format %.3f $delay]] \t]
   }
 }
 
 close $table
-if {$failed} {
-  lappend ::timing_failures gray
-}
+exit 0

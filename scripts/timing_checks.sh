@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/timing_checks.sh [--no-spef] [clock] [gray] [flat]
+# usage: scripts/timing_checks.sh [--no-spef] [clock] [flat]
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -9,11 +9,11 @@ checks=()
 for arg in "$@"; do
   case $arg in
     --no-spef) estimate=1 ;;
-    clock|gray|flat) checks+=("$arg") ;;
-    *) echo "usage: $0 [--no-spef] [clock] [gray] [flat]" >&2; exit 2 ;;
+    clock|flat) checks+=("$arg") ;;
+    *) echo "usage: $0 [--no-spef] [clock] [flat]" >&2; exit 2 ;;
   esac
 done
-[ ${#checks[@]} -gt 0 ] || checks=(clock gray flat)
+[ ${#checks[@]} -gt 0 ] || checks=(clock flat)
 levels=${LEVELS:-cts_lane bissau_cts}
 wants() { [[ " ${checks[*]} " == *" $1 "* ]]; }
 
@@ -22,9 +22,11 @@ wants() { [[ " ${checks[*]} " == *" $1 "* ]]; }
 timer=${TIMER:-$(sed -n 's/^LAYOUT_TOOL *:= *//p' tools/tools.mk)}
 timer=${timer:-sta}
 threads=${THREADS:-2}
+time_limit=${TIMING_TIMEOUT:-1800}
 work=${TIMING_WORK:-build/timing}
 kit=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-signoff_dir=${SIGNOFF_DIR:-build/signoff}
+build=${BUILD:-build}
+signoff_dir=${SIGNOFF_DIR:-}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 reports=$work/reports
@@ -54,10 +56,10 @@ if [ $estimate = 1 ]; then
   echo "ESTIMATE: no figure below can sign anything off."
   for level in $levels; do
     def_var=$(echo "${level}_DEF" | tr a-z A-Z)
-    def=${!def_var:-build/$level/5_place.def}
+    def=${!def_var:-$build/$level/5_place.def}
     lefs="$kit/lef/asap7_tech_1x_201209.lef $(ls "$kit"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)"
     lefs="$lefs $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeregfile_64x64.lef"
-    [ $level = bissau_cts ] && lefs="$lefs $kit/lef/fakeram_256x64.lef ${CTS_LANE_LEF:-build/cts_lane/views/cts_lane.lef}"
+    [ $level = bissau_cts ] && lefs="$lefs $kit/lef/fakeram_256x64.lef ${CTS_LANE_LEF:-$build/cts_lane/views/cts_lane.lef}"
     for file in $def $lefs; do
       [ -f "$file" ] || { echo "missing: $file" >&2; exit 1; }
     done
@@ -76,14 +78,25 @@ EOF
   done
 fi
 
+# The layouts come from the build folder, where final.v is a copy of the last
+# stage's netlist and that stage's SPEF goes with it. With SIGNOFF_DIR they
+# come from the sign-off command's own export and extraction instead.
+final_stage() {
+  sed -n "s/^$1_FINAL_STAGE *:= *//p" flow/back.mk
+}
+
 netlist() {
   local upper
   upper=$(echo "$1" | tr a-z A-Z)
+  local var=${upper}_NETLIST
   if [ $estimate = 1 ]; then
     echo "$work/estimate/$1/estimate.v"
+  elif [ -n "${!var:-}" ]; then
+    echo "${!var}"
+  elif [ -n "$signoff_dir" ]; then
+    echo "$signoff_dir/$1/layout/final.v"
   else
-    local var=${upper}_NETLIST
-    echo "${!var:-$signoff_dir/$1/layout/final.v}"
+    echo "$build/$1/final.v"
   fi
 }
 
@@ -92,19 +105,48 @@ spef() {
   upper=$(echo "$1_SPEF_$2" | tr a-z A-Z)
   if [ $estimate = 1 ]; then
     echo "$work/estimate/$1/estimate.spef"
+  elif [ -n "${!upper:-}" ]; then
+    echo "${!upper}"
+  elif [ -n "$signoff_dir" ]; then
+    echo "$signoff_dir/$1/parasitics/$(corner_name "$2").spef"
   else
-    echo "${!upper:-$signoff_dir/$1/parasitics/$(corner_name "$2").spef}"
+    echo "$build/$1/$(final_stage "$1")_$2.spef"
   fi
 }
 
-# one level, mode and corner per session, as sign-off times them
+lane_view() {
+  local upper
+  upper=$(echo "CTS_LANE_VIEW_$1" | tr a-z A-Z)
+  echo "${!upper:-$build/cts_lane/views/cts_lane_$1.lib}"
+}
+
+# a final.v that is not the last stage's netlist has no SPEF of its own
+stale_netlist() {
+  local upper stage
+  upper=$(echo "$1" | tr a-z A-Z)
+  local var=${upper}_NETLIST
+  [ $estimate = 1 ] || [ -n "${!var:-}" ] || [ -n "$signoff_dir" ] && return 1
+  stage=$(final_stage "$1")
+  [ -z "$stage" ] && { echo "no final stage of $1 in flow/back.mk"; return 0; }
+  [ -f "$build/$1/final.v" ] && [ -f "$build/$1/$stage.v" ] || return 1
+  cmp -s "$build/$1/final.v" "$build/$1/$stage.v" && return 1
+  echo "$build/$1/final.v is not the $stage netlist"
+}
+
+# One level, mode and corner per session, as sign-off times them. The top is
+# timed flat, with every lane's netlist and parasitics, or as bissau_cts:views
+# against the lane's timing view, as its own sign-off sees it. A name after
+# the colon keeps a session apart from the level's other one.
 session() {
-  local level=$1 mode=$2 corner=$3
+  local level=${1%%:*} form="" mode=$2 corner=$3
+  [[ $1 == *:* ]] && form=${1#*:}
   shift 3
-  local name=$level.$mode.$corner
+  local name=$level${form:+_$form}.$mode.$corner
   local script=$work/$name.tcl
   local files=()
   local missing=0
+  local views=0
+  [ "$form" = views ] && views=1
 
   {
     echo "set ::timing_failures {}"
@@ -136,21 +178,27 @@ TCL
       files+=("$lib")
       echo "read_liberty $lib"
     done
-    files+=("$(netlist cts_lane)")
-    echo "read_verilog $(netlist cts_lane)"
+    if [ $views = 1 ]; then
+      files+=("$(lane_view "$corner")")
+      echo "read_liberty $(lane_view "$corner")"
+    else
+      files+=("$(netlist cts_lane)" "$(spef cts_lane "$corner")")
+      echo "read_verilog $(netlist cts_lane)"
+    fi
     if [ "$level" = bissau_cts ]; then
       files+=("$(netlist bissau_cts)" "$(spef bissau_cts "$corner")")
       echo "read_verilog $(netlist bissau_cts)"
       echo "link_design bissau_cts"
       echo "read_parasitics $(spef bissau_cts "$corner")"
-      for lane in 0 1 2 3 4 5 6 7; do
-        echo "read_parasitics $(spef cts_lane "$corner") -path u_lane$lane"
-      done
+      if [ $views = 0 ]; then
+        for lane in 0 1 2 3 4 5 6 7; do
+          echo "read_parasitics $(spef cts_lane "$corner") -path u_lane$lane"
+        done
+      fi
     else
       echo "link_design cts_lane"
       echo "read_parasitics $(spef cts_lane "$corner")"
     fi
-    files+=("$(spef cts_lane "$corner")")
     cat <<'EOF'
 # every loaded net must carry parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -182,12 +230,23 @@ EOF
     echo "  puts \"error: \$message\""
     echo "  exit 2"
     echo "}"
+    echo "close [open $reports/$name.done w]"
     echo "exit [expr {[llength \$::timing_failures] > 0}]"
   } > "$script"
 
   for file in "${files[@]}"; do
     if [ ! -f "$file" ]; then
       echo "$name: missing $file"
+      missing=1
+    fi
+  done
+  local read_levels=cts_lane
+  [ "$level" = bissau_cts ] && read_levels="cts_lane bissau_cts"
+  [ $views = 1 ] && read_levels=bissau_cts
+  local reason
+  for read_level in $read_levels; do
+    if reason=$(stale_netlist $read_level); then
+      echo "$name: $reason"
       missing=1
     fi
   done
@@ -198,42 +257,58 @@ EOF
 
   sessions=$((sessions + 1))
   LEVEL=$level MODE=$mode CORNER=$corner REPORT_DIR=$reports \
-    "$timer" -no_init -no_splash -threads "$threads" -exit "$script" > "$work/$name.log" 2>&1
+    LANE_SDC=$root/constraints/cts_lane_$mode.sdc TOP_SDC=$root/constraints/bissau_cts_$mode.sdc \
+    timeout -k 60 "$time_limit" "$timer" -no_init -no_splash -threads "$threads" -exit "$script" > "$work/$name.log" 2>&1
   local status=$?
-  if [ $status -gt 1 ]; then
+  if [ $status = 124 ] || [ $status = 137 ]; then
+    echo "$name: stopped after $time_limit s, see $work/$name.log"
+    echo "$name" >> "$reports/sessions_failed"
+  elif [ $status -gt 1 ] || [ ! -f "$reports/$name.done" ] || grep -qE '^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.spef: ' "$work/$name.log"; then
     echo "$name: exit $status, see $work/$name.log"
-    grep -E '^(error|no parasitics):' "$work/$name.log" | head -5
+    grep -E '^(error|no parasitics):|^\[ERROR|^\[WARNING [A-Z]+-[0-9]+\] .*\.spef: ' "$work/$name.log" | head -5
     echo "$name" >> "$reports/sessions_failed"
   fi
 }
 
 sessions=0
 printf 'level\tmode\tcorner\tclock\tscope\tsinks\tmin_ps\tmax_ps\tskew_ps\tskew_limit\tinsertion_limit\tresult\n' > "$reports/clock.tsv"
-printf 'corner\tlane\tpointer\tbits\tspread_ps\tspread_limit\tdelay_ps\tdelay_limit\tresult\n' > "$reports/gray.tsv"
 printf 'mode\tcorner\tcheck\twns_ps\ttns_ps\tviolations\tworst_endpoint\tresult\n' > "$reports/flat.tsv"
+printf 'mode\tcorner\tline\tcommand\toption\tkind\tlane\tflat\tlanes_equal\tresult\n' > "$reports/flat_exceptions.tsv"
+printf 'mode\tcorner\tscan_enables\theld\tpins_exempt\tpin\tpins_timed\tresult\n' > "$reports/flat_scan.tsv"
+printf 'mode\tcorner\tclock\ttop_reference\tflat_reference\tdelays_given\tresult\n' > "$reports/flat_references.tsv"
 
-# The gray pointers lie wholly inside the lane, whose eight placements share one
-# netlist and one set of parasitics, so they are measured once, at the lane.
 for corner in slow fast; do
   for mode in func shift; do
     lane_checks=()
     top_checks=()
     wants clock && lane_checks+=(clock_report) && top_checks+=(clock_report)
-    wants gray && [ $mode = func ] && lane_checks+=(gray_report)
     wants flat && top_checks+=(flat_timing)
     if [ ${#lane_checks[@]} -gt 0 ] && [[ " $levels " == *" cts_lane "* ]]; then
       session cts_lane $mode $corner "${lane_checks[@]}"
     fi
     if [ ${#top_checks[@]} -gt 0 ] && [[ " $levels " == *" bissau_cts "* ]]; then
+      if wants flat; then
+        [ $corner = slow ] && session cts_lane:exceptions $mode $corner flat_lane
+        session bissau_cts:views $mode $corner flat_top
+      fi
       session bissau_cts $mode $corner "${top_checks[@]}"
     fi
   done
 done
 
-for check in clock gray flat; do
+tables() {
+  case $1 in
+    flat) echo flat_exceptions flat_scan flat_references flat ;;
+    *) echo "$1" ;;
+  esac
+}
+
+for check in clock flat; do
   wants $check || continue
-  echo
-  column -t -s $'\t' "$reports/$check.tsv"
+  for table in $(tables $check); do
+    echo
+    column -t -s $'\t' "$reports/$table.tsv"
+  done
 done
 echo
 [ $estimate = 1 ] && echo "ESTIMATE: figures above come from placement estimates."
@@ -247,17 +322,40 @@ if [ -f "$reports/sessions_failed" ]; then
   echo "did not complete: $(tr '\n' ' ' < "$reports/sessions_failed")"
   failed=1
 fi
-for check in clock gray flat; do
+for check in clock flat; do
   wants $check || continue
-  misses=$(grep -c FAIL "$reports/$check.tsv")
-  if [ "$misses" -gt 0 ]; then
-    echo "$check: $misses rows miss their target"
-    failed=1
-  fi
-  if [ "$(wc -l < "$reports/$check.tsv")" -lt 2 ]; then
-    echo "$check: no figures"
-    failed=1
-  fi
+  for table in $(tables $check); do
+    misses=$(grep -c FAIL "$reports/$table.tsv")
+    if [ "$misses" -gt 0 ]; then
+      echo "$table: $misses rows miss their target"
+      failed=1
+    fi
+    if [ "$(wc -l < "$reports/$table.tsv")" -lt 2 ]; then
+      echo "$table: no figures"
+      failed=1
+    fi
+    unread=$(awk -F'\t' 'NR == 1 { width = NF; next } NF != width || $NF !~ /^(pass|listed|FAIL)/' "$reports/$table.tsv" | wc -l)
+    if [ "$unread" -gt 0 ]; then
+      echo "$table: $unread rows that can't be read"
+      failed=1
+    fi
+  done
 done
+
+# every flat session gives its four rows, its scan row and the carried exceptions
+if wants flat; then
+  for corner in slow fast; do
+    for mode in func shift; do
+      rows=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat.tsv" | wc -l)
+      scan=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_scan.tsv" | wc -l)
+      carried=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_exceptions.tsv" | wc -l)
+      given=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_references.tsv" | wc -l)
+      if [ "$rows" != 4 ] || [ "$scan" != 1 ] || [ "$carried" = 0 ] || [ "$given" = 0 ]; then
+        echo "flat: $mode $corner is incomplete ($rows timing rows, $scan scan rows, $carried exception rows, $given reference rows)"
+        failed=1
+      fi
+    done
+  done
+fi
 [ $failed = 0 ] && echo "timing checks pass" || echo "timing checks FAIL"
 exit $failed
