@@ -154,3 +154,4 @@ clean:
 
 include flow/back.mk
 -include signoff.mk
+include handoff.mk

@@ -1,0 +1,460 @@
+Bissau-CTS integration notes
+============================
+
+Bissau-CTS is delivered as one hard macro, ``bissau_cts``, which the chip
+places once. It contains the lane partition ``cts_lane`` eight times
+(``u_lane0`` to ``u_lane7``) and the top's own logic and SRAMs. The lane is
+delivered as well, for flat timing and for the chip's LVS. What is seen at
+the ports and registers is specified in the interface document (Bissau-CTS
+interface), and the floorplan and budgets are derived in the plan
+(Bissau-CTS plan). These notes give what the chip needs beyond them.
+
+Neither level is signed off yet. Figures that change with each layout stand
+in tables that name their source, and those tables are refreshed from the
+final whole sign-off run and hand-off of each level.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level, ``build/handoff/cts_lane``
+and ``build/handoff/bissau_cts``, from the level's final database (the
+finish stage for the lane, the ECO stage for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, with the lane's own layout merged into the top
+   * - ``LEVEL.lef``
+     - abstract, every routing layer that the level uses closed over the
+       whole outline
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing views of the functional mode, one corner each
+   * - ``LEVEL.v``
+     - netlist of the final database, fill and tap cells included
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final database
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, the port drivers first, as sign-off reads
+       them
+   * - ``manifest.txt``
+     - size and SHA-256 checksum of each file, the commit and the database
+
+Each timing view is written in a session with its corner alone, from the
+functional constraints without the port drivers. A driving cell on a clock
+port would otherwise be counted into every arc, and a second corner loaded
+beside the slow one would give the fast view the slow clock-to-output and
+hide hold misses at the chip. The top's views are written with the lane's
+hand-off views.
+
+Before the manifest is written, every view is read back by the tool that
+consumes it, and any error or warning while it is read fails the hand-off.
+The abstract and the three timing views are read by the layout tool and
+placed as one block in a small design of their own, and their pins must
+agree. The latest output arrival must fall from the slow view through the
+typical to the fast one. The GDS must have the level as its only top cell
+with the outline of the abstract. The netlist is read with each corner's
+parasitics and each mode's constraints in a session of its own, and no more
+drivers may lack parasitics than there are drivers without a load. The read-back reports are kept in
+``build/handoff/readback``.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are identical.
+
+Outline, pins and supply
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Signal pins
+     - Supply pins
+     - Layers closed by the abstract
+   * - ``cts_lane``
+     - 59.292 x 196.560
+     - 138 on M5, north and south edges
+     - ``VDD``, ``VSS`` on M5
+     - M1 to M5
+   * - ``bissau_cts``
+     - 574.722 x 287.280
+     - 340 on M7 (north and south edges), 325 on M6 (east and west edges)
+     - ``VDD``, ``VSS`` on M7
+     - M1 to M7
+
+Outlines and pin counts are those of the abstracts of the current build.
+The pin sides by interface are given in the plan (Bissau-CTS plan, section
+Floorplan). The chip routes over ``bissau_cts`` on M8 and M9 only.
+
+The supply pins are the level's top straps, extended to the outline, and
+their shapes are those of the abstract. The lane's are vertical M5 straps in
+``VDD`` and ``VSS`` pairs at a pitch of 4.32 um. The top's are vertical M7
+straps 0.544 um wide, in pairs 0.096 um apart at a pitch of 10.8 um.
+Sign-off feeds the top's grid ideally over every M7 pin shape along its
+whole length, so the chip's grid must reach every M7 strap of the macro with
+its own M8 straps. The specification's static drop of 3% per rail is split
+as 1.0% inside the lane and 2.0% at the top (Bissau-CTS plan,
+section Power grid), and the chip's own drop down to the M7 pins
+comes on top of it. The SRAMs have no layout in the kit, so their 58
+instances are empty cells in the GDS (see Open items).
+
+The supply is 0.63 V at the slow corner, 0.70 V at the typical and 0.77 V
+at the fast corner, as in the kit's libraries. The current below is the
+average over the testbench's workload run (``+test=workload``) in the
+functional mode at the typical corner, with the specification's SRAM power
+added to the SRAM Liberty's energy. It is an estimate, because the SRAM
+models are typical only. Peak current and dynamic drop were not analysed.
+
+The figures of this table are refreshed from the final sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current at 0.70 V
+     - Of it in SRAMs and lanes
+     - Source
+   * - ``cts_lane``, each copy
+     - 43.5 mW
+     - 62 mA
+     - 27.1 mW in its six SRAMs
+     - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
+   * - ``bissau_cts``, whole block
+     - 372.3 mW
+     - 532 mA
+     - 347.8 mW in the eight lanes
+     - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Setup / hold uncertainty
+     - Relation
+   * - ``core_clk``
+     - 1.0625 GHz (941.176 ps)
+     - 28 / 8 ps
+     - chip PLL
+   * - ``axi_clk``
+     - 531.25 MHz (1,882.353 ps)
+     - 56 / 8 ps
+     - ``core_clk`` divided by two in the PLL, timed together with it
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 265.625 MHz (3,764.706 ps)
+     - 113 / 8 ps
+     - recovered by the PHY of each lane, asynchronous to the core and to
+       each other
+   * - ``scan_clk``
+     - 100 MHz (10 ns)
+     - 300 / 8 ps
+     - tester, used only while ``test_mode`` is 1
+
+Every clock has a 50% duty cycle in the constraints. The uncertainties are
+the specification's (section Targets). Jitter of the chip's clocks beyond
+them is not covered.
+
+``core_clk`` and ``axi_clk`` must reach their ports with their rising edges
+aligned, every second ``core_clk`` edge on an ``axi_clk`` edge. Both
+constraint files define them from time 0 with no offset, and the paths
+between them are timed on the nearest edges (Bissau-CTS plan, section Clock
+domain crossings). An offset at the ports moves the slack of the
+paths between the two clocks. If ``axi_clk`` lags ``core_clk`` by d, the
+``core_clk`` to ``axi_clk`` setup slack and the ``axi_clk`` to ``core_clk``
+hold slack grow by d, and the other two shrink by d. The offset that the
+block tolerates is therefore bounded by the table below, which is refreshed
+from the timing read-back of the final hand-off (``make handoff``, the
+functional mode at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` to ``axi_clk`` setup / hold
+     - ``axi_clk`` to ``core_clk`` setup / hold
+     - Offset d tolerated
+   * - slow
+     - -4.8 / +565.5 ps
+     - +9.9 / +173.5 ps
+     - none (needs +4.8 to +9.9 ps)
+   * - fast
+     - +378.1 / +334.3 ps
+     - +445.6 / +53.9 ps
+     - -53.9 to +334.3 ps
+
+These figures come from the current build, whose top misses setup on the
+``core_clk`` to ``axi_clk`` paths. Until the final run closes them, the
+chip must deliver the two clocks with no offset.
+
+The port budgets below count from each clock as it reaches the level's own
+registers, not from the clock port. The constraints take a register at the
+mean arrival of the clock's tree as their reference, so the block's
+insertion delay is not part of any budget. The chip's registers that face
+the block must therefore be clocked late by the same insertion. The timing
+views carry it (their clock tree paths). The mean arrivals at the
+registers are refreshed from the final sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean arrival, slow corner
+     - Mean arrival, fast corner
+     - Source
+   * - ``cts_lane``
+     - ``core_clk``, ``rx_clk``
+     - 176 ps, 144 ps
+     - 108 ps, 88 ps
+     - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
+   * - ``bissau_cts``
+     - ``core_clk``, ``axi_clk``
+     - 457 ps, 121 ps
+     - 281 ps, 71 ps
+     - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
+
+The top's ``axi_clk`` tree is not yet built to the insertion of its
+``core_clk`` registers (see Open items).
+
+Each ``rx_clkN`` enters on the south edge under lane N, with ``rx_dataN``
+beside it, and is timed only against its own data. Its phase against the
+core and the other lanes is free. Up to 16 ``rx_clk`` cycles of skew
+between lanes are absorbed by the elastic buffers (Bissau-CTS interface,
+section Elastic buffer and release).
+
+The test clock muxes for ``core_clk`` and ``axi_clk`` stand in the top
+beside their clock pins, and each lane has its own for ``rx_clk``. Each is
+a plain AND-OR of the functional clock and ``scan_clk``, selected by
+``test_mode``, with no glitch protection. The constraints hold the idle
+clock low in each mode, so the chip must keep ``scan_clk`` low while
+``test_mode`` is 0, keep ``core_clk``, ``axi_clk`` and every ``rx_clkN``
+low while ``test_mode`` is 1, and change ``test_mode`` only while both
+inputs of every mux are low.
+
+Resets
+------
+
+The minimum lengths and the effect of each reset are given in the interface
+document (Bissau-CTS interface, section Clocks and resets): 32 ``core_clk``
+cycles for ``core_rst_n``, 16 ``axi_clk`` cycles for ``axi_rst_n`` and 8
+``rx_clkN`` cycles for ``rx_rst_nN``. Each reset port is asynchronous and
+active low, and is taken in by two flip-flops of its own clock, which reset
+the logic synchronously. The clock of a domain must therefore run during
+its reset. The resets may be asserted and released in any order, and each
+domain can be reset alone. While shifting, the scan muxes of the reset
+synchronizers block the reset ports.
+
+After power-up the block is brought into operation as follows.
+
+#. All resets are held for at least their minimum lengths with the clocks
+   running, and released.
+#. The eight integrators are cleared in the 256 cycles after the core reset
+   (``STATUS`` bit 1). The tables and the registers marked stopped only are
+   written over AXI.
+#. The first ``sysref`` rising edge aligns the multiframe clock (``STATUS``
+   bit 2). The links are released 1,024 cycles later, and every lane
+   deasserts ``rx_sync_nN`` in one cycle once its converter is in code group
+   synchronization.
+#. ``CONTROL.RUN`` is written to 1. A start before the alignment or during
+   the clear is refused with SLVERR.
+
+Port budgets
+------------
+
+The budgets are the external share of each path, as input and output delays
+in ``constraints/bissau_cts_func.sdc`` and ``constraints/bissau_cts_shift.sdc``,
+and are derived in the plan (Bissau-CTS plan, section Floorplan). The link
+budgets count from ``rx_clkN`` at its pin, and all others from the clock at
+the block's registers, as described under Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input max / min
+     - Output max / min
+   * - Links
+     - ``rx_dataN[19:0]``
+     - ``rx_clkN`` at the pin
+     - 1,320 / 200 ps
+     -
+   * - SYSREF
+     - ``sysref``
+     - ``core_clk``
+     - 470 / 0 ps
+     -
+   * - Register bus
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 1,030 / 0 ps
+     - 1,030 / 0 ps
+   * - Sequencer
+     - ``seq_phase``, ``seq_blank``
+     - ``core_clk``
+     - 420 / 0 ps
+     -
+   * - Readout
+     - ``ro_ready``; ``ro_data``, ``ro_valid``, ``ro_last``
+     - ``core_clk``
+     - 470 / 0 ps
+     - 470 / 0 ps
+   * - Pass-through
+     - ``cd_in_*``; ``cd_out_*``
+     - ``core_clk``
+     - 510 / 0 ps
+     - 510 / 0 ps
+   * - Resets
+     - ``core_rst_n``, ``axi_rst_n``, ``rx_rst_nN``
+     - asynchronous
+     - at most 700 ps to the first synchronizer flop, inside the block
+     -
+   * - Link sync
+     - ``rx_sync_nN``
+     - asynchronous to the converter
+     -
+     - at most 700 ps from its register, inside the block
+   * - Test, shift mode
+     - every data input and output, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``scan_clk``
+     - 4,000 / 0 ps
+     - 4,000 / 0 ps
+   * - Test controls
+     - ``test_mode``, ``scan_en``
+     - static in each mode
+     -
+     -
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+as loaded with 10 fF (``constraints/port_drivers.sdc`` and the mode
+constraints). A weaker driver or a larger load must be timed again at the
+chip. ``rx_sync_nN`` is ``SYNC~`` on ``core_clk`` and must be sampled by the
+converter through its own synchronizer. It is asserted for at least 64 core
+cycles each time (Bissau-CTS interface, section Link format).
+
+SYSREF
+------
+
+``sysref`` is sampled on every ``core_clk`` edge by a register in the south
+strip below the centre channel, within the 470 ps input budget, so it must
+be generated on ``core_clk`` from the chip PLL. A rising edge marks a
+multiframe boundary of 128 core cycles. The block detects the edge, so
+``sysref`` must stay high for at least one ``core_clk`` cycle and low for at
+least one before each edge. The edge detector takes the input as high when
+the core reset ends, so a ``sysref`` that is already high then counts only
+after it has been low. A periodic ``sysref`` must have a period of a
+multiple of 128 core cycles, since an edge at another phase is flagged
+(``ERROR`` bit 16) and not followed while running, and adopted with a
+relink while stopped (Bissau-CTS interface, section SYSREF and multiframe
+clock).
+
+``sysref`` must reach the converters and the block so that the converters'
+multiframe boundary leads the block's multiframe clock by the window that
+the interface document gives for the release delay in use (Bissau-CTS
+interface, section Elastic buffer and release). At the reset value of
+``RELEASE_DELAY`` that window is 41 to 85 core cycles, measured in the
+deskew simulation at that value only. The release delay is chosen for the link latency of the system
+within the window derived in the plan (Bissau-CTS plan, section Elastic
+buffer and release).
+
+Pass-through
+------------
+
+The continuum detector's bus enters on the west edge (``cd_in_data[127:0]``,
+``cd_in_valid``) and leaves on the east edge (``cd_out_data``,
+``cd_out_valid``). Its latency is fixed at exactly two ``core_clk`` cycles
+from port to port, which makes three cycles from the continuum detector's
+register to the formatter's register (Bissau-CTS interface, section
+Pass-through). The chip's wire and logic on each side must fit the 510 ps
+budget. ``cd_out_valid`` is 0 while the core side is in reset.
+
+Readout
+-------
+
+The readout stream on the east edge uses ``ro_valid`` and ``ro_ready``. A
+word is taken in a cycle in which both are 1, and ``ro_data``,
+``ro_valid`` and ``ro_last`` are held while ``ro_ready`` is 0. Each
+integration period gives one header and 2,048 channel words, the last with
+``ro_last`` (Bissau-CTS interface, section Sequencer, integration and
+readout). The drain reads only in the 512 cycles of each block outside the
+power window, so it takes at least four blocks even with ``ro_ready`` held
+at 1. Power frames that start while the drain runs are not integrated and
+are counted in ``DROPPED``, so holding ``ro_ready`` low lengthens the drain
+and loses more frames.
+
+Scan and test mode
+------------------
+
+The block has full scan with mux scan flops. The top has sixteen chains on
+``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 2N and 2N+1 each pass a
+segment of the top's registers and then one of lane N's two chains, with
+lockup latches where the clock tree changes. ``test_mode`` is 1 for shift
+and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
+shifting. Both are static in each constrained mode.
+
+The chain figures below come from the scan shift check of ``make signoff``
+on the current layout and are refreshed from the final run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length (flops)
+     - Polarity, scan in to scan out
+     - Lockup latches
+   * - top chains 0 to 14
+     - 2,677
+     - inverted
+     - 3 or 4
+   * - top chain 15
+     - 2,676
+     - true
+     - 3
+   * - lane chains 0 and 1 (inside the top chains)
+     - 2,565
+     - inverted
+     - 2
+
+The scan flops have only an inverted output, so a chain of an odd number of
+flops inverts the data from scan in to scan out. The longest chain takes
+26.8 us to load at 100 MHz.
+
+Open items
+----------
+
+The items that keep each level from sign-off are listed with their figures
+in ``signoff/pending`` and in the README. Those that concern the chip are
+the following.
+
+- The top misses setup by a few picoseconds at the slow corner (on the
+  ``core_clk`` to ``axi_clk`` paths in the current build), and its
+  ``axi_clk`` tree has 122 ps of insertion against 472 ps at its
+  ``core_clk`` registers. Until both are closed the chip must deliver
+  ``core_clk`` and ``axi_clk`` with no phase offset.
+- The top's static drop was 3.65% (``VDD``) and 3.82% (``VSS``) in the
+  judged run against its 2.0%, with ideal supplies at every M7 pin.
+- The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,
+  ``fakeregfile_64x64``) have abstracts and typical-only timing views but no
+  layout, so the GDS holds empty cells for them and every figure that rests
+  on them is an estimate.
+- The hand-off constraints take their port budgets' reference register from
+  a Tcl file that the sign-off command installs, which each mode file
+  sources by its installed path. A chip flow without that helper must
+  replace the lookup with a fixed reference pin.
+- The timing views model the functional mode. In the shift mode the lanes'
+  own test clock muxes are not seen through them, so the top's shift
+  constraints hold every ``rx_clkN`` low and the timing tool reports the
+  tied clock pins of the lane views. Shift timing inside a lane is covered
+  by the lane's own shift constraints.
+- Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
+  and is not timed.
+- Flat timing across the hierarchy still misses in rows that the lanes'
+  own exceptions cover, and is not yet explained.

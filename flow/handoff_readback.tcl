@@ -1,0 +1,326 @@
+set level $::env(HANDOFF_LEVEL)
+set folder $::env(HANDOFF_FOLDER)
+set check $::env(HANDOFF_CHECK)
+set corner_tags {slow {_SS_ _slow.lib} typ {_TT_ _typ.lib} fast {_FF_ _fast.lib}}
+set lines {}
+
+proc fail {message} {
+  error "handoff: $message"
+}
+
+proc note {text} {
+  global lines
+  lappend lines $text
+  puts "handoff: $text"
+}
+
+# the kit's and the blocks' libraries go by their slow names, as in the flow
+proc corner_library {path corner} {
+  global corner_tags
+  lassign [dict get $corner_tags $corner] kit_tag block_tag
+  string map [list _SS_ $kit_tag _slow.lib $block_tag] $path
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach site [$lib getSites] {
+      if {[$site getClass] eq "CORE"} {
+        return [$site getName]
+      }
+    }
+  }
+  fail "the cell LEFs have no core site"
+}
+
+# drivers of nets without a load, which have no wire and so no parasitics
+proc dangling_drivers {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      switch [$iterm getIoType] {
+        OUTPUT {incr drivers}
+        INPUT {incr loads}
+        INOUT {incr drivers; incr loads}
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      switch [$bterm getIoType] {
+        INPUT {incr drivers}
+        OUTPUT {incr loads}
+        INOUT {incr drivers; incr loads}
+      }
+    }
+    if {$loads == 0} {
+      incr count $drivers
+    }
+  }
+  return $count
+}
+
+proc read_view {command path args} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "$path is missing or empty"
+  }
+  $command {*}$args $path
+}
+
+# a wrapper whose ports meet the block's pins one to one, buses kept whole
+proc write_wrapper {master path} {
+  set buses {}
+  set order {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$mterm getName]
+    set bit ""
+    regexp {^(.*)\[([0-9]+)\]$} $name -> name bit
+    if {![dict exists $buses $name]} {
+      lappend order $name
+      dict set buses $name [list [string tolower [$mterm getIoType]] {}]
+    }
+    if {$bit ne ""} {
+      dict set buses $name [list [lindex [dict get $buses $name] 0] [concat [lindex [dict get $buses $name] 1] $bit]]
+    }
+  }
+  set ports {}
+  set connections {}
+  foreach name $order {
+    lassign [dict get $buses $name] direction bits
+    set range ""
+    if {[llength $bits] > 0} {
+      set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    }
+    lappend ports "  $direction $range$name"
+    lappend connections "    .$name\($name\)"
+  }
+  set handle [open $path w]
+  puts $handle "module [$master getName]_wrapper ([join $order {, }]);"
+  puts $handle "[join $ports ";\n"];"
+  puts $handle "  [$master getName] u_block (\n[join $connections ",\n"]\n  );"
+  puts $handle "endmodule"
+  close $handle
+}
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS)] {
+  read_lef $lef
+}
+
+if {$check eq "views"} {
+  # abstract
+  set lef $folder/$level.lef
+  read_view read_lef $lef
+  set master [[ord::get_db] findMaster $level]
+  if {$master eq "NULL" || ![$master isBlock]} {
+    fail "$lef holds no block named $level"
+  }
+  set signal_pins {}
+  set supply_layers {}
+  foreach mterm [$master getMTerms] {
+    set layers [lsort -unique [concat {*}[lmap mpin [$mterm getMPins] {lmap box [$mpin getGeometry] {[$box getTechLayer] getName}}]]]
+    if {[llength $layers] == 0} {
+      fail "pin [$mterm getName] of $lef has no shape"
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      dict set supply_layers [$mterm getName] $layers
+    } else {
+      dict set signal_pins [$mterm getName] [string tolower [$mterm getIoType]]
+    }
+  }
+  foreach supply {VDD VSS} {
+    if {![dict exists $supply_layers $supply]} {
+      fail "$lef has no supply pin $supply"
+    }
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  note [format "abstract %s: %.3f x %.3f um, %d signal pins, VDD on %s, VSS on %s" [file tail $lef] \
+    [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}] \
+    [dict size $signal_pins] [dict get $supply_layers VDD] [dict get $supply_layers VSS]]
+
+  # timing views, each against the abstract's pins
+  set corners {slow typ fast}
+  define_corners {*}$corners
+  foreach corner $corners {
+    set lib $folder/${level}_$corner.lib
+    read_view read_liberty $lib -corner $corner
+    set cells [get_lib_cells -quiet ${level}_$corner/$level]
+    if {[llength $cells] != 1} {
+      fail "$lib holds no cell $level in a library ${level}_$corner"
+    }
+    set lib_pins {}
+    foreach pin [get_lib_pins ${level}_$corner/$level/*] {
+      dict set lib_pins [get_name $pin] [get_property $pin direction]
+    }
+    foreach name [dict keys $signal_pins] {
+      if {![dict exists $lib_pins $name]} {
+        fail "$lib lacks the abstract's pin $name"
+      }
+      if {[dict get $lib_pins $name] ne [dict get $signal_pins $name]} {
+        fail "$name is [dict get $lib_pins $name] in $lib and [dict get $signal_pins $name] in the abstract"
+      }
+    }
+    foreach name [dict keys $lib_pins] {
+      if {![dict exists $signal_pins $name]} {
+        fail "$lib has a pin $name that the abstract lacks"
+      }
+    }
+  }
+
+  # the block placed in a small design of its own
+  set wrapper $::env(HANDOFF_SCRATCH)/${level}_wrapper.v
+  write_wrapper $master $wrapper
+  read_verilog $wrapper
+  link_design ${level}_wrapper
+  set margin 10.0
+  set width [expr {[$master getWidth] / double($dbu) + 2 * $margin}]
+  set height [expr {[$master getHeight] / double($dbu) + 2 * $margin}]
+  initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 1.08 1.08 [expr {$width - 1.08}] [expr {$height - 1.08}]] -site [core_site]
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  place_macro -macro_name u_block -location [list $margin $margin] -orientation R0
+  set inst [[ord::get_db_block] findInst u_block]
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
+    fail "u_block is not placed"
+  }
+  puts "handoff: every view read"
+
+  # The latest output arrival must fall from the slow view to the fast one,
+  # because a view written with the slow corner loaded as well would hide hold
+  # misses at the next level.
+  foreach pin [get_ports -filter "direction == input"] {
+    if {[get_property [get_lib_pins ${level}_slow/$level/[get_name $pin]] is_clock]} {
+      create_clock -name [get_name $pin] -period 1000 $pin
+    }
+  }
+  if {[llength [all_clocks]] == 0} {
+    fail "the timing views have no clock pin"
+  }
+  set outputs [get_ports -filter "direction == output"]
+  foreach corner $corners {
+    set paths [find_timing_paths -scenes $corner -path_delay max -unconstrained \
+      -to $outputs -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "the $corner view has no arc to an output"
+    }
+    set latest [tcl::mathfunc::max {*}[lmap path $paths {get_property $path arrival}]]
+    dict set clock_to_output $corner $latest
+    note [format "liberty %s: %d pins, %d clocks, latest output arrival %.1f ps over %d outputs" \
+      ${level}_$corner.lib [llength [get_lib_pins ${level}_$corner/$level/*]] [llength [all_clocks]] \
+      $latest [llength $paths]]
+  }
+  if {!([dict get $clock_to_output fast] < [dict get $clock_to_output typ]
+        && [dict get $clock_to_output typ] < [dict get $clock_to_output slow])} {
+    fail "the latest output arrival does not fall from slow through typ to fast: $clock_to_output"
+  }
+  note "abstract and timing views agree, u_block placed in a [format %.1f $width] x [format %.1f $height] um design"
+} elseif {$check in {constraints timing}} {
+  set corner [expr {$check eq "timing" ? $::env(HANDOFF_CORNER) : "slow"}]
+  set mode $::env(HANDOFF_MODE)
+  set sdc $folder/${level}_$mode.sdc
+  foreach lef $::env(HANDOFF_MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(LIB_FILES) $::env(HANDOFF_MACRO_LIBS)] {
+    read_liberty [corner_library $lib $corner]
+  }
+
+  # netlist, in which only fill and tap cells may lack a timing view
+  read_view read_verilog $folder/$level.v
+  suppress_message ORD 2011
+  link_design $level
+  unsuppress_message ORD 2011
+  set block [ord::get_db_block]
+  set timed {}
+  set empty {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $timed $name]} {
+      dict set timed $name [expr {[get_lib_cells -quiet */$name] ne ""}]
+    }
+    if {![dict get $timed $name]} {
+      lappend empty [$inst getName]
+    }
+  }
+  if {[llength $empty] > 0} {
+    fail "[llength $empty] instances have no timing view, [lindex $empty 0] among them"
+  }
+  note "netlist $level.v: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+} else {
+  fail "no read-back named $check"
+}
+
+# The constraints are read alone with ideal clocks, so that a fault in them shows
+# apart from the messages of the analysis that their port budgets start.
+if {$check eq "constraints"} {
+  read_view read_sdc $sdc
+  puts "handoff: every view read"
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  if {[llength $clocks] == 0} {
+    fail "[file tail $sdc] defines no clock"
+  }
+  note "constraints [file tail $sdc]: clocks [join $clocks {, }]"
+} elseif {$check eq "timing"} {
+  read_view read_spef $folder/${level}_$corner.spef
+  with_output_to_variable annotation {report_parasitic_annotation}
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no count of unannotated drivers in: $annotation"
+  }
+  set dangling [dangling_drivers]
+  if {$unannotated > $dangling || $partial > 0} {
+    fail "${level}_$corner.spef leaves $unannotated drivers without parasitics and $partial in part, where $dangling drive no load"
+  }
+  note "parasitics ${level}_$corner.spef: $unannotated drivers without parasitics, against $dangling that drive no load"
+  puts "handoff: every view read"
+
+  # the mode timed with the clock tree built, which the port budgets count from
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -sort_by_slack]
+    if {[llength $paths] == 0} {
+      fail "no constrained $side path in $mode mode"
+    }
+    dict set worst $side [get_property [lindex $paths 0] slack]
+  }
+  note [format "%s mode at the %s corner: %d clocks, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $mode $corner [llength [all_clocks]] [dict get $worst max] [dict get $worst min]]
+
+  # worst slack between each pair of clocks, which bounds their phase offset at the ports
+  set pairs {}
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      set slacks {}
+      foreach side {max min} {
+        set paths [find_timing_paths -from $launch -to $capture -path_delay $side -sort_by_slack]
+        lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+      }
+      if {$slacks ne {- -}} {
+        lappend pairs [format "  %-10s %-10s %10s %10s" [get_name $launch] [get_name $capture] {*}$slacks]
+      }
+    }
+  }
+  lappend lines "" [format "  %-10s %-10s %10s %10s" launch capture setup hold] {*}$pairs
+  with_output_to_variable summary {
+    report_wns -digits 1
+    report_tns -digits 1
+    report_wns -min -digits 1
+    report_checks -path_delay max -digits 1
+    report_checks -path_delay min -digits 1
+  }
+  lappend lines "" $summary
+}
+
+set handle [open $::env(HANDOFF_REPORT) w]
+puts $handle [join $lines "\n"]
+close $handle
