@@ -87,12 +87,15 @@ set rail_layers {M1 M2}
 set straps {
   {M5 0.216 0.12 4.32 centred}
 }
+# The kit's wide power via for 0.216 um M5 takes two rows of cuts on the srams'
+# 0.096 um M4 rows, and its M4 pad is then 4 minimum widths tall, which the deck's
+# M4.W.3 forbids, so the plain V4 arrays serve instead
 set grid_connects {
   {M1 M2}
-  {M2 M5}
+  {M2 M5 {} M5_M4widePWR.*}
 }
 set macro_grids {
-  {sram {fakeregfile_128x64 fakeregfile_64x64} {} {{M4 M5}}}
+  {sram {fakeregfile_128x64 fakeregfile_64x64} {} {{M4 M5 {} M5_M4widePWR.*}}}
 }
 
 # scan

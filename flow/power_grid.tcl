@@ -37,9 +37,20 @@ foreach strap $straps {
   set extend [expr {$layer eq $supply_pin_layer ? "-extend_to_boundary" : ""}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$first {*}$extend
 }
+proc connect_options {cut_pitch dont_use} {
+  set options {}
+  if {$cut_pitch ne ""} {
+    lappend options -cut_pitch $cut_pitch
+  }
+  if {$dont_use ne ""} {
+    lappend options -dont_use_vias $dont_use
+  }
+  return $options
+}
+
 foreach connect $grid_connects {
-  lassign $connect lower upper cut_pitch
-  add_pdn_connect -grid core -layers [list $lower $upper] {*}[expr {$cut_pitch eq "" ? {} : [list -cut_pitch $cut_pitch]}]
+  lassign $connect lower upper cut_pitch dont_use
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}[connect_options $cut_pitch $dont_use]
 }
 
 # macros reach the straps above them
@@ -51,8 +62,8 @@ foreach macro_grid $macro_grids {
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
   foreach connect $connects {
-    lassign $connect lower upper cut_pitch
-    add_pdn_connect -grid $name -layers [list $lower $upper] {*}[expr {$cut_pitch eq "" ? {} : [list -cut_pitch $cut_pitch]}]
+    lassign $connect lower upper cut_pitch dont_use
+    add_pdn_connect -grid $name -layers [list $lower $upper] {*}[connect_options $cut_pitch $dont_use]
   }
 }
 
