@@ -27,7 +27,7 @@ routed_picture: doc/images/$(LEVEL)_routed.png
 BACK_SCRIPTS := $(LAYOUT_SCRIPTS) flow/query.tcl $(SHIFT_SDC_FILE) $(BACK_SETTINGS) $(BACK_HOOK) flow/corners.tcl flow/modes.tcl flow/summary.tcl
 
 $(B)/6_cts.sum: $(B)/5_place.odb FORCE
-	$(call record_sum,$(B)/5_place.odb flow/cts.tcl $(BACK_SCRIPTS), threads $(THREADS))
+	$(call record_sum,$(B)/5_place.odb flow/cts.tcl flow/clock_balance.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/6_cts.odb: $(B)/6_cts.sum
 	$(call run_layout,flow/cts.tcl,$(B)/logs/6_cts.log)
@@ -45,7 +45,7 @@ $(B)/8_finish.odb: $(B)/8_finish.sum
 	$(call run_layout,flow/finish.tcl,$(B)/logs/8_finish.log)
 
 $(B)/9_eco.sum: $(B)/8_finish.odb FORCE
-	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl $(BACK_SCRIPTS), threads $(THREADS))
+	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl flow/clock_balance.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/9_eco.odb: $(B)/9_eco.sum
 	$(call run_layout,flow/eco.tcl,$(B)/logs/9_eco.log)

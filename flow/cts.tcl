@@ -44,56 +44,11 @@ clock_tree_synthesis \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# a clock that must arrive with another is delayed at its root, after its tree,
-# by a chain of buffers, until its mean register insertion is within half a
-# stage of the other's at the slow corner
-proc mean_insertion {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_memory] || [string match u_lane*/* [get_full_name $pin]]} {
-      continue
-    }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} {
-      continue
-    }
-    set total [expr {$total + [$path arrival] * 1e12}]
-    incr count
-  }
-  if {$count == 0} {
-    error "cts: no registers on $clock"
-  }
-  expr {$total / $count}
-}
-
+# a clock that must arrive with another is delayed at its root
+source flow/clock_balance.tcl
+estimate_parasitics -placement
 foreach balance $clock_balance {
-  lassign $balance clock reference root_pin delay_cell
-  estimate_parasitics -placement
-  sta::find_timing
-  set target [mean_insertion $reference]
-  set root [get_nets -of_objects [get_pins $root_pin]]
-  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set location [list [microns [$box xMin]] [microns [$box yMin]]]
-  set stages 0
-  while {1} {
-    set insertion [mean_insertion $clock]
-    set stage_delay [expr {$stages > 0 ? ($insertion - $first_insertion) / $stages : 20.0}]
-    if {$stages == 0} {
-      set first_insertion $insertion
-    }
-    if {$target - $insertion < $stage_delay / 2} {
-      break
-    }
-    set buffer [insert_buffer -buffer_cell $delay_cell -net $root -location $location \
-      -buffer_name ${clock}_delay_$stages -net_name ${clock}_delay_$stages]
-    set root [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
-    incr stages
-    estimate_parasitics -placement
-    sta::find_timing
-  }
-  puts [format "cts: %s delayed by %d stages, mean insertion %.1f ps against %.1f ps of %s" \
-    $clock $stages $insertion $target $reference]
+  balance_clock {*}$balance
 }
 if {[llength $clock_balance] > 0} {
   detailed_placement

@@ -24,6 +24,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# the delayed clocks balanced again on the extracted wires, where the routed
+# tree came out faster than its estimate
+source flow/clock_balance.tcl
+if {![info exists clock_balance]} {
+  set clock_balance {}
+}
+set rebalanced {}
+foreach balance $clock_balance {
+  lappend rebalanced {*}[balance_clock {*}$balance 0]
+}
+
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # hold repair in the functional mode leaves shift-mode misses on input paths
@@ -60,6 +72,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $rebalanced {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
