@@ -1,5 +1,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+# --release for the release build, --record for the run that writes runs/signoff.csv
+SIGNOFF_RUN_OPTIONS ?=
 
 # every level from a clean checkout to GDS, the sign-off command on each, then
 # the project's own checks; every step runs and the tally decides
@@ -40,7 +42,7 @@ signoff-step:
 ifeq ($(STEP),layout)
 	$(MAKE) --no-print-directory views gds picture routed_picture LEVEL=$(LEVEL)
 else ifeq ($(STEP),command)
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_OPTIONS)
 else ifeq ($(STEP),early)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early build/$(LEVEL)/5_place.def --out build/signoff/$(LEVEL).early_place
 else ifeq ($(STEP),ir_sources)

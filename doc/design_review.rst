@@ -182,3 +182,58 @@ the block-wide skew wait for the routed top's parasitics from sign-off.
        rose.
      - deskew simulation (scripts/run_deskew.sh), 20 of 20 resets on seeds 1,
        2, 3, 5, 6, 7, 8 and 11
+
+After the first full pass
+-------------------------
+
+Four parts of the plan were changed from the first full pass's figures: the
+pass-through stage positions, the static drop split (1.0% in the lane, 2.0%
+at the top), the ``axi_clk`` delay stage at its root, and the outline as
+goals of both levels. A second reading of those changes against the
+specification found F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The lane's drop run fed its M5 pins along their whole length, and the
+       top's run charged the lane's current at those pins, so the lane's M5
+       straps and V5 vias were measured at neither level. The six SRAMs draw
+       27.1 of the lane's 43.5 mW on 14% of its area, so the current per
+       crossing over an SRAM column is about four times the average.
+     - moderate
+     - The lane's run is fed at the points where the top's M6 straps cross
+       its M5 straps (546 on each net), written from the top's grid by
+       ``scripts/lane_ir_sources.py``. The top's M6 straps and full V5
+       arrays cross both SRAM columns of every lane.
+     - the lane's whole sign-off run with those sources, 0.60% / 0.61%
+       against 1.0%, with the worst node at the supply pins of the 64-sample
+       delay line's SRAM (plan, power grid)
+   * - F2
+     - The top's drop is local to each lane. M7 is fed along its whole
+       length, so lane 3's drop came from its own current through V6, M6,
+       V5 and M5, and a fourfold wider M7 moved the figure by 0.15 point.
+     - moderate
+     - The current map put the drop in the lane's 0.12 um M5 between the
+       middle of each pin and the nearest M6 strap. M6 now lies on the rows
+       where the lanes' current enters (5.151 um pitch, 0.416 um wide),
+       every crossing has 18 V5 cuts on 0.216 um lane straps, and M7 covers
+       the lanes and channels alike.
+     - the top's whole sign-off run, 0.90% / 0.67% against 2.0% (plan,
+       power grid)
+   * - F3
+     - The lane's area goal did not bound its width, which the top
+       multiplies by eight. A 59.70 x 195.97 um lane is within the area but
+       makes the top 166,221 um² at a ratio of 2.01.
+     - moderate
+     - The lane's goals bound its width (59.30 um) and height (196.40 um) as
+       well as its area (11,650 um²), and the floorplan rounds the core down
+       to whole sites and rows. The top's goals follow from them.
+     - sign-off ``goals`` at both levels: lane 59.292 x 196.29 um, top
+       574.668 x 287.28 um (plan, floorplan)

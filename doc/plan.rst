@@ -436,6 +436,10 @@ Lane
    * - core outline
      - about 56 x 190 um
      - height to width 3.4, long side north to south
+   * - die outline, goals
+     - at most 59.30 x 196.40 um and 11,650 um²
+     - the frozen netlist's cells (4,295 um²) and SRAMs at 53%, in whole
+       sites and rows, with 1.08 um margins; built 59.292 x 196.29 um
 
 Data flows from south to north. The receiver and elastic buffer sit at the
 south edge, the overlap-save buffer and premultiplier above them, then the
@@ -480,6 +484,13 @@ pins, with seven plain channels of 10 um between them.
      - about 2,000 um²
      - 13,000 cells, about a quarter of them flops
 
+The lanes' width bounds the top's outline, since the top holds eight of them
+with seven 10 um channels and a 14 um strip at each side. At the lane's goal
+of 59.30 um that is at most 8 x 59.30 + 7 x 10 + 2 x 14 = 572.4 um of core,
+and with a 2:1 die the top's goals are at most 166,000 um² with a width to
+height ratio of 1.99 to 2.01. The built lane (59.292 um, on a 69.312 um lane
+pitch) gives a 574.668 x 287.28 um die (165,090 um², ratio 2.0004).
+
 The north strip holds the top's logic and its ten SRAMs. Each lane's
 integrator stands above its lane, and the two table SRAMs stand at the
 centre, above lanes 3 and 4. The 42 um macros leave 18 um of rows in the
@@ -487,9 +498,14 @@ strip for the registers, the broadcast and the readout. The broadcast runs
 from the centre outward, with one register stage at the centre and one above
 each lane, so every lane sees the same depth. The readout collects the
 integrators from west to east and leaves at the east edge. The pass-through
-bus runs along the strip on M6 with its first stage about a third of the way
-from the west edge and its second about two thirds, so each of its three
-segments is about 180 um long.
+bus runs along the strip on M6 and M7. Each port segment has
+941 - 510 - 28 = 403 ps before on-chip variation and setup, and the segment
+between the two stages a whole period. The first pass showed a 180 um port
+segment at about that budget (-2.0 ps with the stage a third of the width in),
+so the stages stand a fifth of the width from each edge, about 115 um, and
+the middle segment of about 345 um is buffered against a whole period. The
+floorplan holds each stage in a fence at 0.2 and 0.8 of the width, and the
+floorplan check holds their cells there within 0.03 of the width.
 
 The south strip holds the link port buffers and the SYSREF capture register,
 because every switching port needs a buffer between it and a lane pin.
@@ -624,7 +640,15 @@ the spread of the eight lane pins. A lane built to the specification's
 would already reach 103 ps. The lane tree is therefore built to 60 ps, which
 leaves 40 ps for the pin spread and the top's registers at the slow and the
 fast corner. ``axi_clk`` is built to the same insertion as the top's
-``core_clk`` registers.
+``core_clk`` registers. Its own tree is short (about 120 ps against 470 ps),
+so once the ``core_clk`` tree is known a chain of the tree's buffers is put
+on its functional input to the test mux, one stage at a time, until the mean
+insertion of its registers is within half a stage of that of the top's
+``core_clk`` registers at the slow corner. The chain is of the tree's own
+cells, so it scales with the tree at the fast corner. While shifting, the
+tree builder balances ``scan_clk`` through both muxes itself. The clock
+report judges the difference of the mean insertions at the slow and the fast
+corner against 30 ps.
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where a small
 tree serves the receiver and the write side of the elastic buffer.
@@ -633,14 +657,68 @@ Power grid
 ----------
 
 The lane grid uses the M1 and M2 rails of the rows and vertical M5 straps
-(0.12 um wide at a 4.32 um pitch), which are also the lane's supply pins.
-The SRAM supply pins on M4 connect to the M5 straps above them. The top adds
-M6 and M7 straps that reach the lanes' M5 straps and its own rows, with M7 as
-the block's supply pins.
+(VDD and VSS pairs, 0.216 um wide at a 4.32 um pitch), which are also the
+lane's supply pins. The SRAM supply rows on M4 connect to the M5 straps above
+them. The top's M6 straps cross the lanes' straps and its own M5 straps, and
+its M7 straps are the block's supply pins.
 
-The specification allows a static drop of 3% on each rail at the slow corner
-(0.63 V, so 18.9 mV). The drops of the two levels add, so the budget is split
-into 1.5% (9.45 mV) inside the lane and 1.5% at the top.
+The specification allows a static drop of 3% on each rail. The two levels
+add. The first full pass measured 0.60% in the lane and 3.65% at the top,
+where the lanes draw 8 x 43.5 mW, so the budget is split into 1.0% (7.0 mV)
+inside the lane and 2.0% (14.0 mV) at the top. The top's grid is sized for
+1.8%, which keeps 0.2 point for the cells and routing added after the grid
+stage.
+
+Sign-off charges a block's current at the centre of each of its pin shapes,
+which for a lane strap is its middle and the two short stubs at its ends.
+The first pass's current map showed where the top's drop lay: each VDD strap
+of lane 3 carried 2.0 mA through the 3.0 um of 0.12 um M5 between its middle
+and the nearest M6 strap (11.6 ohm, 23.5 mV of the 25.5 mV worst drop).
+M7 is fed along its whole length and carried no drop, which is why a
+fourfold wider M7 had moved the figure by 0.15 point.
+
+The top's M6 straps therefore lie on those rows. A VDD strap is centred on
+the south ends of the lane straps, a VDD and VSS pair straddles their middle,
+and a VSS strap is centred on their north ends. That needs a pitch that
+divides half the distance between the two end straps,
+(196.29 - 0.024 - 0.512) / 2 = 97.877 um, and the nearest pitch below 5.4 um
+is 97.877 / 19 = 5.151 um. The straps are 0.416 um wide with 0.096 um
+between the two of a pair, and every crossing with a lane strap has a full
+array of 18 V5 cuts (3 x 6), where the 0.12 um straps took 2. M7 is 0.544 um
+wide at a 10.8 um pitch over the lanes, channels and strips alike, and every
+M6 to M7 crossing has an array of 35 V6 cuts.
+
+The lane's run is fed where the top's M6 straps cross its M5 straps (546
+points on each net, 14 straps by 39 rows), so its 1.0% covers its own straps
+and V5 vias. ``scripts/lane_ir_sources.py`` writes the points into the lane's
+sign-off configuration from the top's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop, VDD / VSS
+     - Limit
+     - Figure
+     - Source
+   * - lane, worst
+     - 1.0%
+     - 0.60% / 0.61%
+     - the lane's whole sign-off run at commit d823f84, fed at the
+       crossings (0.54% / 0.51% before the V4 arrays of the SRAM rows were
+       changed, commit f4fbffd)
+   * - lane, SRAM supply pins
+     - 1.0%
+     - 0.60% / 0.61%
+     - the same run's voltage map: the 64-sample delay line holds the
+       worst node, since its M4 rows now take three V4 cuts a crossing
+   * - top, grid stage
+     - 1.8% (sizing)
+     - 0.90% / 0.67%
+     - ``make ir_estimate``, lanes and SRAMs only
+   * - top, routed
+     - 2.0%
+     - 0.90% / 0.67%
+     - the top's whole sign-off run at commit d823f84
 
 Sign-off charges each SRAM with the specification's figure (1.5 mW for a
 two-port and 1.0 mW for a 256x64) on top of the energy that the SRAM Liberty
@@ -661,8 +739,8 @@ gated by their port enables in the wrappers, so idle ports cost nothing.
      - 2.86 + 1.0 = 3.9 mW
      - 38.6 mW
 
-The logic power comes from the activity of the workload run, which has not
-been run yet, so the grids are not yet checked against a total.
+The workload run gives the lane 43.5 mW, of which the six SRAMs draw 27.1 mW
+on 14% of its area.
 
 Scan
 ----

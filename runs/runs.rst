@@ -270,6 +270,26 @@ router has run.
      - 106 M7.W.2 (sign-off)
      - 16,913
      - 2,010.9
+   * - cts_lane_back_7
+     - ``cts_lane``
+     - sign-off, PASS
+     - 38.5
+     - 0
+     - 9.9
+     - 0
+     - 0 (sign-off)
+     - 28,581
+     - 4,489.9
+   * - top_back_4
+     - ``bissau_cts``
+     - sign-off, PASS
+     - 48.1
+     - 0
+     - 19.5
+     - 0
+     - 0 (sign-off)
+     - 14,851
+     - 1,860.5
 
 Records
 -------
@@ -295,3 +315,12 @@ Records
   sign-off run (open on routing and record)
 - ``top_back_3.rst``: the top at RTL freeze, judged by a whole sign-off run
   (static drop, one setup miss, M7 width)
+- ``cts_lane_back_7.rst``: SRAM pin access, the outline goals and the lane's
+  drop run fed at the top's crossings; the lane's first passing whole run
+- ``top_back_4.rst``: the top's grid sized from the current map, the
+  ``axi_clk`` delay stage, the pass-through stages and the flow's correlation
+  with sign-off; the top's first passing whole run
+- ``flat_timing.rst``: the lanes' exceptions carried into the flat design, and
+  the cause of each flat miss
+- ``gray_pointers.rst``: the Gray-pointer report of the routed lane
+- ``deskew.rst``: the deskew simulation on the RTL and both netlists

@@ -1,0 +1,30 @@
+name,figure,value
+bissau_cts,bench_cycles_per_block,1024
+bissau_cts,cell_area_um2,1860.51
+bissau_cts,core_area_um2,163233
+bissau_cts,die_area_um2,165091
+bissau_cts,die_aspect,2.00038
+bissau_cts,excepted_endpoints,104
+bissau_cts,exceptions,16
+bissau_cts,hold_slack_ns,0.019462
+bissau_cts,max_delays_ns,0.7
+bissau_cts,period_ns,0.941176
+bissau_cts,power_mw,372.745
+bissau_cts,setup_slack_ns,0.048056
+bissau_cts,synth_cells,8061
+bissau_cts,timed_endpoints,10544
+bissau_cts,wire_length_um,365848
+cts_lane,bench_cycles_per_block,1024
+cts_lane,cell_area_um2,4489.93
+cts_lane,core_area_um2,11091
+cts_lane,die_area_um2,11638.4
+cts_lane,excepted_endpoints,110
+cts_lane,exceptions,24
+cts_lane,hold_slack_ns,0.009945
+cts_lane,max_delays_ns,0.7
+cts_lane,period_ns,0.941176
+cts_lane,power_mw,43.5169
+cts_lane,setup_slack_ns,0.038535
+cts_lane,synth_cells,26458
+cts_lane,timed_endpoints,22018
+cts_lane,wire_length_um,128370
