@@ -9,9 +9,10 @@ the ports and registers is specified in the interface document (Bissau-CTS
 interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
-Neither level is signed off yet. Figures that change with each layout stand
-in tables that name their source, and those tables are refreshed from the
-final whole sign-off run and hand-off of each level.
+Both levels pass their whole sign-off runs at commit d823f84 (recorded in
+``runs/signoff.csv``). Figures that change with each layout stand in tables
+that name their source: the whole sign-off runs of that commit, and the
+hand-off built from the same layouts.
 
 Hand-off views
 --------------
@@ -75,12 +76,12 @@ Outline, pins and supply
      - Supply pins
      - Layers closed by the abstract
    * - ``cts_lane``
-     - 59.292 x 196.560
+     - 59.292 x 196.290
      - 138 on M5, north and south edges
      - ``VDD``, ``VSS`` on M5
      - M1 to M5
    * - ``bissau_cts``
-     - 574.722 x 287.280
+     - 574.668 x 287.280
      - 340 on M7 (north and south edges), 325 on M6 (east and west edges)
      - ``VDD``, ``VSS`` on M7
      - M1 to M7
@@ -91,7 +92,7 @@ Floorplan). The chip routes over ``bissau_cts`` on M8 and M9 only.
 
 The supply pins are the level's top straps, extended to the outline, and
 their shapes are those of the abstract. The lane's are vertical M5 straps in
-``VDD`` and ``VSS`` pairs at a pitch of 4.32 um. The top's are vertical M7
+``VDD`` and ``VSS`` pairs, 0.216 um wide at a pitch of 4.32 um. The top's are vertical M7
 straps 0.544 um wide, in pairs 0.096 um apart at a pitch of 10.8 um.
 Sign-off feeds the top's grid ideally over every M7 pin shape along its
 whole length, so the chip's grid must reach every M7 strap of the macro with
@@ -124,9 +125,9 @@ The figures of this table are refreshed from the final sign-off runs.
      - 27.1 mW in its six SRAMs
      - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
    * - ``bissau_cts``, whole block
-     - 372.3 mW
+     - 372.7 mW
      - 532 mA
-     - 347.8 mW in the eight lanes
+     - 348.1 mW in the eight lanes
      - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
 
 Clocks
@@ -181,17 +182,17 @@ functional mode at each corner).
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
    * - slow
-     - -4.8 / +565.5 ps
-     - +9.9 / +173.5 ps
-     - none (needs +4.8 to +9.9 ps)
+     - +74.7 / +223.6 ps
+     - +50.4 / +126.8 ps
+     - -74.7 to +50.4 ps
    * - fast
-     - +378.1 / +334.3 ps
-     - +445.6 / +53.9 ps
-     - -53.9 to +334.3 ps
+     - +485.3 / +110.8 ps
+     - +466.4 / +34.2 ps
+     - -34.2 to +110.8 ps
 
-These figures come from the current build, whose top misses setup on the
-``core_clk`` to ``axi_clk`` paths. Until the final run closes them, the
-chip must deliver the two clocks with no offset.
+Over both corners the block tolerates ``axi_clk`` arriving from 34.2 ps
+before to 50.4 ps after ``core_clk`` at its ports, less whatever margin the
+chip keeps for its own clock skew.
 
 The port budgets below count from each clock as it reaches the level's own
 registers, not from the clock port. The constraints take a register at the
@@ -211,17 +212,19 @@ registers are refreshed from the final sign-off runs.
      - Source
    * - ``cts_lane``
      - ``core_clk``, ``rx_clk``
-     - 176 ps, 144 ps
-     - 108 ps, 88 ps
+     - 178 ps, 147 ps
+     - 107 ps, 89 ps
      - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
    * - ``bissau_cts``
      - ``core_clk``, ``axi_clk``
-     - 457 ps, 121 ps
-     - 281 ps, 71 ps
+     - 432 ps, 427 ps
+     - 263 ps, 245 ps
      - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
 
-The top's ``axi_clk`` tree is not yet built to the insertion of its
-``core_clk`` registers (see Open items).
+The top's ``axi_clk`` tree is delayed at its root to the insertion of the
+top's own ``core_clk`` registers (Bissau-CTS plan, section Clock
+distribution), so the two clocks arrive together when they are aligned at the
+ports.
 
 Each ``rx_clkN`` enters on the south edge under lane N, with ``rx_dataN``
 beside it, and is timed only against its own data. Its phase against the
@@ -401,7 +404,7 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the current layout and are refreshed from the final run.
+on the layouts of commit d823f84.
 
 .. list-table::
    :header-rows: 1
@@ -430,24 +433,16 @@ flops inverts the data from scan in to scan out. The longest chain takes
 Open items
 ----------
 
-The items that keep each level from sign-off are listed with their figures
-in ``signoff/pending`` and in the README. Those that concern the chip are
-the following.
+Both levels pass sign-off. What the chip should know of the rest is the
+following, and the README lists every open item with its figure.
 
-- The top misses setup by a few picoseconds at the slow corner (on the
-  ``core_clk`` to ``axi_clk`` paths in the current build), and its
-  ``axi_clk`` tree has 122 ps of insertion against 472 ps at its
-  ``core_clk`` registers. Until both are closed the chip must deliver
-  ``core_clk`` and ``axi_clk`` with no phase offset.
-- The top's static drop was 3.65% (``VDD``) and 3.82% (``VSS``) in the
-  judged run against its 2.0%, with ideal supplies at every M7 pin.
 - The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeregfile_64x64``) have abstracts and typical-only timing views but no
   layout, so the GDS holds empty cells for them and every figure that rests
   on them is an estimate.
 - The hand-off constraints take their port budgets' reference register from
   a Tcl file that the sign-off command installs, which each mode file
-  sources by its installed path. A chip flow without that helper must
+  sources by its installed path. A chip flow without that file must
   replace the lookup with a fixed reference pin.
 - The timing views model the functional mode. In the shift mode the lanes'
   own test clock muxes are not seen through them, so the top's shift
@@ -456,5 +451,6 @@ the following.
   by the lane's own shift constraints.
 - Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
   and is not timed.
-- Flat timing across the hierarchy still misses in rows that the lanes'
-  own exceptions cover, and is not yet explained.
+- The static drop was judged with ideal supplies at every M7 pin of the top
+  (0.90% and 0.67% of the top's 2.0%), so the chip's grid down to those pins
+  comes on top.
