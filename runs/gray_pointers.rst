@@ -1,5 +1,5 @@
-Written by ``scripts/gray_report.sh`` from the routed lane ``cts_lane`` of commit 6528503
-(``8_finish.odb``, SHA-256 571cf907074e5c6560584a18410056399385f02e594ea52390d36fe906c0061a) with its own parasitics,
+Written by ``scripts/gray_report.sh`` from the routed lane ``cts_lane`` of commit 97bfc49
+(``8_finish.odb``, SHA-256 3ba800f81da0da5ff31057c901460da7e8c952b5aef668bf3d905d90b378a640) with its own parasitics,
 at the slow (SS) and the fast (FF) corner.
 
 .. table:: Slow corner (SS)
@@ -7,18 +7,18 @@ at the slow (SS) and the fast (FF) corner.
    ========== === ========== ========== ========== ======
    Pointer    Bit Clock (ps)     D (ps) Delay (ps) Result
    ========== === ========== ========== ========== ======
-   write_gray   0      157.0      279.9      122.9 pass
-   write_gray   1      157.4      277.1      119.7 pass
-   write_gray   2      157.4      278.8      121.4 pass
-   write_gray   3      157.3      279.3      122.0 pass
-   write_gray   4      157.3      280.4      123.1 pass
-   write_gray   5      156.9      281.0      124.1 pass
-   read_gray    0      189.5      415.8      226.3 pass
-   read_gray    1      189.8      405.7      215.9 pass
-   read_gray    2      189.5      419.1      229.5 pass
-   read_gray    3      189.5      418.5      229.0 pass
-   read_gray    4      190.7      405.9      215.2 pass
-   read_gray    5      190.7      420.8      230.1 pass
+   write_gray   0      161.9      282.7      120.8 pass
+   write_gray   1      161.3      283.3      122.0 pass
+   write_gray   2      161.4      294.0      132.6 pass
+   write_gray   3      161.5      302.1      140.6 pass
+   write_gray   4      161.5      281.2      119.7 pass
+   write_gray   5      161.8      281.2      119.4 pass
+   read_gray    0      194.4      420.3      225.9 pass
+   read_gray    1      195.2      428.7      233.5 pass
+   read_gray    2      194.4      421.3      226.9 pass
+   read_gray    3      194.4      424.2      229.8 pass
+   read_gray    4      194.7      425.8      231.0 pass
+   read_gray    5      194.7      417.6      222.9 pass
    ========== === ========== ========== ========== ======
 
 .. table:: Fast corner (FF)
@@ -26,18 +26,18 @@ at the slow (SS) and the fast (FF) corner.
    ========== === ========== ========== ========== ======
    Pointer    Bit Clock (ps)     D (ps) Delay (ps) Result
    ========== === ========== ========== ========== ======
-   write_gray   0       95.1      151.8       56.7 pass
-   write_gray   1       95.5      150.9       55.3 pass
-   write_gray   2       95.5      151.5       55.9 pass
-   write_gray   3       95.5      151.7       56.2 pass
-   write_gray   4       95.4      152.1       56.7 pass
-   write_gray   5       95.0      152.1       57.1 pass
-   read_gray    0      116.2      221.5      105.3 pass
-   read_gray    1      116.5      217.3      100.8 pass
-   read_gray    2      116.2      223.2      107.0 pass
-   read_gray    3      116.1      222.9      106.8 pass
-   read_gray    4      117.4      218.1      100.7 pass
-   read_gray    5      117.4      224.9      107.5 pass
+   write_gray   0       97.2      152.7       55.5 pass
+   write_gray   1       96.6      152.5       55.9 pass
+   write_gray   2       96.7      157.5       60.8 pass
+   write_gray   3       96.8      160.9       64.1 pass
+   write_gray   4       96.8      151.8       55.0 pass
+   write_gray   5       97.2      152.2       55.0 pass
+   read_gray    0      117.7      222.5      104.8 pass
+   read_gray    1      119.0      227.1      108.1 pass
+   read_gray    2      117.7      223.0      105.2 pass
+   read_gray    3      117.8      224.2      106.4 pass
+   read_gray    4      118.4      225.5      107.0 pass
+   read_gray    5      118.4      222.0      103.5 pass
    ========== === ========== ========== ========== ======
 
 .. table:: Pointers
@@ -45,10 +45,10 @@ at the slow (SS) and the fast (FF) corner.
    ====== ========== ==================== ==== ================ =========== ======
    Corner Pointer    Crossing             Bits Worst delay (ps) Spread (ps) Result
    ====== ========== ==================== ==== ================ =========== ======
-   slow   write_gray rx_clk to core_clk      6            124.1         3.9 pass
-   slow   read_gray  core_clk to rx_clk      6            230.1        15.1 pass
-   fast   write_gray rx_clk to core_clk      6             57.1         1.3 pass
-   fast   read_gray  core_clk to rx_clk      6            107.5         7.6 pass
+   slow   write_gray rx_clk to core_clk      6            140.6        20.9 pass
+   slow   read_gray  core_clk to rx_clk      6            233.5        11.1 pass
+   fast   write_gray rx_clk to core_clk      6             64.1         9.0 pass
+   fast   read_gray  core_clk to rx_clk      6            108.1         5.1 pass
    ====== ========== ==================== ==== ================ =========== ======
 
 Clock is the late arrival of the launching edge at the pointer register's clock pin and D the
@@ -57,6 +57,6 @@ clock port. Delay is D minus Clock. Spread is the largest minus the smallest D a
 pointer's bits, the arrival spread of the Bissau-CTS plan (section Clock domain crossings).
 The limits are 700 ps of delay and 120 ps of spread (Bissau-CTS block
 implementation specification, section Targets).
-The commit is the one whose files match all 53 sources that the build's stages recorded with their checksums.
+The commit is the one whose files match all 54 sources that the build's stages recorded with their checksums.
 
 Verdict: pass, all 28 rows are within their limits.
