@@ -20,64 +20,71 @@ the plan with its floorplan, clocking and derived budgets is in
 
 ## Status
 
-Neither level is signed off. The figures below come from the whole sign-off
-runs of commits e8b3665 (lane, `runs/cts_lane_back_6.rst`) and 0b42cf4 (top,
-`runs/top_back_3.rst`), and from the project's own checks run on the same
-layouts. The RTL is frozen at commit f04d320: from there on an RTL change
-needs a reason from a report, a review or a failing test.
+Both levels are signed off: the whole sign-off runs of commit d823f84 give
+SIGNOFF PASS for `cts_lane` (28 checks passed) and then for `bissau_cts`
+(29 passed, the levels check included), and every own check of
+`make signoff` passes on the same layouts. The figures below come from those
+runs (`runs/cts_lane_back_7.rst`, `runs/top_back_4.rst`, and
+`runs/signoff.csv`, which they wrote) and from the own checks run on the
+same layouts. The RTL is frozen at commit f04d320.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0 | +35.3 ps | -2.0 ps (1 endpoint) |
-| hold at FF | >= 0 | +9.6 ps | +15.0 ps |
-| core_clk skew in a lane / across the block | 80 / 100 ps | 10.2 ps | 74.4 ps (flat, lanes included) |
-| core_clk insertion delay | 600 ps | 198 ps | 536 ps (flat, to the lanes' flops) |
-| rx_clk skew / insertion | 80 / 600 ps | 12.4 / 158 ps | |
-| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 12.0 / 218.5 ps (slow) | |
-| lanes released on one core cycle, 20 resets | all | 20 of 20 on eight seeds | |
-| SLVT share of cells | 32% | 9.4% | 11.0% |
-| static IR drop (1.5% per level) | 1.5% | 0.60% | 3.65% (VDD), 3.82% (VSS) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0 | +38.5 ps | +48.1 ps |
+| hold at FF | >= 0 | +9.9 ps | +19.5 ps |
+| flat timing, both modes, SS and FF, each lane's parasitics | >= 0 | | setup +34.1 ps, hold +10.5 ps |
+| core_clk skew in a lane / across the block | 80 / 100 ps | 8.9 ps | 65.2 ps (flat, lanes included) |
+| core_clk insertion delay | 600 ps | 198 ps | 509 ps (flat, to the lanes' flops) |
+| axi_clk against the top's core_clk registers (mean) | 30 ps | | -2.0 ps (SS), -15.0 ps (FF) |
+| rx_clk skew / insertion | 80 / 600 ps | 15.8 / 162 ps | |
+| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 20.9 / 233.5 ps (SS) | |
+| lanes released on one core cycle at equal latency | 20 resets | 44 of 44 trials on RTL and both netlists | |
+| SLVT share of cells | 32% | 7.9% | 7.9% |
+| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.60% / 0.61% | 0.90% / 0.67% |
+| outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
 | core cycles per 256-channel block | 1024 | 1024 (testbench workload) | |
-| coverage, lines / branches | 90% | 99.7% / 99.4% | passed |
-| mutants caught, all / control | 85% / 70% | 90% / 90% | passed |
-| cells placed (plan 29,000 / 13,000) | | 28,407 | 16,913 |
+| coverage, lines / branches | 90% | 99.9% / 99.5% | 99.9% / 99.4% |
+| mutants caught, all / control | 85% / 70% | 90% / 100% | 96.7% / 100% |
+| power in the workload | | 43.5 mW | 372.7 mW, lanes included |
+| cells placed (plan 29,000 / 13,000) | | 28,581 | 14,851 (219,676 over both levels) |
 
-Skew, insertion and Gray-pointer figures come from
-`scripts/timing_checks.sh clock gray` on the parasitics of those runs; the
-others from the sign-off command. The top's judged layout had M7 straps of
-1.152 um, which broke the deck's 0.64 um width limit; the committed flow now
-draws them 0.544 um wide. That layout routes with no router violations in
-the flow's own check and reads -4.8 ps of setup at the slow corner in the
-flow's extraction, on the core_clk to axi_clk paths that the unbalanced
-axi_clk tree shortens; it has not been judged by sign-off yet.
+Skew, insertion and the axi_clk balance come from
+`scripts/timing_checks.sh clock flat`, the Gray-pointer figures from
+`scripts/gray_report.sh` (`runs/gray_pointers.rst`), the release figures
+from `scripts/run_deskew.sh all` (`runs/deskew.rst`), and the rest from the
+sign-off command.
 
-Closed: both levels go from RTL to GDS with `make`. In the lane's whole run
-26 checks pass, timing, clocks, crossings, equivalence, gate-level
-simulation, power, IR drop, DRC and LVS among them. In the top's whole run 25
-pass, routing, LVS, crossings and the testbench among them. The testbench's
-twelve runs, the lane bench's three, the unit tests, the four-state reset
-check, the scan shift of every chain at both levels (2 and 16 chains), the
-deskew simulation and CI all pass.
+Closed: every item of the closure work. The lane's SRAM pin markers (V4 kept
+off the pins' strip), the top's static drop (M6 placed on the rows where the
+lanes' current enters, wider lane straps, full via arrays), the top's M7
+width and M4.W.3 markers, the pass-through setup (stages a fifth in from each
+edge), the axi_clk balance (a delay chain at its root, rebalanced at the
+ECO), flat timing (every lane exception carried into every lane, the
+remaining misses shown false by the held scan enables), the early check of
+the placed top, and the record of figures. The review findings F1 to F3 are
+in `doc/design_review.rst`.
 
-Open items, each with its figure, stand in `signoff/pending`:
+Open items and known weaknesses:
 
-- Lane routing: four router markers at one pin of a bit-reversal buffer SRAM
-  on M4, which the flow's own router check does not count.
-- The record of figures (`runs/signoff.csv`), written with the first run
-  that passes every other check, and the top's levels check, which waits for
-  a lane that passes.
-- Top static IR drop: 3.65% (VDD) and 3.82% (VSS) against 1.5%, with most
-  of the resistance below M7.
-- Top setup: -2.0 ps on one pass-through input (`cd_in_data[28]`).
-- Top DRC: 106 M7 width markers on the judged layout, from the straps since
-  narrowed.
-- Flat timing across the hierarchy (`scripts/timing_checks.sh flat`) misses
-  in seven rows, among them hold on lane-internal paths that the lane's own
-  exceptions cover. The script's handling of those exceptions in the flat
-  design is not yet proven, so the misses are open and not explained.
-- `axi_clk` is built to 122 ps of insertion against 472 ps at the top's
-  core_clk registers, not to the same insertion as the plan asks. The
-  core_clk to axi_clk paths pay for it.
+- CI's early check of the synthesized top stays open on one pending row: its
+  four scan-port bounds match no path until the chains are stitched. `make
+  signoff` judges the placed top, where they match.
+- Mutant survivors: the lane's framer resync term and premultiplier negative
+  limit are shown unobservable at the ports (`doc/design_review.rst`). The
+  top's reset of a lane's `st_link_up` survives in the top's draw; the lane
+  bench catches it at the lane's ports.
+- The flow loads three corners at once, so the reference register of the
+  port budgets is chosen across them and sits 6.1 ps from sign-off's slow
+  choice on the top (`runs/top_back_4.rst`). The ECO's 10 ps setup margin
+  covers it; the flow was not changed to choose per corner.
+- The deskew simulation was not run with the converters leading the block's
+  multiframe clock by more than 85 cycles, where a probe saw a lane overflow
+  at 100 cycles and a lane read one multiframe late without an error at 120.
+  On scrambled links the first sample after the start of data differs
+  between the bench's transmitter and the receiver, whose descrambler starts
+  from zero; the bench leaves that sample out.
+- The SRAMs have no layout in the kit and typical-only timing views, so the
+  GDS holds empty cells for them and their power and timing are estimates.
 
 ## Building and testing
 
@@ -88,14 +95,22 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks for both levels, the lane's flow through global placement, the
 equivalence check of the placed netlist against the RTL, the early checks on
-both levels, and the floorplan check (`scripts/check_floorplan.py`). It
-took 16 minutes on this machine.
+both levels (the top's synthesized netlist as the variant
+`bissau_cts-synth`), and the floorplan check (`scripts/check_floorplan.py`).
+`.ci/run` installs what a fresh machine lacks (Debian and Python packages)
+and runs with an empty HOME.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
-sign-off command on each, then the scan shift simulation of every chain,
-the skew, insertion, Gray-pointer and flat timing checks, the four-state
-reset simulation, the deskew simulation, and the SLVT and utilization
-checks, and prints a tally. Other targets take `LEVEL=cts_lane` or
+sign-off command on each (`SIGNOFF_RUN_OPTIONS=--release` for a release), the
+early check of the placed top and the check that the lane's IR feed points
+match the top's grid, then the scan shift simulation of every chain, the
+skew, insertion, axi_clk balance and flat timing checks, the Gray-pointer
+report, the four-state reset simulation, the deskew simulation on the RTL
+and both netlists, and the SLVT and utilization checks, and prints a tally.
+`make handoff` then writes each level's GDS, abstract, Liberty at three
+corners, netlist, SPEF and the SDC of each mode to `build/handoff/LEVEL`
+with a manifest, after reading each view back; `doc/integration.rst` is the
+chip team's guide to them. Other targets take `LEVEL=cts_lane` or
 `LEVEL=bissau_cts`:
 
 | Target | Result |
@@ -106,6 +121,7 @@ checks, and prints a tally. Other targets take `LEVEL=cts_lane` or
 | `make gds`, `views` | `build/LEVEL/final.gds`, LEF and Liberty for each corner |
 | `make picture`, `routed_picture` | layout pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
+| `make ir_estimate` | static drop of the grid stage (`LEVEL=bissau_cts`) |
 
 Both levels take about ten minutes from RTL to GDS on eight threads. Unit
 tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`, `run_link.sh`,
