@@ -237,3 +237,54 @@ specification found F1 to F3.
        to whole sites and rows. The top's goals follow from them.
      - sign-off ``goals`` at both levels: lane 59.292 x 196.29 um, top
        574.668 x 287.28 um (plan, floorplan)
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check draws 30 mutants at each level (and 20
+in control logic). The survivors of the default draw were each given a
+better test, and those that still survive are listed here with the reason.
+"Compared" means that the mutated netlist was simulated beside the unmutated
+design over the named runs and no output differed on any core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - lane #0
+     - ``!resync`` stuck at 1 in the framer's start of ILAS
+     - It only restarts a write pointer that the read side ignores while the
+       link is down, and the next ILAS restarts it anyway. Compared over the
+       five lane runs.
+   * - lane #15
+     - the premultiplier's negative limit inverted
+     - The most negative sum shifts to exactly -8192, so the limit is never
+       crossed. Compared over the five lane runs.
+   * - lane #23
+     - test enable stuck at 1 on the write clock gate of the 256-sample
+       delay line
+     - That delay line writes every cycle (its write enable is tied high), so
+       its write clock never stops, and the SRAM models check their own port
+       enables. Compared over the five lane runs.
+   * - top #22
+     - a lane's ``st_link_up`` without its reset
+     - ``st_link_up`` reaches only ``LINK_STATUS``, which cannot be read during
+       a core reset, and the reset drops SYNC~, so the link is down 26 cycles
+       into the 32-cycle minimum reset. The lane bench's check of its outputs
+       during a core reset catches it at the lane's ports. Compared over the
+       top's ``resets``, ``clear`` and ``links`` runs.
+
+Two mutants are caught only by the lane bench, not by the design's own
+bench, which is what binds at a release: the comma compare (lane #95, also
+caught by the top's ``+test=links``) and the descrambler's output valid
+(lane #107, ``+test=early_release``, which needs a one-off release within
+about 8 cycles of a lane's link-up that the top bench cannot place). The
+survivors of the draw with seed 7 (lane 15 and 22, control 90, 97, 98, 99,
+102 and 106; top 1, 5, 14 and 20, control 99, 103, 104 and 106) have no
+test of their own yet. A probe with only six K28.5 before the ILAS found
+that the framer misses the ILAS at bit slip 4, because it counts K28.5 in
+whole frames of its previous frame phase; only a transmitter that ignores
+SYNC~ sends so short a run, so it is listed here rather than fixed.
