@@ -69,10 +69,14 @@ Open items and known weaknesses:
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
   signoff` judges the placed top, where they match.
-- Mutant survivors: the lane's framer resync term and premultiplier negative
-  limit are shown unobservable at the ports (`doc/design_review.rst`). The
-  top's reset of a lane's `st_link_up` survives in the top's draw; the lane
-  bench catches it at the lane's ports.
+- Mutant survivors: lane #0 (framer resync term), #15 (premultiplier
+  negative limit) and #23 (a clock gate's test pin on an SRAM that writes
+  every cycle), and the top's #22 (a lane's `st_link_up` reset, caught by
+  the lane bench), each compared with the unmutated design over the benches
+  with no output differing (`doc/design_review.rst`, Surviving mutants). The
+  survivors of a second draw (seed 7) have no test of their own yet, and a
+  probe found the framer missing an ILAS after only six K28.5 at one bit
+  slip, which a transmitter that follows SYNC~ never sends.
 - The flow loads three corners at once, so the reference register of the
   port budgets is chosen across them and sits 6.1 ps from sign-off's slow
   choice on the top (`runs/top_back_4.rst`). The ECO's 10 ps setup margin
