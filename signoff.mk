@@ -28,7 +28,7 @@ signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
-	  if env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS \
+	  if env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS -u FINAL_STAGE \
 	    $(MAKE) --no-print-directory signoff-step STEP=$${step%%:*} LEVEL=$${step#*:}; then \
 	    passed=$$((passed + 1)); echo "PASS $$step"; \
 	  else \
