@@ -324,3 +324,5 @@ Records
   the cause of each flat miss
 - ``gray_pointers.rst``: the Gray-pointer report of the routed lane
 - ``deskew.rst``: the deskew simulation on the RTL and both netlists
+- ``release_1_0.rst``: release 1.0, ``make signoff`` with the release bars
+  and ``make handoff`` from a clean checkout

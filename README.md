@@ -18,15 +18,30 @@ The ports, registers and arithmetic are specified in `doc/interface.rst`,
 the plan with its floorplan, clocking and derived budgets is in
 `doc/plan.rst`, and the review table is in `doc/design_review.rst`.
 
+## Release 1.0
+
+Release 1.0 is commit a0bceb3. From a clean checkout of it,
+`make signoff SIGNOFF_RUN_OPTIONS=--release` gives SIGNOFF PASS for
+`cts_lane` (29 checks passed) and then for `bissau_cts` (30 passed, levels
+and record included), with the sign-off command's release bars, and all 15
+steps of its tally pass: both layouts, both sign-off runs, the early check
+of the placed top, the lane's IR feed points against the top's grid, the
+scan shift of all 2 and 16 chains, skew, insertion, the axi_clk balance and
+flat timing, the Gray-pointer report, the four-state reset simulation, the
+deskew simulation on the RTL and both netlists, SLVT and utilization.
+`make handoff` then builds and reads back every view of both levels
+(`runs/release_1_0.rst`). Its open items are listed below; none of them
+keeps either level from sign-off.
+
 ## Status
 
-Both levels are signed off: the whole sign-off runs of commit d823f84 give
+Both levels are signed off. The whole sign-off runs of commit d823f84 gave
 SIGNOFF PASS for `cts_lane` (28 checks passed) and then for `bissau_cts`
-(29 passed, the levels check included), and every own check of
-`make signoff` passes on the same layouts. The figures below come from those
-runs (`runs/cts_lane_back_7.rst`, `runs/top_back_4.rst`, and
-`runs/signoff.csv`, which they wrote) and from the own checks run on the
-same layouts. The RTL is frozen at commit f04d320.
+(29 passed, the levels check included) and wrote `runs/signoff.csv`; the
+release build of a0bceb3 reproduced the same layouts, within the record
+check's 2%. The figures below come from those runs
+(`runs/cts_lane_back_7.rst`, `runs/top_back_4.rst`) and from the own checks
+run on the same layouts. The RTL is frozen at commit f04d320.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
