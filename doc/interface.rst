@@ -271,7 +271,13 @@ Each link is JESD204B subclass 1 with L = 1, M = 2, F = 2, S = 1, N = N' = 8,
 K = 32, CS = 0, CF = 0 and HD = 0. Octet 0 of a frame is the real (I) sample
 and octet 1 the imaginary (Q) sample, both in two's complement. A frame is
 one complex sample, so a multiframe is 32 samples and 128 core cycles.
-Scrambling (1 + x^14 + x^15) is used when ``cfg_descramble`` is 1.
+Scrambling (1 + x^14 + x^15) is used when ``cfg_descramble`` is 1. The
+descrambler is self-synchronizing, and at the start of every data phase its
+history holds the scrambler's initial state of JESD204B (Serial Interface for
+Data Converters, scrambling clause): the seven most recent bits 0 and the
+eight before them 1. The first sample of the first data multiframe is
+therefore descrambled as sent when the transmitter starts from that state.
+(Release 1.0 started from a zero history, so that sample differed.)
 
 ``rx_dataN`` carries 20 line bits per ``rx_clkN`` cycle. Bit 0 is the
 earliest bit on the line, and the character boundary is at any bit position.
@@ -294,43 +300,76 @@ error each give one ``st_code_error`` pulse and do not drop the link.
 Elastic buffer and release
 --------------------------
 
+This section states release 1.1. Release 1.0 differs only where noted at
+its end.
+
 Each lane's elastic buffer holds 32 samples (one multiframe). The write
 pointer starts at entry 0 with the first sample of the lane's first data
 multiframe. The read side advances one entry every four core cycles, on the
-common slot, from entry 0 at each ``bc_release``. A lane starts reading at
-the first ``bc_release`` at which its first entry is written and
-synchronized, and ``st_running`` rises. An underflow or an overflow gives an
-``st_eb_error`` pulse and stops the lane, which starts again at a later
-``bc_release``. An underflow is a read slot that finds no entry written. An
-overflow is flagged on the write side when the buffer holds 32 entries as
-seen through the synchronized read pointer, so it can be flagged up to three
-entries before an unread entry would be overwritten, never after.
+common slot, from entry 0 at each ``bc_release``. An underflow is a read slot
+that finds no entry written. An overflow is flagged on the write side when
+the buffer holds 32 entries as seen through the synchronized read pointer,
+so it can be flagged up to three entries before an unread entry would be
+overwritten, never after. Either gives an ``st_eb_error`` pulse and stops
+the lane.
 
-The release delay (register ``RELEASE_DELAY``) is chosen so that at
-``bc_release`` the latest lane has written and synchronized its first entry
-and the earliest lane has not wrapped. Up to 16 ``rx_clk`` cycles of
-lane-to-lane skew are absorbed, and all lanes start reading on the same
-core cycle. With the reset value of 64, the deskew simulation passes when
-the converters' multiframe boundary leads the block's multiframe clock by 41
-to 85 core cycles (measured at that value only).
+Which release a lane starts at is fixed by its link-up. Each time ``SYNC~``
+deasserts, which happens only at the multiframe phase at which ``bc_link``
+rose, the lane counts the multiframe boundaries at that phase. Its first
+start is due at the first ``bc_release`` after the fifth boundary, which is
+640 to 767 core cycles after ``SYNC~`` deasserts (695 at the reset value of
+``RELEASE_DELAY``). At that release the lane takes its verdict, once for the
+link-up:
 
-Skew of more than 16 ``rx_clk`` cycles is not absorbed. A lane whose first
-entry is written and synchronized only after ``bc_release`` starts at the
-next release, 128 core cycles after the other lanes, with a latency one
-multiframe longer and no error. If its buffer is nearly full at that
-release, it flags an overflow instead, and it then gives an ``st_eb_error``
-pulse at every release without ever running. With the reset value of
-``RELEASE_DELAY`` and the converters' multiframe boundary 63 core cycles
-ahead, the deskew simulation sees all lanes start together up to 21 cycles
-of skew, the overflow at 24 cycles and the late start at 27 to 30 cycles.
-At 22, 23, 25 and 26 cycles the outcome depends on the clock phases, and a
-late start at equal latency is also seen there.
+- The lane starts, and ``st_running`` rises, if its link is in the data
+  phase, entry 0 is written and synchronized, and fewer than 32 entries are
+  seen written.
+- Otherwise it has missed its start. It gives an ``st_eb_error`` pulse at
+  that release and at every later ``bc_release``, ``st_running`` stays low,
+  and it does not start until ``SYNC~`` is asserted again (a lost link,
+  ``rx_rst_nN``, the lane disabled, a core reset or a relink). The verdict
+  does not change as the pointers wrap.
 
-A lane that has stopped on an elastic buffer error starts again at a later
-release, but its fill is then whatever the link left it. A lane whose
-writer has drifted against the common slot keeps overflowing or
-underflowing until its link is reset (``rx_rst_nN``) or the block is
+A lane that is missed therefore sets its bit of ``ERROR`` again within 128
+cycles of every W1C clear, while ``LINK_STATUS`` shows its link up and the
+lane not running. A lane that started at its due release and then stops on
+an underflow or overflow starts again at any later release at which entry 0
+is written and synchronized, and its fill is then whatever the link left
+it. A lane whose writer has drifted against the common slot keeps
+overflowing or underflowing until its link is reset or the block is
 relinked.
+
+The release delay (register ``RELEASE_DELAY``) is chosen so that at the due
+release the latest lane has written and synchronized its first entry and the
+earliest lane has not wrapped. Up to 16 ``rx_clk`` cycles of lane-to-lane
+skew are absorbed, and all lanes start on the same core cycle at equal
+latency. The latency from the transmitter's multiframe boundary that starts
+the first data multiframe to the rise of ``st_running`` is the converters'
+lead plus ``RELEASE_DELAY`` plus 2 core cycles (129 at a lead of 63 and the
+reset value). With the reset value the deskew simulation checks the window at
+converter leads of 41, 63 and 85 core cycles.
+
+Outside the window a lane never starts at a later release. A lane whose first
+entry is synchronized after its due release, or whose buffer already holds
+32 entries there, is missed. When the converters' lead is outside the window
+every lane is missed alike. A lane that holds 29 to 31 entries at its due
+release starts and then overflows, and it flags an overflow at every release
+after that.
+
+Writing ``RELEASE_DELAY`` while links are up relinks every lane at the new
+delay. The register is written only while the block is stopped, and the
+write moves ``bc_release`` at once. Each lane keeps the multiframe phase of
+the last ``bc_release``, and a lane whose ``SYNC~`` is deasserted asserts it
+when a release comes at another phase. All lanes that were up see that
+release in the same cycle, return to code group synchronization, and start
+together at the new delay's due release. A write of the value already held
+changes nothing, and a lane that was down uses the new phase when it joins.
+
+In release 1.0 a lane started at the first ``bc_release`` at which its first
+entry was written and synchronized, so a lane more than about 21 ``rx_clk``
+cycles behind (at a lead of 63) started 128 core cycles after the others
+with a latency one multiframe longer and no error, and a write of
+``RELEASE_DELAY`` while links were up left running lanes at the old latency.
 
 Block timing
 ------------
@@ -454,7 +493,8 @@ unmapped address return 0 with SLVERR.
      - ``RELEASE_DELAY``
      - RW, stopped only
      - 64
-     - bits 6:0, core cycles from the multiframe boundary to ``bc_release``
+     - bits 6:0, core cycles from the multiframe boundary to ``bc_release``.
+       A new value relinks every lane that is up
    * - 0x0018
      - ``SEQ_DELAY``
      - RW, stopped only
@@ -528,7 +568,8 @@ Requests that meet
 - An access accepted before a core reset is answered with SLVERR and read
   data 0, even if the core side had already carried it out.
 - A write of ``RELEASE_DELAY`` while stopped moves ``bc_release`` at once, so
-  one release interval differs from 128 cycles.
+  one release interval differs from 128 cycles, and every lane that is up
+  relinks (section Elastic buffer and release).
 
 Sequencer, integration and readout
 ----------------------------------
