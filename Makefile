@@ -155,3 +155,4 @@ clean:
 include flow/back.mk
 -include signoff.mk
 include handoff.mk
+include eco.mk

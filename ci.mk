@@ -16,13 +16,15 @@ early_options_bissau_cts := -D variant=-synth
 CI_STEPS := \
   ci-signoff:cts_lane:30 \
   ci-signoff:bissau_cts:30 \
+  ci-eco:cts_lane_eco:30 \
+  ci-eco:bissau_cts_eco:30 \
   ci-place:cts_lane:60 \
   ci-equiv:cts_lane:30 \
   ci-early:cts_lane:20 \
   ci-floorplan:cts_lane:5 \
   ci-early:bissau_cts:40
 
-.PHONY: ci ci-signoff ci-early ci-floorplan ci-top-netlist
+.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-top-netlist
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
@@ -45,6 +47,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
+
+# release 1.1: the same checks on the sources with the ECO's patches applied
+ci-eco:
+	$(CI_MAKE) eco_src
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
 
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
