@@ -313,13 +313,15 @@ so it can be flagged up to three entries before an unread entry would be
 overwritten, never after. Either gives an ``st_eb_error`` pulse and stops
 the lane.
 
-Which release a lane starts at is fixed by its link-up. Each time ``SYNC~``
-deasserts, which happens only at the multiframe phase at which ``bc_link``
-rose, the lane counts the multiframe boundaries at that phase. Its first
-start is due at the first ``bc_release`` after the fifth boundary, which is
-640 to 767 core cycles after ``SYNC~`` deasserts (695 at the reset value of
-``RELEASE_DELAY``). At that release the lane takes its verdict, once for the
-link-up:
+Which release a lane starts at is fixed by its link-up. ``SYNC~`` deasserts
+only at the multiframe phase at which ``bc_link`` rose, 8 core cycles after
+the block's multiframe boundary at the ``rx_sync_nN`` ports, and the lane
+then counts the multiframe
+boundaries at that phase. Its first start is due at the first ``bc_release``
+after the fifth boundary. That release comes 631 + ``RELEASE_DELAY`` core
+cycles after ``SYNC~`` deasserts for a delay of 9 to 127 (695 at the reset
+value of 64), and 759 + ``RELEASE_DELAY`` cycles after it for a delay of 0
+to 8. At the due release the lane takes its verdict, once for the link-up:
 
 - The lane starts, and ``st_running`` rises, if its link is in the data
   phase, entry 0 is written and synchronized, and fewer than 32 entries are
@@ -334,36 +336,49 @@ A lane that is missed therefore sets its bit of ``ERROR`` again within 128
 cycles of every W1C clear, while ``LINK_STATUS`` shows its link up and the
 lane not running. A lane that started at its due release and then stops on
 an underflow or overflow starts again at any later release at which entry 0
-is written and synchronized, and its fill is then whatever the link left
-it. A lane whose writer has drifted against the common slot keeps
-overflowing or underflowing until its link is reset or the block is
-relinked.
+is written and synchronized, as in release 1.0, and its fill is then
+whatever the link left it. A lane whose writer has drifted against the
+common slot keeps overflowing or underflowing until its link is reset or the
+block is relinked. A link that goes down while the lane runs stops the lane
+with no ``st_eb_error`` pulse.
 
 The release delay (register ``RELEASE_DELAY``) is chosen so that at the due
 release the latest lane has written and synchronized its first entry and the
-earliest lane has not wrapped. Up to 16 ``rx_clk`` cycles of lane-to-lane
-skew are absorbed, and all lanes start on the same core cycle at equal
-latency. The latency from the transmitter's multiframe boundary that starts
-the first data multiframe to the rise of ``st_running`` is the converters'
-lead plus ``RELEASE_DELAY`` plus 2 core cycles (129 at a lead of 63 and the
-reset value). With the reset value the deskew simulation checks the window at
-converter leads of 41, 63 and 85 core cycles.
+earliest lane holds no more than 28 entries. Up to 16 ``rx_clk`` cycles of
+lane-to-lane skew are absorbed, and all lanes start on the same core cycle
+at equal latency. The latency from the transmitter's multiframe boundary
+that starts the first data multiframe to the rise of ``st_running`` is the
+converters' lead plus ``RELEASE_DELAY`` plus 2 core cycles (129 at a lead of
+63 and the reset value), for a delay of 9 to 127. With the reset value the
+deskew simulation checks the window at converter leads of 41, 63 and 85 core
+cycles.
 
-Outside the window a lane never starts at a later release. A lane whose first
-entry is synchronized after its due release, or whose buffer already holds
-32 entries there, is missed. When the converters' lead is outside the window
-every lane is missed alike. A lane that holds 29 to 31 entries at its due
-release starts and then overflows, and it flags an overflow at every release
-after that.
+A converter starts its ILAS at its first multiframe boundary after it sees
+``SYNC~`` deasserted. Converters whose boundary falls between the
+deassertion and the moment they sample it can start a multiframe apart,
+which no lane can tell from skew. The converters' boundary must therefore
+not fall in the first cycles after ``SYNC~`` deasserts, as many as the
+converters take to sample it. With the bench's transmitter, which samples
+``SYNC~`` through two ``rx_clk`` flip-flops, that excludes leads of about
+106 to 120 core cycles.
+
+Outside the window a lane never starts at a later release. Each lane is
+judged on its own: a lane whose first entry is synchronized after its due
+release, or whose buffer already holds 32 entries there, is missed. A lane
+that holds 29 to 31 entries at its due release starts and then overflows a
+few cycles later, and it keeps doing so after every later release, so it
+flags an error in every multiframe as well.
 
 Writing ``RELEASE_DELAY`` while links are up relinks every lane at the new
 delay. The register is written only while the block is stopped, and the
 write moves ``bc_release`` at once. Each lane keeps the multiframe phase of
-the last ``bc_release``, and a lane whose ``SYNC~`` is deasserted asserts it
-when a release comes at another phase. All lanes that were up see that
-release in the same cycle, return to code group synchronization, and start
-together at the new delay's due release. A write of the value already held
-changes nothing, and a lane that was down uses the new phase when it joins.
+the last ``bc_release``. When a release comes at another phase, every lane
+sees it in the same cycle, asserts ``SYNC~`` and holds it until the third
+multiframe boundary after that release (257 to 384 core cycles), by which
+time every link is back in code group synchronization. All lanes then
+deassert ``SYNC~`` together and start together at the new delay's due
+release, at the new equal latency. A write of the value already held changes
+nothing.
 
 In release 1.0 a lane started at the first ``bc_release`` at which its first
 entry was written and synchronized, so a lane more than about 21 ``rx_clk``
@@ -645,7 +660,8 @@ counted separately and, while running, sets ``ERROR`` bit 16 and is not
 followed. While stopped, an edge at a new phase is adopted: the multiframe
 clock moves, and ``bc_link`` is held low for 1,024 cycles so that every lane
 asserts ``SYNC~``, returns to code group synchronization and rejoins with
-its first data multiframe in entry 0 before the next release.
+its first data multiframe in entry 0, which it starts reading at its due
+release (section Elastic buffer and release).
 
 Pass-through
 ------------

@@ -397,6 +397,53 @@ common reader reaches entry 0 at the same multiframe phase as before. The
 lane starts reading again at a later ``bc_release``, and its samples line up
 with those of the other lanes.
 
+Late-lane ECO (release 1.1)
+---------------------------
+
+Release 1.0 started a lane at the first ``bc_release`` at which its first
+entry was written and synchronized. A lane whose entry came after the
+common release therefore started one multiframe later, with a latency 128
+cycles longer and no error, and no bound on the fill can tell it from an on
+time lane (design review, Late-lane ECO). Release 1.1 fixes the release by
+the link-up instead.
+
+The transmitter starts its ILAS at the first of its multiframe boundaries
+after it has seen ``SYNC~`` deasserted, and its first data multiframe 512
+cycles later. ``SYNC~`` deasserts only at the lane's multiframe phase, so for
+a given converter lead the first sample arrives a fixed time after the
+deassertion, plus the lane's skew and link latency. At the reset value of
+``RELEASE_DELAY`` the on-time lanes of 1.0 started 695 cycles after
+``SYNC~`` deasserted, at the first release after the fifth multiframe
+boundary. Release 1.1 makes that release the only one at which a lane may
+start after a link-up. Counting boundaries rather than releases keeps the
+due release where 1.0 put it for every value of ``RELEASE_DELAY``, since a
+release always follows its boundary by the delay. The count needs three
+flip-flops, and the verdict two (taken, missed).
+
+At the due release the lane needs entry 0 written and synchronized (the
+latest lane's condition of the window above) and fewer than 32 entries seen
+written (the earliest lane's condition). The second bound is the buffer's
+size, not a threshold between late and on-time lanes: a lane at the upper
+edge of the window holds about 28 entries, and a lane with 32 has lost entry
+0 whatever the synchronizer shows. A lane that fails either condition misses
+its start, flags it at every release, and waits for its next link-up.
+Because the verdict is taken once, the 6-bit pointer copy may wrap
+afterwards without effect. Restarts after an ordinary underflow or overflow
+keep the rule of 1.0, so a lane that started correctly and then lost an
+entry resumes at its own latency.
+
+``RELEASE_DELAY`` is written only while stopped, but links stay up then, so
+each lane keeps the multiframe phase of the last ``bc_release`` (seven
+flip-flops and a valid bit) and relinks when a release comes at another
+phase. The broadcast reaches all lanes at equal depth, so every lane that is
+up relinks in the same cycle, and all of them take the new delay's due
+release together.
+
+The change is made as a functional ECO on the released lane database, as
+described in the run record (``runs/eco_late_lane.rst``). The lane keeps its
+ports, so the top's layout of 1.0 is kept unchanged and judged again around
+the ECO'd lane.
+
 Clock domain crossings
 ----------------------
 
