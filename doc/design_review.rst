@@ -11,8 +11,9 @@ and are selected with ``+test=NAME``.
 The testbench runs named below pass on the RTL, each under the sign-off
 bench check, and the deskew simulation passes 20 of 20 resets on eight
 seeds. Where a run does not check the case in full, the row says so. The
-skew and Gray-pointer scripts have run on the routed lane. Flat timing and
-the block-wide skew wait for the routed top's parasitics from sign-off.
+skew, Gray-pointer and flat timing scripts have run on the routed layouts of
+both levels, flat timing and the block-wide skew with each lane's own
+parasitics (``runs/flat_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +238,142 @@ specification found F1 to F3.
        to whole sites and rows. The top's goals follow from them.
      - sign-off ``goals`` at both levels: lane 59.292 x 196.29 um, top
        574.668 x 287.28 um (plan, floorplan)
+
+Late-lane ECO (release 1.1)
+---------------------------
+
+Release 1.0 started a lane at the first release at which its first entry was
+written and synchronized, so a lane that missed the common release started
+one multiframe later with no error. A first form of the fix bounded the
+buffer's synchronized fill at the release. A reading of that form against
+the specification, the interface document and the deskew record found V1 to
+V5, worked from the record at a converter lead of 63 and a release delay of
+64. The rule was then restated by its outcomes and built as a link-up count
+(interface, Elastic buffer and release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The fill at the release also holds the margin that the release delay
+       leaves, not only skew: a lane with no skew holds about 22 entries, so
+       a bound of 16 plus the synchronizer stops every on-time lane.
+     - serious
+     - The release a lane starts at is counted from its link-up, the first
+       release after the fifth multiframe boundary after ``SYNC~``
+       deasserts, whatever its fill.
+     - deskew trials ``lead 41, ...``, ``lead 85, ...`` and the 1.0
+       trials at lead 63 (``runs/deskew_eco.rst``)
+   * - V2
+     - At the top of the window a lane with no skew holds about 28 entries,
+       and a lane 28 ``rx_clk`` cycles late holds about 26 at the release it
+       then uses. A lane a whole multiframe late holds as much as one with no
+       skew. No fill bound separates them.
+     - serious
+     - As V1. A lane whose entry 0 is not ready at its due release is missed
+       and never starts at a later one.
+     - deskew trials ``late, 17, lane 7`` to ``late, 32, link reset of
+       lane 6`` and ``beyond, ...``
+   * - V3
+     - With every lane outside the window, each is stopped at one release,
+       but the 6-bit pointer copy wraps and all start at a release 128 cycles
+       later, one of them reading entry 0 as it is overwritten.
+     - serious
+     - The verdict is taken once per link-up and held until ``SYNC~`` is
+       asserted again. A lane whose buffer holds 32 entries at its due
+       release is missed as well.
+     - deskew trials ``lead 100, full buffers`` and ``lead 120, late
+       lanes``, each twice and over 16 releases
+   * - V4
+     - A lane that starts correctly and later underflows is judged again on
+       the wrapped count at the next release, and is flagged late or not by
+       the parity of the multiframe count.
+     - serious
+     - The first-start rule applies only after a link-up. A restart after an
+       underflow or overflow keeps the rule of 1.0.
+     - deskew trials ``underflow 1 release after`` to ``overflow 4
+       releases after``
+   * - V5
+     - A ``RELEASE_DELAY`` write while links are up leaves the running lanes
+       at the old latency, and a lane that rejoins alone starts at the new
+       one (also in 1.0).
+     - serious
+     - A release at a new phase relinks every lane (interface, Elastic buffer
+       and release).
+     - deskew trials ``delay 80 written`` to ``delay 72, lane 4 still
+       late``
+
+The restated rule was read again against the specification by a reader with
+no part in it, working only from the specification and the changed sections.
+It found L1 to L6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Converters pick their first boundary after they see ``SYNC~``. At a
+       lead near 106, one converter sees the deassertion just before its
+       boundary and another just after, so two lanes start 128 cycles of
+       samples apart with no flag, which a lane cannot tell from skew.
+     - serious
+     - No lane-level fix exists. The interface document now states when
+       ``SYNC~`` deasserts and the converter leads that must be avoided
+       (about 106 to 120 with the bench's transmitter). A programmable
+       ``SYNC~`` phase would let the chip move it, and is left open.
+     - interface document; open item in the README
+   * - L2
+     - After a ``RELEASE_DELAY`` write each lane deasserted ``SYNC~`` at the
+       first boundary after its own resynchronization, so lanes with more
+       skew could start a multiframe after the others (write of 64 to 37).
+     - serious
+     - Every lane holds ``SYNC~`` until the third boundary after the moved
+       release, so all deassert together.
+     - deskew trials ``delay 40 written`` and ``delay 56 written``, which
+       failed on the first form (delay 40 on all 16 seeds run)
+   * - L3
+     - The due release moves by a multiframe for a release delay of 0 to 8,
+       and the latency formula holds only from 9 up.
+     - moderate
+     - The interface document gives the due release for both ranges and the
+       formula's range.
+     - interface document
+   * - L4
+     - The window's test leads of 41 and 85 lie within a few cycles of its
+       edges at 16 cycles of skew, and the bound "has not wrapped" should be
+       "holds at most 28 entries".
+     - moderate
+     - The bound is restated. The deskew trials at 41 and 85 measure the
+       edges (runs/deskew_eco.rst).
+     - deskew trials at leads 41 and 85 on seeds 1 to 16
+   * - L5
+     - A running lane that loses entries underflows, restarts with the fill
+       the link left and may then read a multiframe away from the others
+       after one error.
+     - moderate
+     - Kept, because a restart after an ordinary error keeps the rule of
+       1.0. The error is flagged once, and a link reset or relink restores
+       the lane.
+     - deskew trials ``underflow ...`` and ``overflow ...``; interface
+       document
+   * - L6
+     - "Every lane is missed alike" outside the window is not true per lane;
+       repeated overflows come a few cycles after each release; the SYSREF
+       section said a rejoined lane starts before the next release.
+     - minor
+     - Restated per lane in the interface document.
+     - interface document
 
 Surviving mutants
 -----------------

@@ -365,9 +365,10 @@ converters take to sample it. With the bench's transmitter, which samples
 Outside the window a lane never starts at a later release. Each lane is
 judged on its own: a lane whose first entry is synchronized after its due
 release, or whose buffer already holds 32 entries there, is missed. A lane
-that holds 29 to 31 entries at its due release starts and then overflows a
+that holds 30 or 31 entries at its due release starts and then overflows a
 few cycles later, and it keeps doing so after every later release, so it
-flags an error in every multiframe as well.
+flags an error in every multiframe as well (the deskew simulation saw 29
+entries run cleanly at a lead of 88).
 
 Writing ``RELEASE_DELAY`` while links are up relinks every lane at the new
 delay. The register is written only while the block is stopped, and the
