@@ -113,7 +113,7 @@ else ifeq ($(STEP),eco_scan_shift)
 else ifeq ($(STEP),eco_timing_checks)
 	$(ECO_TIMING_ENV) scripts/timing_checks.sh clock flat
 else ifeq ($(STEP),eco_gray_report)
-	GRAY_WORK=build/gray_eco scripts/gray_report.sh $(ECO_LANE)
+	GRAY_STAGE=9_eco GRAY_WORK=build/gray_eco scripts/gray_report.sh $(ECO_LANE)
 else ifeq ($(STEP),eco_reset_check)
 	$(MAKE) --no-print-directory eco_src
 	BUILD_DIR=build/reset_eco RTL_DIR=$(ECO_SRC)/rtl scripts/reset_check.sh
