@@ -156,24 +156,41 @@ eco_gray_report: $(ECO_B)/9_eco.odb
 	GRAY_STAGE=9_eco GRAY_WORK=$(ECO_B)/gray scripts/gray_report.sh $(ECO_B)
 
 # the top of release 1.0 around the ECO'd lane. The lane keeps its ports, so
-# the top's database stays as it is: its final layout, netlist, parasitics and
-# stitch log are taken over unchanged, and only the GDS is merged again with
-# the ECO'd lane
+# the top's released database is timed again with the ECO'd lane's views and,
+# with no miss, written as it stands; its parasitics and stitch log are those
+# of 1.0, and the GDS is merged again with the ECO'd lane
 ECO_TOP := build/bissau_cts_eco
 ECO_TOP_FROM := build/bissau_cts
+ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ECO_V)/$(ECO_LEVEL).lef
+ECO_TOP_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(ECO_V)/$(ECO_LEVEL)_slow.lib
+ECO_TOP_ENV = LEVEL=bissau_cts DESIGN_TOP=bissau_cts BUILD_DIR=$(ECO_TOP) RESULTS_DIR=$(ECO_TOP) \
+  REPORTS_DIR=$(ECO_TOP)/reports SETTINGS=flow/bissau_cts.tcl BACK_SETTINGS=flow/bissau_cts_back.tcl \
+  SDC_FILE=constraints/bissau_cts_func.sdc SHIFT_SDC_FILE=constraints/bissau_cts_shift.sdc \
+  MACRO_LEFS="$(ECO_TOP_LEFS)" MACRO_LIBS="$(ECO_TOP_LIBS)" ECO_TOP_FROM=$(ECO_TOP_FROM) FINAL_STAGE=9_eco
 
 .PHONY: eco_top
 
 eco_top: $(ECO_TOP)/final.gds
 
-$(ECO_TOP)/final.def: $(ECO_TOP_FROM)/final.def $(ECO_TOP_FROM)/final.v $(ECO_B)/views/cts_lane.lef
-	@mkdir -p $(ECO_TOP)/logs
-	$(PYTHON) scripts/eco_same_pins.py build/cts_lane/views/cts_lane.lef $(ECO_B)/views/cts_lane.lef
-	cp $(ECO_TOP_FROM)/final.v $(ECO_TOP)/final.v
-	$(foreach corner,slow fast typ,cp $(ECO_TOP_FROM)/$(bissau_cts_FINAL_STAGE)_$(corner).spef $(ECO_TOP)/final_$(corner).spef;)
-	cp $(ECO_TOP_FROM)/logs/5_place.log $(ECO_TOP)/logs/5_place.log
-	cp $(ECO_TOP_FROM)/final.def $@
+$(ECO_TOP)/9_eco.sum: $(ECO_V)/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_V)/$(ECO_LEVEL)_$(corner).lib) FORCE
+	@for file in $(ECO_TOP_FROM)/9_eco.odb $(ECO_TOP_FROM)/final.def; do \
+	  test -f $$file || { echo "eco: no $$file; make views gds LEVEL=bissau_cts builds the released top"; exit 1; }; \
+	done
+	$(call eco_sum,$(ECO_TOP_FROM)/9_eco.odb $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_FROM)/9_eco_$(corner).spef \
+	  $(ECO_V)/$(ECO_LEVEL)_$(corner).lib) $(ECO_V)/$(ECO_LEVEL).lef flow/eco_top.tcl flow/bissau_cts.tcl flow/bissau_cts_back.tcl \
+	  constraints/bissau_cts_func.sdc constraints/bissau_cts_shift.sdc $(ECO_SCRIPTS), threads $(THREADS))
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/gds.py $(ECO_B)/final.gds $(ECO_B)/views/cts_lane.lef
-	MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ECO_B)/views/cts_lane.lef" BLOCK_GDS="$(ECO_B)/final.gds" \
+$(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.sum
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports
+	$(PYTHON) scripts/eco_same_pins.py build/$(ECO_LEVEL)/views/$(ECO_LEVEL).lef $(ECO_V)/$(ECO_LEVEL).lef
+	$(ECO_TOP_ENV) $(call run_layout,flow/eco_top.tcl,$(ECO_TOP)/logs/9_eco.log)
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/9_eco.odb
+	cp $(ECO_TOP)/9_eco.v $(ECO_TOP)/final.v
+	for corner in $(VIEW_CORNERS); do cp $(ECO_TOP_FROM)/9_eco_$$corner.spef $(ECO_TOP)/final_$$corner.spef; done
+	cp $(ECO_TOP_FROM)/logs/5_place.log $(ECO_TOP)/logs/5_place.log
+	cp $(ECO_TOP)/9_eco.def $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/gds.py $(ECO_B)/final.gds
+	MACRO_LEFS="$(ECO_TOP_LEFS)" BLOCK_GDS="$(ECO_B)/final.gds" \
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(ECO_TOP)/logs/gds.log 2>&1

@@ -13,6 +13,7 @@ SIGNOFF_STEPS := \
   layout:bissau_cts \
   eco_layout:cts_lane \
   eco_layout:bissau_cts \
+  eco_top_held:bissau_cts \
   command:cts_lane_eco \
   early:bissau_cts_eco \
   ir_sources:cts_lane \
@@ -107,6 +108,9 @@ else ifeq ($(STEP),utilization)
 	$(PYTHON) scripts/utilization.py build/$(LEVEL)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
 else ifeq ($(STEP),eco_layout)
 	$(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane)
+else ifeq ($(STEP),eco_top_held)
+	cmp build/bissau_cts/final.def $(ECO_TOP)/final.def && cmp build/bissau_cts/final.v $(ECO_TOP)/final.v \
+	  && echo "eco_top_held: the top's layout and netlist equal those of release 1.0"
 else ifeq ($(STEP),eco_scan_shift)
 	BUILD_DIR=$(call eco_build_dir,$(LEVEL)) scripts/scan_shift.sh $(call eco_build_dir,$(LEVEL))/final.v \
 	  $(call eco_block_netlists,$(LEVEL))

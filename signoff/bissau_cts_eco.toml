@@ -12,11 +12,14 @@ synth = "build/bissau_cts/1_synth.v"
 def = "build/bissau_cts_eco/final.def"
 gds = "build/bissau_cts_eco/final.gds"
 
+# The top's layout of 1.0 is kept as it is, so its final DEF equals the
+# released one byte for byte, and the check refuses a start equal to the final
+# layout. It is therefore held to the released netlist here, and make signoff
+# compares the DEF and netlist with those of 1.0 (step eco_top_held).
 [frozen]
-start = "build/bissau_cts/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "the late-lane ECO changes only logic inside cts_lane, whose ports stay as they are, so every cell, net, wire and pin of the top is held"
+start = "build/bissau_cts/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the late-lane ECO changes only logic inside cts_lane, whose ports stay as they are, so every cell and connection of the top is held"
 
 [[goal]]
 figure = "cells_added"
