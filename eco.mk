@@ -194,3 +194,17 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/9_eco.odb
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/gds.py $(ECO_B)/final.gds
 	MACRO_LEFS="$(ECO_TOP_LEFS)" BLOCK_GDS="$(ECO_B)/final.gds" \
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(ECO_TOP)/logs/gds.log 2>&1
+
+# the ECO'd lane with the ECO's cells highlighted
+ECO_PICTURE_CELLS := eco_* u_link.boundary_count* u_link.release_phase* u_link.release_seen* \
+  u_link.relink_wait* u_link.u_elastic_buffer.decided* u_link.u_elastic_buffer.missed*
+
+.PHONY: eco_picture
+
+eco_picture: doc/images/cts_lane_eco.png
+
+doc/images/cts_lane_eco.png: $(ECO_B)/final.def flow/eco_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$< PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" \
+	  MACRO_LEFS="$(foreach macro,$(cts_lane_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_B)/logs/eco_picture.log 2>&1
