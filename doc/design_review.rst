@@ -414,14 +414,83 @@ design over the named runs and no output differed on any core cycle.
        during a core reset catches it at the lane's ports. Compared over the
        top's ``resets``, ``clear`` and ``links`` runs.
 
-Two mutants are caught only by the lane bench, not by the design's own
-bench, which is what binds at a release: the comma compare (lane #95, also
-caught by the top's ``+test=links``) and the descrambler's output valid
-(lane #107, ``+test=early_release``, which needs a one-off release within
-about 8 cycles of a lane's link-up that the top bench cannot place). The
-survivors of the draw with seed 7 (lane 15 and 22, control 90, 97, 98, 99,
-102 and 106; top 1, 5, 14 and 20, control 99, 103, 104 and 106) have no
-test of their own yet. A probe with only six K28.5 before the ILAS found
-that the framer misses the ILAS at bit slip 4, because it counts K28.5 in
-whole frames of its previous frame phase; only a transmitter that ignores
-SYNC~ sends so short a run, so it is listed here rather than fixed.
+In release 1.0 two mutants were caught only by the lane bench, not by the
+design's own bench, which is what binds at a release: the comma compare
+(lane #95) and the descrambler's output valid (lane #107). A reading of 1.0
+also found lane #1 (``u_link.u_decoder0.other[0]`` inverted in
+``symbol != other``, in the logic of ``code_error``) with neither a test nor
+a listing. A probe with only six K28.5 before the ILAS found that the framer
+misses the ILAS at bit slip 4, because it counts K28.5 in whole frames of its
+previous frame phase; only a transmitter that ignores ``SYNC~`` sends so short
+a run, so it is listed here rather than fixed.
+
+Release 1.1 (mutants drawn on the patched RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bench's ``+test=links`` now sends a bad character in each half of a
+word on lane 0, which catches lane #1, and sweeps lane 0 across the lateness
+threshold (skew 20 to 26), which catches the descrambler's output valid (#108
+in the new numbering). The first-start rule masks that mutant except when the
+due release meets the first data write, so only the sweep reaches it. The
+survivors of the draw with seed 7 were given tests where a test can see
+them: lane #22 and #106 (``+test=resync`` of the lane bench), top #2 and #6
+(``+test=links``). Those that remain change nothing at the ports that the
+interface document defines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - lane #0, #15, #23 (default draw)
+     - as in 1.0 above
+     - as in 1.0 above
+   * - lane #8 (default draw, design bench alone)
+     - ``release_seen`` without its reset value
+     - A spurious relink at the first release only delays the link-up, which
+       the top bench does not time. The lane bench catches it.
+   * - top #22 (default draw)
+     - as in 1.0 above
+     - as in 1.0 above
+   * - lane #15 (seed 7)
+     - a bit of ``sample_hold`` inverted
+     - It is inverted back before the SRAM takes it. A sample at any other
+       phase faults the block, whose windows then give no powers.
+   * - lane #90 (seed 7)
+     - ``comma_count`` changed in CGS_DONE
+     - The count is read only in CGS, and every way back into CGS clears it.
+   * - lane #98 (seed 7)
+     - ``read_gray`` updated off the slot
+     - The overflow is flagged one entry later, still within the interface's
+       "up to three entries before, never after". Listed as a miss: no test
+       pins the exact entry.
+   * - lane #101 (seed 7)
+     - ``code_error_delay`` without its reset
+     - Any core reset of the minimum 32 cycles flushes it, and the output
+       register is reset.
+   * - lane #110 and top #14 (seed 7)
+     - the comma search misses window positions 17 to 19
+     - The same comma shows at positions 7 to 9 one ``rx_clk`` cycle later
+       with the same offset, so alignment is one cycle later.
+   * - top #1 (seed 7)
+     - the K.x.7 term of decoder 1
+     - Such characters become code errors instead of control characters,
+       and the framer treats both alike.
+   * - top #20 (seed 7)
+     - a lane's running state during a gap in ``bc_block``
+     - It shows only on ``pw_data`` while ``pw_valid`` is low, which the
+       interface leaves undefined.
+   * - top #104 (seed 7)
+     - the reset value of a delay line's write slot
+     - It only rotates a circular delay line.
+   * - top #105, #107 (seed 7)
+     - code group synchronization after fewer K28.5
+     - A transmitter sends K28.5 for as long as ``SYNC~`` is asserted, so a
+       shorter count is not seen.
+
+Figures of these draws, from the sign-off mutant check on the patched RTL:
+lane 27 of 30 and 20 of 20 in control logic with the lane bench (26 of 30
+with the design's bench alone), seed 7 29 of 30 and 16 of 20; top 29 of 30
+and 20 of 20, seed 7 27 of 30 and 17 of 20.
