@@ -107,7 +107,8 @@ else ifeq ($(STEP),slvt)
 else ifeq ($(STEP),utilization)
 	$(PYTHON) scripts/utilization.py build/$(LEVEL)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
 else ifeq ($(STEP),eco_layout)
-	$(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane eco_picture)
+# the ECO's rules take the lane's libraries, so they run with the lane's settings
+	$(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane eco_picture) LEVEL=cts_lane
 else ifeq ($(STEP),eco_top_held)
 	cmp build/bissau_cts/final.def $(ECO_TOP)/final.def && cmp build/bissau_cts/final.v $(ECO_TOP)/final.v \
 	  && echo "eco_top_held: the top's layout and netlist equal those of release 1.0"
