@@ -366,7 +366,15 @@ interface, section Elastic buffer and release). At the reset value of
 ``RELEASE_DELAY`` that window is 41 to 85 core cycles, measured in the
 deskew simulation at that value only. The release delay is chosen for the link latency of the system
 within the window derived in the plan (Bissau-CTS plan, section Elastic
-buffer and release).
+buffer and release). From release 1.1 a lane outside the window does not
+start late: it sets its ``ERROR`` bit again after every clear and stays
+stopped until it relinks, so software should read ``LINK_STATUS`` and
+``ERROR`` after the links come up. The converters' multiframe boundary must
+also stay clear of the cycles after ``rx_sync_nN`` deasserts in which the
+converters sample it (about 106 to 120 core cycles of lead with the
+testbench's transmitter), or two converters can start a multiframe apart.
+Writing ``RELEASE_DELAY`` while the links are up relinks every lane, and all
+of them start together at the new delay.
 
 Pass-through
 ------------

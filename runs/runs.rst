@@ -290,6 +290,26 @@ router has run.
      - 0 (sign-off)
      - 14,851
      - 1,860.5
+   * - eco_late_lane
+     - ``cts_lane``
+     - functional ECO on the released lane, GDS
+     - 38.5
+     - 0
+     - 9.9
+     - 0
+     - 0 (sign-off)
+     - 28,696
+     - 4,502.6
+   * - eco_late_lane_top
+     - ``bissau_cts``
+     - released top around the ECO'd lane, GDS
+     - 48.1
+     - 0
+     - 19.5
+     - 0
+     - 0 (sign-off)
+     - 14,851
+     - 1,860.5
 
 Records
 -------
@@ -326,3 +346,8 @@ Records
 - ``deskew.rst``: the deskew simulation on the RTL and both netlists
 - ``release_1_0.rst``: release 1.0, ``make signoff`` with the release bars
   and ``make handoff`` from a clean checkout
+- ``eco_late_lane.rst``: the late-lane ECO of release 1.1, its failing
+  trials before, the ECO stage on the released lane and the top, the frozen
+  check, and each level's figures before and after
+- ``release_1_1.rst``: release 1.1, ``make signoff`` with the release bars
+  from a clean checkout
