@@ -316,9 +316,8 @@ the lane.
 Which release a lane starts at is fixed by its link-up. ``SYNC~`` deasserts
 only at the multiframe phase at which ``bc_link`` rose, 8 core cycles after
 the block's multiframe boundary at the ``rx_sync_nN`` ports, and the lane
-then counts the multiframe
-boundaries at that phase. Its first start is due at the first ``bc_release``
-after the fifth boundary. That release comes 631 + ``RELEASE_DELAY`` core
+then counts the multiframe boundaries at that phase. Its first start is due
+at the first ``bc_release`` after the fifth boundary. That release comes 631 + ``RELEASE_DELAY`` core
 cycles after ``SYNC~`` deasserts for a delay of 9 to 127 (695 at the reset
 value of 64), and 759 + ``RELEASE_DELAY`` cycles after it for a delay of 0
 to 8. At the due release the lane takes its verdict, once for the link-up:
