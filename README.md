@@ -231,8 +231,8 @@ tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`, `run_link.sh`,
 - The synthesis, layout, simulation and equivalence tools, with their
   versions and the steps each runs, listed in `tools/README.rst`.
 - OpenROAD and KLayout for pictures and the GDS merge, Verilator, Python 3
-  with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
-  `$FLOW_HOME/platforms/asap7`.
+  with NumPy, `patch` and `rsync` for `make eco_src`, and the ASAP7 platform
+  of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `build/` is made by the flow. On a development machine it may be a link to
 a cache folder.
