@@ -67,6 +67,10 @@ against the top's ``core_clk`` registers -2.0 ps (SS) and -15.0 ps (FF).
 Gray pointers at SS: write pointer 140.7 ps, spread 20.9 ps; read pointer
 237.6 ps, spread 6.8 ps.
 
-Not run here: ``make handoff``, which still packages the views of 1.0, and
-``make signoff-1.0``, whose layouts are the same databases that this run
-built and that the release run of 1.0 judged.
+In the same clone, after this run, ``make signoff-1.0
+SIGNOFF_RUN_OPTIONS=--release SIGNOFF_JOBS=12`` judged the layouts of 1.0
+with their own configurations: SIGNOFF PASS for ``cts_lane`` (29 passed) and
+``bissau_cts`` (30 passed), and 15 passed, 0 failed in its tally, so the
+configurations of 1.0 still build and pass from this tree.
+
+Not run here: ``make handoff``, which still packages the views of 1.0.

@@ -73,8 +73,9 @@ both ECO'd netlists, SLVT and utilization (`runs/release_1_1.rst`).
 Release 1.0 is commit a0bceb3, and its layouts are still built unchanged by
 `make views gds LEVEL=cts_lane` and `LEVEL=bissau_cts` in this tree;
 `make signoff-1.0` judges them with the configurations of 1.0
-(`signoff/cts_lane.toml`, `signoff/bissau_cts.toml`). From a clean checkout
-of a0bceb3,
+(`signoff/cts_lane.toml`, `signoff/bissau_cts.toml`). With the release bars
+it gave SIGNOFF PASS for both and 15 of 15 steps in the clone of the 1.1
+release run (`runs/release_1_1.rst`). From a clean checkout of a0bceb3,
 `make signoff SIGNOFF_RUN_OPTIONS=--release` gives SIGNOFF PASS for
 `cts_lane` (29 checks passed) and then for `bissau_cts` (30 passed, levels
 and record included), with the sign-off command's release bars, and all 15
