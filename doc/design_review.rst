@@ -450,7 +450,8 @@ interface document defines:
    * - lane #8 (default draw, design bench alone)
      - ``release_seen`` without its reset value
      - A spurious relink at the first release only delays the link-up, which
-       the top bench does not time. The lane bench catches it.
+       the top bench does not time. The lane bench catches it, but it does
+       not count at a release, so this is listed as a miss there.
    * - top #22 (default draw)
      - as in 1.0 above
      - as in 1.0 above
