@@ -155,4 +155,3 @@ clean:
 include flow/back.mk
 -include signoff.mk
 include handoff.mk
-include eco.mk

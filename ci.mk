@@ -16,15 +16,14 @@ early_options_bissau_cts := -D variant=-synth
 CI_STEPS := \
   ci-signoff:cts_lane:30 \
   ci-signoff:bissau_cts:30 \
-  ci-eco:cts_lane_eco:30 \
-  ci-eco:bissau_cts_eco:30 \
+  ci-unit:all:20 \
   ci-place:cts_lane:60 \
   ci-equiv:cts_lane:30 \
   ci-early:cts_lane:20 \
   ci-floorplan:cts_lane:5 \
   ci-early:bissau_cts:40
 
-.PHONY: ci ci-signoff ci-eco ci-early ci-floorplan ci-top-netlist
+.PHONY: ci ci-signoff ci-unit ci-early ci-floorplan ci-top-netlist
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
@@ -49,10 +48,17 @@ ci:
 ci-signoff:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
 
-# release 1.1: the same checks on the sources with the ECO's patches applied
-ci-eco:
-	$(CI_MAKE) eco_src
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
+# the unit benches of tests/unit, each with its own build folder
+UNIT_BENCHES := fft datapath link top_units
+
+ci-unit:
+	@mkdir -p build/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "-- tests/unit/run_$$bench.sh"; \
+	  BUILD_DIR=$(abspath build/unit/$$bench) tests/unit/run_$$bench.sh > build/unit/$$bench.log 2>&1 \
+	    || { tail -n 20 build/unit/$$bench.log; echo "ci-unit: $$bench failed"; exit 1; }; \
+	  tail -n 1 build/unit/$$bench.log; \
+	done
 
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
 	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }

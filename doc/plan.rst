@@ -439,10 +439,66 @@ phase. The broadcast reaches all lanes at equal depth, so every lane that is
 up relinks in the same cycle, and all of them take the new delay's due
 release together.
 
-The change is made as a functional ECO on the released lane database, as
-described in the run record (``runs/eco_late_lane.rst``). The lane keeps its
-ports, so the top's layout of 1.0 is kept unchanged and judged again around
-the ECO'd lane.
+Release 1.1 made the change as a functional ECO on the released lane
+database, as described in the run record (``runs/eco_late_lane.rst``), with
+the RTL and test changes as patches on a copy of the frozen tree. The lane
+kept its ports, so the top's layout of 1.0 was kept unchanged and judged
+again around the ECO'd lane. Release 1.2 folds the change into the design's
+own RTL (next section); 1.1 is built from its own commit.
+
+Tape-out base (release 1.2)
+---------------------------
+
+Release 1.2 is the base for tape-out: the RTL of 1.1 as the design's own
+RTL, a pool of spare cells in both levels, and a new layout of both levels
+on the floorplans, dies, budgets, grids and clock plans of 1.0. A later fix
+is then a metal-only change that the frozen check holds to the base layers.
+
+Fold
+~~~~
+
+The late-lane patches (RTL, lane and top benches, deskew bench, link unit
+test and its transmitter model) are folded into ``rtl/``, ``tb/`` and
+``tests/unit/``. The folded trees equal the patched copy that ``make
+eco_src`` wrote at release 1.1 (commit c0704c1), file for file: of the 145
+files in the three folders, ``diff -r`` against that copy found no
+difference. The eight files that the patches changed, with the first 16
+hexadecimal digits of the SHA-256 of both the folded file and the patched
+copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256 (both)
+   * - ``rtl/cts_elastic_buffer.sv``
+     - ``ccd5d3e27ccb1a62``
+   * - ``rtl/cts_lane_link.sv``
+     - ``4889bd425b7b8fa1``
+   * - ``rtl/cts_rx_descrambler.sv``
+     - ``07536a8c3c352362``
+   * - ``tb/bissau_cts_tb.sv``
+     - ``d925746e931671a4``
+   * - ``tb/cts_lane_tb.sv``
+     - ``cb84480b538ac5c9``
+   * - ``tb/deskew_tb.sv``
+     - ``34438a81cecc7d85``
+   * - ``tests/unit/link_tb.sv``
+     - ``ccc79ce64dd32952``
+   * - ``tests/unit/link_tx_model.sv``
+     - ``57995fc449464880``
+
+To repeat the comparison: check out c0704c1 in a work tree, run ``make
+eco_src`` there, and compare ``build/eco/src/{rtl,tb,tests}`` with this
+tree's folders.
+
+The patches no longer apply to the folded tree, so the same change takes the
+build of 1.1 out of the tree: the patches, the ECO's make include, stage
+scripts and helper scripts, its two sign-off configurations and designs,
+and its steps in CI and ``make signoff``. The lane's sign-off configuration
+takes over the missed-start bench run (``+test=late_start``) that only the
+ECO configuration ran; the top's bench runs were the same in both. CI runs
+the unit benches of ``tests/unit``. The RTL freeze moves to the fold.
 
 Clock domain crossings
 ----------------------

@@ -11,6 +11,8 @@ module cts_elastic_buffer (
   input  logic       core_clk,
   input  logic       core_rst_n,
   input  logic       link_up,
+  input  logic       link_open,
+  input  logic       release_due,
   input  logic       bc_release,
   output logic       sample_valid,
   output logic [7:0] sample_re,
@@ -47,6 +49,9 @@ module cts_elastic_buffer (
   logic        slot;
   logic        empty;
   logic        start;
+  logic        startable;
+  logic        decided;
+  logic        missed;
   logic [1:0]  watch_count;
   logic        watch;
   logic        overflow;
@@ -115,7 +120,12 @@ module cts_elastic_buffer (
   // slots every fourth cycle from bc_release
   assign slot = bc_release || slot_count == 2'd0;
   assign empty = write_copy == read_pointer;
-  assign start = bc_release && link_up && written;
+  // The first start after a link-up is taken at the due release only, and
+  // needs entry 0 written and not yet overwritten. A lane that misses it
+  // stays stopped until SYNC~ is asserted again. Restarts after an underflow
+  // or overflow take any release.
+  assign startable = link_up && written;
+  assign start = bc_release && startable && (decided ? !missed : release_due && !write_copy[5]);
 
   // the wrap bit leaves 1 to 32 entries ahead of the reader
   assign start_pointer = {write_copy[5] ^ (write_copy[4:0] == 5'd0), 5'd1};
@@ -137,6 +147,16 @@ module cts_elastic_buffer (
   // An overflow pulse is taken two cycles late and only while running and
   // watched. A pulse from an rx reset is then masked by the link going down,
   // and one from the pointer jump at a start by the watch delay.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !link_open) begin
+      decided <= 1'b0;
+      missed <= 1'b0;
+    end else if (bc_release && release_due && !decided) begin
+      decided <= 1'b1;
+      missed <= !(startable && !write_copy[5]);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       running <= 1'b0;
@@ -169,6 +189,8 @@ module cts_elastic_buffer (
             watch_count <= watch_count + 2'd1;
           end
         end
+      end else if (bc_release && (missed || (release_due && !decided && !start))) begin
+        eb_error <= 1'b1;
       end else if (start) begin
         running <= 1'b1;
         read_pending <= 1'b1;

@@ -243,6 +243,54 @@ module cts_lane_link (
 
   assign sync_phase = (bc_link && !link_previous) || (multiframe_phase == 7'd0);
 
+  // A release at another phase of the multiframe clock means that
+  // RELEASE_DELAY was written. Every lane sees it in the same cycle, asserts
+  // SYNC~ and holds it to the third multiframe boundary after the move, by
+  // which time every link is back in code group synchronization, so that all
+  // lanes relink together at the new delay.
+  localparam int RELINK_BOUNDARIES = 3;
+
+  logic [6:0] release_phase;
+  logic       release_seen;
+  logic       release_moved;
+  logic       relink_wait;
+  logic       sync_release;
+
+  // The first start after SYNC~ deasserts is due at the first release after
+  // the fifth multiframe boundary, whatever the lane's fill.
+  localparam int START_BOUNDARIES = 5;
+
+  logic [2:0] boundary_count;
+  logic       release_due;
+
+  assign release_moved = bc_release && release_seen && multiframe_phase != release_phase;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !bc_link) begin
+      release_seen <= 1'b0;
+    end else if (bc_release) begin
+      release_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (bc_release) begin
+      release_phase <= multiframe_phase;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      relink_wait <= 1'b0;
+    end else if (release_moved) begin
+      relink_wait <= 1'b1;
+    end else if (sync_phase && boundary_count == 3'(RELINK_BOUNDARIES - 1)) begin
+      relink_wait <= 1'b0;
+    end
+  end
+
+  assign sync_release = sync_allowed && sync_phase && (!relink_wait || boundary_count == 3'(RELINK_BOUNDARIES - 1));
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       rx_sync_n <= 1'b0;
@@ -250,14 +298,25 @@ module cts_lane_link (
     end else if (!rx_sync_n) begin
       if (sync_hold_count != 6'(SYNC_HOLD - 1)) begin
         sync_hold_count <= sync_hold_count + 6'd1;
-      end else if (sync_allowed && sync_phase) begin
+      end else if (sync_release) begin
         rx_sync_n <= 1'b1;
       end
-    end else if (!sync_allowed) begin
+    end else if (!sync_allowed || release_moved) begin
       rx_sync_n <= 1'b0;
       sync_hold_count <= 6'd0;
     end
   end
+
+  // boundaries since SYNC~ deasserted, or since the release moved
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || release_moved || (!rx_sync_n && (!relink_wait || sync_release))) begin
+      boundary_count <= 3'd0;
+    end else if (sync_phase && boundary_count != 3'(START_BOUNDARIES)) begin
+      boundary_count <= boundary_count + 3'd1;
+    end
+  end
+
+  assign release_due = boundary_count == 3'(START_BOUNDARIES);
 
   // elastic buffer
   cts_elastic_buffer u_elastic_buffer (
@@ -270,6 +329,8 @@ module cts_lane_link (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .link_up      (link_up),
+    .link_open    (rx_sync_n),
+    .release_due  (release_due),
     .bc_release   (bc_release),
     .sample_valid (sample_valid),
     .sample_re    (sample_re),

@@ -11,9 +11,11 @@ module cts_rx_descrambler (
 );
 
   // 1 + x^14 + x^15 over the line order: bit 7 of the real octet first,
-  // bit 0 of the imaginary octet last. The history is cleared outside the
-  // data phase, so the first frame is right when the transmitter starts
-  // its scrambler from zero as well.
+  // bit 0 of the imaginary octet last. Outside the data phase the history
+  // holds the scrambler's initial state of JESD204B, newest bit in bit 0,
+  // so the first frame of the data phase is descrambled right.
+  localparam logic [14:0] INITIAL_STATE = 15'h7F80;
+
   logic [14:0] history;
   logic [30:0] stream;
   logic [15:0] plain;
@@ -28,7 +30,7 @@ module cts_rx_descrambler (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !in_valid) begin
-      history <= 15'd0;
+      history <= INITIAL_STATE;
     end else begin
       history <= stream[14:0];
     end

@@ -257,6 +257,16 @@ module link_tb;
     end
   endtask
 
+  // bc_link rises on a multiframe boundary, RELEASE_PHASE cycles before a
+  // release, as the top drives it
+  task automatic raise_link();
+    while (cycle % MULTIFRAME != MULTIFRAME - 1) begin
+      @(posedge core_clk);
+    end
+    #1;
+    bc_link = 1'b1;
+  endtask
+
   task automatic pulse_bad();
     @(posedge rx_clk);
     inject_bad = 1'b1;
@@ -408,7 +418,7 @@ module link_tb;
     core_cycles(30 * MULTIFRAME);
     check(sync_rises == 0 && rx_sync_n === 1'b0, "SYNC~ held asserted while bc_link is low");
     check(u_dut.cgs_done === 1'b1, "code group synchronization on K28.5");
-    bc_link = 1'b1;
+    raise_link();
     core_cycles(8 * MULTIFRAME);
     check(sync_rises == 0 && rx_sync_n === 1'b0, "SYNC~ held asserted while the lane is disabled");
     cfg_enable = 1'b1;
@@ -464,7 +474,7 @@ module link_tb;
     check(eb_errors == eb_before && code_errors == code_before, "bc_link low gives no error pulse");
     cfg_descramble = 1'b1;
     scramble = 1'b1;
-    bc_link = 1'b1;
+    raise_link();
     wait_for(RUNNING, 1'b1, 12 * MULTIFRAME, seen);
     check(seen, "scrambled: lane starts");
     core_cycles(8);
@@ -483,10 +493,12 @@ module link_tb;
     code_before = code_errors;
     eb_before = eb_errors;
     core_rst_n = 1'b0;
+    bc_link = 1'b0;
     core_cycles(2);
     check(rx_sync_n === 1'b0 && running === 1'b0 && sample_valid === 1'b0, "core reset asserts SYNC~ and stops the lane");
     core_cycles(38);
     core_rst_n = 1'b1;
+    raise_link();
     wait_for(RUNNING, 1'b1, 12 * MULTIFRAME, seen);
     check(seen, "lane rejoins after core reset");
     core_cycles(8);

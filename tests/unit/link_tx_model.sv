@@ -23,7 +23,8 @@ module link_tx_model (
 
   // read by the testbench
   tx_state_t   state = TX_CGS;
-  int unsigned frame = 0;
+  // The multiframe clock leads the receiver's by about 63 core cycles.
+  int unsigned frame = 16;
   int unsigned first_data_frame = 0;
   int unsigned data_starts = 0;
   int unsigned count_a = 0;
@@ -133,7 +134,7 @@ module link_tx_model (
           state = TX_DATA;
           first_data_frame = frame + 1;
           data_starts++;
-          history = 15'd0;
+          history = 15'h7F80;
           last_control = 1'b1;
         end
       end
