@@ -76,7 +76,7 @@ define record_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-LAYOUT_SCRIPTS := flow/platform.tcl flow/query.tcl flow/timing.tcl $(SETTINGS) $(SDC_FILE) $(PORT_DRIVERS_SDC)
+LAYOUT_SCRIPTS := flow/platform.tcl flow/query.tcl flow/timing.tcl flow/port_budgets.tcl $(SETTINGS) $(SDC_FILE) $(PORT_DRIVERS_SDC)
 
 $(B)/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -109,7 +109,7 @@ $(B)/4_scan.odb: $(B)/4_scan.sum
 	$(call run_layout,flow/scan.tcl,$(B)/logs/4_scan.log)
 
 $(B)/5_place.sum: $(B)/4_scan.odb FORCE
-	$(call record_sum,$(B)/4_scan.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS), threads $(THREADS))
+	$(call record_sum,$(B)/4_scan.odb flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_SCRIPTS), threads $(THREADS))
 
 $(B)/5_place.odb: $(B)/5_place.sum
 	$(call run_layout,flow/place.tcl,$(B)/logs/5_place.log)

@@ -14,7 +14,7 @@ BLOCK_GDS := $(foreach block,$(BLACK_BOXES),build/$(block)/final.gds)
 
 export BACK_SETTINGS SHIFT_SDC_FILE BACK_HOOK FINAL_STAGE
 
-.PHONY: cts route finish eco gds views routed_picture
+.PHONY: cts route finish eco gds views routed_picture spare_picture
 
 cts: $(B)/6_cts.odb
 route: $(B)/7_route.odb
@@ -23,6 +23,7 @@ eco: $(B)/9_eco.odb
 gds: $(B)/final.gds
 views: $(V)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(V)/$(LEVEL)_$(corner).lib)
 routed_picture: doc/images/$(LEVEL)_routed.png
+spare_picture: doc/images/$(LEVEL)_spares.png
 
 BACK_SCRIPTS := $(LAYOUT_SCRIPTS) flow/query.tcl $(SHIFT_SDC_FILE) $(BACK_SETTINGS) $(BACK_HOOK) flow/corners.tcl flow/modes.tcl flow/summary.tcl
 
@@ -69,3 +70,7 @@ $(V)/$(LEVEL)_fast.lib $(V)/$(LEVEL)_typ.lib: $(V)/$(LEVEL)_%.lib: $(B)/$(FINAL_
 doc/images/$(LEVEL)_routed.png: $(B)/final.def flow/routed_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$< $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl > $(B)/logs/routed_picture.log 2>&1
+
+doc/images/$(LEVEL)_spares.png: $(B)/final.def flow/spare_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_DEF=$< PICTURE_HEIGHT=$(PICTURE_HEIGHT) $(OPENROAD) -no_init -no_splash -exit flow/spare_picture.tcl > $(B)/logs/spare_picture.log 2>&1

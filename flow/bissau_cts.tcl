@@ -1,5 +1,8 @@
 set design_top bissau_cts
 
+# the die of release 1.0, which the lane's width and the strips give
+set die_size {574.668 287.28}
+
 # outline: the lanes in one row between a south strip and a north strip, 2:1 overall
 set core_margin 1.08
 set lane_master cts_lane
@@ -203,3 +206,11 @@ set place_routability 1
 # the read words of the integrators cross half the strip to the readout, and
 # buffering for length alone leaves them short, so setup is repaired once placed
 set place_setup_margin 10
+
+# spare pool over the rows: the south strip, and the north strip above the
+# broadcast stages' fences up to the srams. Regions as shares of the core
+set spare_reach 40
+set spare_regions {
+  {south 0.0 0.0 1.0 0.049 9 1}
+  {north 0.0 0.745 1.0 1.0 10 2}
+}

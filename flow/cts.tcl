@@ -13,6 +13,7 @@ if {$::env(BACK_HOOK) ne ""} {
 }
 
 read_db $::env(BUILD_DIR)/5_place.odb
+set spares [spare_state]
 set_mode func
 source flow/timing.tcl
 set reports $::env(BUILD_DIR)/reports
@@ -77,5 +78,6 @@ report_clock_skew -digits 1 >> $reports/cts_clocks.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 write_summary $reports/cts_summary.txt [lmap clock [all_clocks] {get_name $clock}]
 
+spare_check $spares cts
 write_db $::env(BUILD_DIR)/6_cts.odb
 write_def $::env(BUILD_DIR)/6_cts.def

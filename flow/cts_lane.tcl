@@ -1,6 +1,8 @@
 set design_top cts_lane
 
-# core
+# core. The die of release 1.0 is kept: derived again from the cells of 1.1
+# the core would gain a row and a site and leave the outline goals
+set die_size {59.292 196.29}
 set core_utilization 0.53
 set core_aspect 3.4
 set core_margin 1.08
@@ -110,3 +112,12 @@ set scan_band_width 5.4
 # placement
 set place_density 0.62
 set slvt_limit_pct 32
+
+# spare pool: a finer grid over the south band, where the link and elastic
+# buffer lie, and a coarser one over the rest. Regions as shares of the core:
+# name, x0 y0 x1 y1, columns and rows
+set spare_reach 15
+set spare_regions {
+  {link 0.0 0.0 1.0 0.28 6 4}
+  {core 0.0 0.28 1.0 1.0 3 8}
+}

@@ -3,9 +3,11 @@ source $::env(BACK_SETTINGS)
 set corners {slow fast typ}
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/query.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/8_finish.odb
+set spares [spare_state]
 set_mode func
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -97,6 +99,7 @@ check_placement -verbose
 drt::check_drc -output_file $reports/eco_check_drc.rpt
 check_antennas -report_file $reports/eco_antenna.txt
 
+spare_check $spares eco
 write_db $::env(BUILD_DIR)/9_eco.odb
 write_def $::env(BUILD_DIR)/9_eco.def
 write_verilog $::env(BUILD_DIR)/9_eco.v

@@ -3,9 +3,11 @@ source $::env(BACK_SETTINGS)
 set corners {slow fast typ}
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/query.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/7_route.odb
+set spares [spare_state]
 set_mode func
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -23,6 +25,7 @@ drt::check_drc -output_file $reports/finish_drc.rpt
 check_antennas -report_file $reports/finish_antenna.txt
 
 # the database and DEF go out before extraction, which drops the router's patches
+spare_check $spares finish
 write_db $::env(BUILD_DIR)/8_finish.odb
 write_def $::env(BUILD_DIR)/8_finish.def
 write_verilog $::env(BUILD_DIR)/8_finish.v

@@ -43,10 +43,17 @@ set row_height [microns [$db_site getHeight]]
 lassign [core_outline $cell_area $macro_area] core_width core_height
 set core_width [expr {floor($core_width / $site_width + 1e-6) * $site_width}]
 set core_height [expr {floor($core_height / $row_height + 1e-6) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derived core %.3f x %.3f um" \
   $cell_area $macro_area $core_width $core_height]
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "floorplan: die held at %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+} else {
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

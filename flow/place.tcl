@@ -25,8 +25,11 @@ repair_design
 if {[info exists place_setup_margin]} {
   repair_timing -setup -setup_margin $place_setup_margin
 }
+source flow/spares.tcl
+set spares [spare_state]
 detailed_placement
 check_placement -verbose
+spare_reach_check
 
 # reports at the slow corner, ideal clocks
 estimate_parasitics -placement
@@ -38,6 +41,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_count 0
+set spare_count 0
 set slvt_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -49,6 +53,11 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set cell_area [expr {$cell_area + $area}]
     continue
   }
   incr cell_count
@@ -71,6 +80,7 @@ puts $handle [format "%-22s %.1f" wns_ps [sta::time_sta_ui [sta::worst_slack_cmd
 puts $handle [format "%-22s %.1f" tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $handle [format "%-22s %.1f" hold_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $handle [format "%-22s %d" cells $cell_count]
+puts $handle [format "%-22s %d" spare_cells $spare_count]
 puts $handle [format "%-22s %.1f" slvt_pct [expr {100.0 * $slvt_count / $cell_count}]]
 puts $handle [format "%-22s %.1f" cell_area_um2 $cell_area]
 puts $handle [format "%-22s %.1f" macro_area_um2 $macro_area]
@@ -78,6 +88,7 @@ puts $handle [format "%-22s %.1f" core_area_um2 $core_area]
 puts $handle [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $handle
 
+spare_check $spares place
 write_db $::env(BUILD_DIR)/5_place.odb
 write_def $::env(BUILD_DIR)/5_place.def
 write_verilog $::env(BUILD_DIR)/5_place.v

@@ -2,9 +2,11 @@ source $::env(SETTINGS)
 source $::env(BACK_SETTINGS)
 source flow/corners.tcl
 source flow/summary.tcl
+source flow/query.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/6_cts.odb
+set spares [spare_state]
 set_mode func
 set ::clock_tree_built 1
 source flow/timing.tcl
@@ -58,5 +60,6 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antenna.txt
 
+spare_check $spares route
 write_db $::env(BUILD_DIR)/7_route.odb
 write_def $::env(BUILD_DIR)/7_route.def

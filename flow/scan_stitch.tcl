@@ -97,7 +97,7 @@ set band [expr {round($scan_band_width * $dbu)}]
 set flops {}
 set domain_sizes {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -207,6 +207,9 @@ while {$removed > 0} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match $tie_cell_pattern $master] && ![string match BUF* $master]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
       continue
     }
     set loads 0
