@@ -153,5 +153,6 @@ clean:
 -include ci.mk
 
 include flow/back.mk
+include spares.mk
 -include signoff.mk
 include handoff.mk

@@ -22,7 +22,9 @@ SIGNOFF_STEPS := \
   deskew:all \
   slvt:cts_lane \
   slvt:bissau_cts \
-  utilization:cts_lane
+  utilization:cts_lane \
+  spare_report:cts_lane \
+  spare_report:bissau_cts
 
 .PHONY: signoff signoff-step
 
@@ -68,6 +70,8 @@ else ifeq ($(STEP),slvt)
 	$(PYTHON) scripts/slvt_share.py build/$(LEVEL)/final.v
 else ifeq ($(STEP),utilization)
 	$(PYTHON) scripts/utilization.py build/$(LEVEL)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
+else ifeq ($(STEP),spare_report)
+	$(MAKE) --no-print-directory spare_report LEVEL=$(LEVEL)
 else
 	@echo "signoff-step: no step $(STEP)"; exit 1
 endif

@@ -53,11 +53,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 judge "constraints match" $unmatched
 
-# every endpoint is timed, by a clock or at least by a set_max_delay bound
+# every endpoint is timed, by a clock or at least by a set_max_delay bound. Spare
+# flops have no clock, so their pins are passed over
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
 foreach line [split $text \n] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
+  if {![regexp {^\s+(\S+)$} $line -> name] || [string match spare_* $name]} {
     continue
   }
   set endpoint [get_pins -quiet $name]

@@ -533,7 +533,8 @@ def check_chains(report, level, target, design, lef):
             faults.append(f"chain {index} ends on the synchronizer stage {last}")
         chains.append((index, length, blocks))
 
-    flops = [name for name in masters if is_flop(name)]
+    # spare flops stay off the chains and have a check of their own
+    flops = [name for name in masters if is_flop(name) and not name.startswith("spare_")]
     plain = [name for name in flops if not is_scan_flop(name)]
     missed = [name for name in flops if is_scan_flop(name) and name not in on_chain]
     faults += [f"{name} is no scan flop" for name in plain[:3]] + ([f"{len(plain)} flops are not scan flops"] if plain else [])
@@ -566,6 +567,46 @@ def check_chains(report, level, target, design, lef):
     report.item("scan/enable", stray, "every scan enable follows scan_en through its buffer tree")
 
 
+def check_spares(report, design, lef):
+    """Every spare input on its own cluster's tie net, which that cluster's tie cell alone drives, and every other output open."""
+    masters = {name: master for name, (master, _) in design["components"].items()}
+    spares = sorted(name for name in masters if name.startswith("spare_"))
+    at_pin = {(owner, pin): net for net, connections in design["nets"].items() for owner, pin in connections}
+
+    def drives(owner, pin):
+        if owner == "PIN":
+            return design["pins"].get(pin, {}).get("direction") == "INPUT"
+        return lef[masters[owner]]["pins"].get(pin, ("",))[0] == "OUTPUT"
+
+    faults, inputs, tie_faults = [], 0, {}
+    for name in spares:
+        match = re.match(r"spare_(\d+)_", name)
+        cluster = match[1] if match else "none"
+        for pin, (pin_direction, _) in lef[masters[name]]["pins"].items():
+            net = at_pin.get((name, pin))
+            if pin_direction == "INPUT":
+                inputs += 1
+                tie = re.fullmatch(rf"spare_{cluster}_(low|high)", net or "")
+                if net is None:
+                    faults.append(f"{name}/{pin} open")
+                elif not tie:
+                    faults.append(f"{name}/{pin} on {net}")
+                elif net not in tie_faults:
+                    cell, output, kind = (f"spare_{cluster}_tielo", "L", "TIELO") if tie[1] == "low" else (f"spare_{cluster}_tiehi", "H", "TIEHI")
+                    drivers = [connection for connection in design["nets"][net] if drives(*connection)]
+                    good = drivers == [(cell, output)] and masters.get(cell, "").startswith(kind)
+                    tie_faults[net] = None if good else f"{net} driven by {' and '.join('/'.join(driver) for driver in drivers) or 'nothing'}"
+            elif pin_direction == "OUTPUT" and net is not None:
+                others = [connection for connection in design["nets"][net] if connection != (name, pin)]
+                if masters[name].startswith("TIE"):
+                    others = [connection for connection in others if not connection[0].startswith(f"spare_{cluster}_")]
+                faults += [f"{name}/{pin} reaches {owner}/{other}" for owner, other in others]
+    faults = [fault for fault in tie_faults.values() if fault] + faults
+    if not spares:
+        faults.append("no spare cells")
+    report.item("spares/tied", faults, f"{inputs} inputs of {len(spares)} spare cells on their own cluster's tie nets, outputs open")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -587,6 +628,7 @@ def main():
         design = read_def(args.def_file)
         check_layout(report, args.level, target, design, lef, halo, limits)
         check_chains(report, args.level, target, design, lef)
+        check_spares(report, design, lef)
     except (OSError, RuntimeError, ValueError, KeyError, TypeError, IndexError) as error:
         report.item("run", [f"the check could not run: {error}"])
     print(f"{report.passed} passed, {report.failed} failed")

@@ -1,0 +1,446 @@
+set database [expr {[info exists ::env(SPARE_DB)] && $::env(SPARE_DB) ne "" ? $::env(SPARE_DB) : "$::env(BUILD_DIR)/$::env(FINAL_STAGE).odb"}]
+set reports [expr {[info exists ::env(SPARE_REPORTS)] && $::env(SPARE_REPORTS) ne "" ? $::env(SPARE_REPORTS) : "$::env(BUILD_DIR)/reports"}]
+file mkdir $reports
+file delete $reports/spare_report.txt $reports/spare_list.csv
+
+set body {}
+set results {}
+proc judge {item figure faults} {
+  global results spare_count
+  if {[info exists spare_count] && $spare_count == 0 && $item ne "clusters"} {
+    set faults [list "no spare cells to check"]
+  }
+  if {[llength $faults] == 0} {
+    lappend results "PASS $item: $figure"
+    return
+  }
+  set more [expr {[llength $faults] > 8 ? " and [expr {[llength $faults] - 8}] more" : ""}]
+  lappend results "FAIL $item: $figure; [join [lrange $faults 0 7] {, }]$more"
+}
+
+# the report is written on every way out, so that a check which cannot run still fails
+proc finish {} {
+  global body results reports database
+  set verdict [expr {[llength $results] == 0 || [lsearch -glob $results FAIL*] >= 0 ? "SPARES FAIL" : "SPARES PASS"}]
+  set handle [open $reports/spare_report.txt w]
+  puts $handle "spare cells of $::env(LEVEL) in $database\n"
+  if {[llength $body]} {
+    puts $handle [join $body \n]\n
+  }
+  puts $handle summary
+  puts $handle [join $results \n]
+  puts $handle $verdict
+  close $handle
+  puts [join $results \n]
+  puts $verdict
+  exit [expr {$verdict eq "SPARES PASS" ? 0 : 1}]
+}
+
+if {[catch {source $::env(SETTINGS)} message]} {
+  judge settings "not read" [list $message]
+  finish
+}
+set missing [lmap name {spare_reach spare_regions} {expr {[info exists $name] ? [continue] : $name}}]
+if {[llength $missing]} {
+  judge settings "[llength $missing] not set" [lmap name $missing {string cat "$name is not set in $::env(SETTINGS)"}]
+  finish
+}
+source flow/platform.tcl
+source flow/query.tcl
+set_thread_count $::env(THREADS)
+
+if {![file readable $database] || [catch {read_db $database} message]} {
+  judge database "not read" [list "$database is not a readable database ([string trim $message])"]
+  finish
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# planned cells of a cluster: kind, cell and count
+set plan {
+  flop  SDFHx1_ASAP7_75t_R  2
+  tielo TIELOx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  inv   INVx1_ASAP7_75t_R   2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  buf   BUFx8_ASAP7_75t_R   1
+  hold  HB1xp67_ASAP7_75t_R 1
+}
+set kinds [lmap {kind master count} $plan {set kind}]
+set cluster_size [tcl::mathop::+ {*}[lmap {kind master count} $plan {set count}]]
+
+# spares by cluster and kind
+set spare_count 0
+set spares {}
+set clusters {}
+set kind_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_count
+  if {![regexp {^spare_(\d{2,})_([a-z]+[0-9]*)(_\d+)?$} $name -> cluster kind copy] || $kind ni $kinds} {
+    lappend kind_faults "$name is no planned kind"
+    dict set spares $name [list $inst "" ""]
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set planned_master [lindex $plan [expr {[lsearch -exact $plan $kind] + 1}]]
+  if {$master ne $planned_master} {
+    lappend kind_faults "$name is $master, planned $planned_master"
+  }
+  dict set spares $name [list $inst $cluster $kind]
+  dict update clusters $cluster entry {
+    dict incr entry $kind
+    dict lappend entry insts $inst
+  }
+}
+
+# cluster centres, the middle of the two rows they take, and their regions
+set region_boxes {}
+foreach region $spare_regions {
+  lassign $region name share_x0 share_y0 share_x1 share_y1
+  dict set region_boxes $name [list \
+    [expr {[$core xMin] + $share_x0 * [$core dx]}] [expr {[$core yMin] + $share_y0 * [$core dy]}] \
+    [expr {[$core xMin] + $share_x1 * [$core dx]}] [expr {[$core yMin] + $share_y1 * [$core dy]}]]
+}
+set centres {}
+foreach cluster [lsort [dict keys $clusters]] {
+  set boxes [lmap inst [dict get $clusters $cluster insts] {$inst getBBox}]
+  set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0}]
+  set region ""
+  set region_distance inf
+  dict for {name box} $region_boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
+    if {$distance < $region_distance} {
+      set region $name
+      set region_distance $distance
+    }
+  }
+  dict set centres $cluster [list $x $y $region]
+  foreach {kind master count} $plan {
+    set found [expr {[dict exists $clusters $cluster $kind] ? [dict get $clusters $cluster $kind] : 0}]
+    if {$found != $count} {
+      lappend kind_faults "cluster $cluster has $found $kind, planned $count"
+    }
+  }
+}
+
+# cluster table
+set columns [format "%-8s %-8s %8s %8s" cluster region x_um y_um]
+foreach kind $kinds {
+  append columns [format " %5s" $kind]
+}
+lappend body "$columns  cells"
+set totals {}
+foreach cluster [lsort [dict keys $centres]] {
+  lassign [dict get $centres $cluster] x y region
+  set line [format "%-8s %-8s %8.3f %8.3f" $cluster $region [microns $x] [microns $y]]
+  set cells 0
+  foreach kind $kinds {
+    set found [expr {[dict exists $clusters $cluster $kind] ? [dict get $clusters $cluster $kind] : 0}]
+    append line [format " %5d" $found]
+    dict incr totals $kind $found
+    incr cells $found
+  }
+  lappend body [format "%s %6d" $line $cells]
+}
+set line [format "%-8s %-8s %8s %8s" all "" "" ""]
+foreach kind $kinds {
+  append line [format " %5d" [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]]
+}
+lappend body [format "%s %6d" $line $spare_count]
+
+judge clusters [format "%d spare cells in %d clusters of %d planned cells" $spare_count [dict size $centres] $cluster_size] \
+  [expr {$spare_count == 0 ? [list "no spare cells"] : $kind_faults}]
+
+# design cells and their distance to the nearest cluster centre
+set design_cells 0
+set farthest -1.0
+set farthest_cell ""
+set farthest_cluster ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL} || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr design_cells
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  set nearest_cluster ""
+  dict for {cluster centre} $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_cluster $cluster
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+    set farthest_cluster $nearest_cluster
+  }
+}
+
+set share [expr {$design_cells ? 100.0 * $spare_count / $design_cells : 0.0}]
+judge share [format "%d spare cells, %.2f%% of %d design cells, at least 1%%" $spare_count $share $design_cells] \
+  [expr {$share >= 1.0 ? {} : [list [format "%.2f%% is below 1%%" $share]]}]
+
+if {[dict size $centres] == 0 || $design_cells == 0} {
+  judge reach "not measured" [list "no clusters or no design cells"]
+} else {
+  set reach [microns $farthest]
+  judge reach [format "farthest design cell %s is %.1f um from cluster %s, at most %g um" $farthest_cell $reach $farthest_cluster $spare_reach] \
+    [expr {$reach <= $spare_reach ? {} : [list [format "%s at %.1f um" $farthest_cell $reach]]}]
+}
+
+# the link and elastic buffer region of the lane
+if {$::env(LEVEL) eq "cts_lane"} {
+  set link_flops 0
+  set link_gates 0
+  dict for {cluster centre} $centres {
+    if {[lindex $centre 2] ne "link"} {
+      continue
+    }
+    foreach kind $kinds {
+      if {![dict exists $clusters $cluster $kind]} {
+        continue
+      }
+      set found [dict get $clusters $cluster $kind]
+      if {$kind eq "flop"} {
+        incr link_flops $found
+      } elseif {$kind ni {tielo tiehi}} {
+        incr link_gates $found
+      }
+    }
+  }
+  set faults {}
+  if {![dict exists $region_boxes link]} {
+    lappend faults "no region link in spare_regions"
+  }
+  if {$link_flops < 16} {
+    lappend faults "$link_flops flops, fewer than 16"
+  }
+  if {$link_gates < 250} {
+    lappend faults "$link_gates gates, fewer than 250"
+  }
+  judge "link region" "$link_flops flops and $link_gates gates, at least 16 and 250" $faults
+}
+
+# pins of a spare other than supplies
+proc signal_iterms {inst} {
+  lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}
+  }
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# tie nets, each driven by its own cluster's tie cell and nothing else
+set tie_faults {}
+set good_ties {}
+foreach cluster [lsort [dict keys $centres]] {
+  foreach {polarity tie pin} {low tielo L high tiehi H} {
+    set net [$block findNet spare_${cluster}_$polarity]
+    if {$net eq "NULL"} {
+      lappend tie_faults "no net spare_${cluster}_$polarity"
+      continue
+    }
+    set drivers [lmap iterm [$net getITerms] {
+      expr {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT} ? [pin_name $iterm] : [continue]}
+    }]
+    foreach bterm [$net getBTerms] {
+      lappend drivers "port [$bterm getName]"
+    }
+    if {$drivers ne [list spare_${cluster}_$tie/$pin]} {
+      lappend tie_faults "spare_${cluster}_$polarity driven by [expr {[llength $drivers] ? [join $drivers { and }] : {nothing}}]"
+      continue
+    }
+    lappend good_ties [$net getName]
+  }
+}
+
+set inputs 0
+set untied {}
+dict for {name spare} $spares {
+  lassign $spare inst cluster kind
+  foreach iterm [signal_iterms $inst] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    incr inputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      lappend untied "[pin_name $iterm] open"
+    } elseif {[$net getName] ni [list spare_${cluster}_low spare_${cluster}_high]} {
+      lappend untied "[pin_name $iterm] on [$net getName]"
+    } elseif {[$net getName] ni $good_ties} {
+      lappend untied "[pin_name $iterm] on a badly driven tie net"
+    }
+  }
+}
+judge "inputs tied" "[expr {$inputs - [llength $untied]}] of $inputs inputs on their own cluster's tie nets" [concat $tie_faults $untied]
+
+# open outputs; the tie cells' outputs are their tie nets
+set outputs 0
+set loaded {}
+dict for {name spare} $spares {
+  lassign $spare inst cluster kind
+  if {$kind in {tielo tiehi}} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {[[$iterm getMTerm] getIoType] ni {OUTPUT INOUT}} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded "[pin_name $iterm] drives [$net getName]"
+    }
+  }
+}
+judge "outputs open" "[expr {$outputs - [llength $loaded]}] of $outputs outputs open" $loaded
+
+# tie nets, by name and by what the tie cells drive
+set tie_nets {}
+dict for {name spare} $spares {
+  lassign $spare inst cluster kind
+  if {$kind in {tielo tiehi}} {
+    foreach iterm [signal_iterms $inst] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+foreach cluster [dict keys $centres] {
+  foreach polarity {low high} {
+    set net [$block findNet spare_${cluster}_$polarity]
+    if {$net ne "NULL"} {
+      dict set tie_nets [$net getName] $net
+    }
+  }
+}
+set strays {}
+dict for {name net} $tie_nets {
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      lappend strays "$name reaches [pin_name $iterm]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend strays "$name reaches port [$bterm getName]"
+  }
+}
+judge "tie nets" "non-spare pins on [dict size $tie_nets] tie nets: [llength $strays]" $strays
+
+# scan chains: a flop's scan and data pins see a tie net or nothing
+set flops 0
+set chained {}
+dict for {name spare} $spares {
+  lassign $spare inst cluster kind
+  if {$kind ne "flop"} {
+    continue
+  }
+  incr flops
+  foreach pin {SI D SE QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getName] in [list spare_${cluster}_low spare_${cluster}_high] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend chained "$name/$pin on [$net getName]"
+    }
+  }
+}
+judge "scan chains" "scan and data pins of $flops flops joined to the design: [llength $chained]" $chained
+
+# clock trees, by the clocks that timing finds at each spare pin
+set clock_faults {}
+set spare_pins 0
+set clocked 0
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+  lappend clock_faults "the constraints could not be read: $message"
+} else {
+  dict for {name spare} $spares {
+    lassign $spare inst cluster kind
+    foreach iterm [signal_iterms $inst] {
+      incr spare_pins
+      set net [$iterm getNet]
+      set clocks [lmap clock [get_property [get_pins [pin_name $iterm]] clocks] {get_name $clock}]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend clocks "clock net [$net getName]"
+      }
+      if {[llength $clocks]} {
+        incr clocked
+        lappend clock_faults "[pin_name $iterm] reached by [join $clocks {, }]"
+      }
+    }
+  }
+}
+judge "clock trees" "$clocked of $spare_pins spare pins reached by a clock" $clock_faults
+
+# threshold, placement status and dont_touch
+set slvt {}
+set unfixed {}
+set touchable {}
+set kept 0
+dict for {name spare} $spares {
+  lassign $spare inst cluster kind
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    lappend slvt "$name is [[$inst getMaster] getName]"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend unfixed "$name [$inst getPlacementStatus]"
+  }
+  if {$kind ne "flop"} {
+    incr kept
+    if {![$inst isDoNotTouch]} {
+      lappend touchable $name
+    }
+  }
+}
+dict for {name net} $tie_nets {
+  if {![$net isDoNotTouch]} {
+    lappend touchable "net $name"
+  }
+}
+judge threshold "[llength $slvt] of $spare_count spares slvt" $slvt
+judge placement "[expr {$spare_count - [llength $unfixed]}] of $spare_count spares FIRM" $unfixed
+set marked [expr {$kept + [dict size $tie_nets]}]
+judge dont_touch "[expr {$marked - [llength $touchable]}] of $marked gates, ties and tie nets dont_touch" $touchable
+
+# spare list for ECOs
+set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set handle [open $reports/spare_list.csv w]
+puts $handle instance,cell,x_um,y_um,orientation,inputs
+foreach name [lsort [dict keys $spares]] {
+  set inst [lindex [dict get $spares $name] 0]
+  lassign [$inst getLocation] x y
+  set ties [lmap iterm [signal_iterms $inst] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    string cat [[$iterm getMTerm] getName] = [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+  }]
+  puts $handle [format "%s,%s,%.3f,%.3f,%s,%s" $name [[$inst getMaster] getName] [microns $x] [microns $y] \
+    [dict get $orients [$inst getOrient]] [join $ties " "]]
+}
+close $handle
+
+finish
