@@ -274,7 +274,7 @@ class Tracer:
             if cell in self.modules and scan_out in self.modules[cell].direction:
                 block = self.modules[cell]
                 expected.update("%s/%s" % (name, bit) for bit in bits_of_range(scan_out, block.range.get(scan_out)))
-            elif "SI" in pins and "SE" in pins:
+            elif "SI" in pins and "SE" in pins and not is_spare(name):
                 expected.add(name)
         visited = []
         for bit in bits_of_range(scan_out, module.range.get(scan_out)):
@@ -516,12 +516,17 @@ def used_modules(modules, top):
     return names
 
 
+# spare flops are tied off and join no chain
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def scan_cells(modules, name):
     count = 0
-    for cell, _, pins in modules[name].instances:
+    for cell, instance, pins in modules[name].instances:
         if cell in modules:
             count += scan_cells(modules, cell)
-        elif "SI" in pins and "SE" in pins:
+        elif "SI" in pins and "SE" in pins and not is_spare(instance):
             count += 1
     return count
 
