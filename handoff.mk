@@ -21,8 +21,8 @@ handoff_stage = $($(1)_FINAL_STAGE)
 
 handoff_files = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-handoff_checks = $(addprefix $(HANDOFF_DIR)/readback/$(1)_,views.txt gds.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
+handoff_checks = $(addprefix $(HANDOFF_DIR)/readback/$(1)_,views.txt gds.txt spares_netlist.txt spares_gds.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints_$(mode).txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),timing_$(corner)_$(mode).txt)))
 
@@ -57,6 +57,12 @@ define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(call handoff_input,$(1),final.gds) $(call handoff_input,$(1),$(call handoff_stage,$(1)).odb)
 	@mkdir -p $$(@D)
 	@test $$< -nt $$(word 2,$$^) || { echo "handoff: $$< is older than $$(word 2,$$^), so make gds LEVEL=$(1) first"; exit 1; }
+	cp $$< $$@
+
+# the spare list of make spare_report, which reads the final database
+$(HANDOFF_DIR)/$(1)/$(1)_spares.csv: $(call handoff_input,$(1),reports/spare_list.csv) $(call handoff_input,$(1),$(call handoff_stage,$(1)).odb)
+	@mkdir -p $$(@D)
+	@test $$< -nt $$(word 2,$$^) || { echo "handoff: $$< is older than $$(word 2,$$^), so make spare_report LEVEL=$(1) first"; exit 1; }
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_input,$(1),$(call handoff_stage,$(1)).v)
@@ -98,6 +104,19 @@ $(HANDOFF_DIR)/readback/$(1)_gds.txt: $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR
 	$(KLAYOUT) -zz -r scripts/handoff_gds.py -rd gds_path=$$< -rd lef_path=$$(word 2,$$^) -rd level=$(1) \
 	  -rd blocks="$($(1)_BLACK_BOXES)" -rd black_boxes="$(call handoff_black_boxes,$(1))" -rd report=$$@ \
 	  > $(HANDOFF_DIR)/logs/$(1)_readback_gds.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/logs/$(1)_readback_gds.log; exit 1; }
+
+# the spare list against the netlist by the layout tool, and against the GDS by the reader of the merge
+$(HANDOFF_DIR)/readback/$(1)_spares_netlist.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).v \
+    $(HANDOFF_DIR)/$(1)/$(1).lef $(call handoff_block_views,$(1),.lef) flow/handoff_readback.tcl
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	$$(call handoff_read,$(1),spares,readback_spares_netlist)
+
+$(HANDOFF_DIR)/readback/$(1)_spares_gds.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).gds scripts/handoff_spares.py
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	@rm -f $$@ $(HANDOFF_DIR)/$(1)/manifest.txt
+	$(KLAYOUT) -zz -r scripts/handoff_spares.py -rd spares_path=$$< -rd gds_path=$$(word 2,$$^) -rd level=$(1) \
+	  -rd cell_lefs="$(CELL_LEFS)" -rd report=$$@ \
+	  > $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log; exit 1; }
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback/$(1)_constraints_$(mode).txt): \
     $(HANDOFF_DIR)/readback/$(1)_constraints_%.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_%.sdc \

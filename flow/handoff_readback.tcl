@@ -32,7 +32,7 @@ proc core_site {} {
   fail "the cell LEFs have no core site"
 }
 
-# drivers of nets without a load, which have no wire and so no parasitics
+# drivers without a load, which have no wire and so no parasitics
 proc dangling_drivers {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -57,6 +57,14 @@ proc dangling_drivers {} {
     }
     if {$loads == 0} {
       incr count $drivers
+    }
+  }
+
+  # outputs left open in the netlist, such as those of the spare cells
+  foreach iterm [[ord::get_db_block] getITerms] {
+    if {[$iterm getNet] eq "NULL" && [$iterm getIoType] in {OUTPUT INOUT}
+        && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr count
     }
   }
   return $count
@@ -254,6 +262,181 @@ if {$check eq "views"} {
     fail "[llength $empty] instances have no timing view, [lindex $empty 0] among them"
   }
   note "netlist $level.v: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+} elseif {$check eq "spares"} {
+  foreach lef $::env(HANDOFF_MACRO_LEFS) {
+    read_lef $lef
+  }
+  set lef $folder/$level.lef
+  read_view read_lef $lef
+  set outline [[ord::get_db] findMaster $level]
+  if {$outline eq "NULL"} {
+    fail "$lef holds no block named $level"
+  }
+
+  # the netlist without timing views, which the list does not need
+  read_view read_verilog $folder/$level.v
+  suppress_message ORD 2011
+  link_design $level
+  unsuppress_message ORD 2011
+  set block [ord::get_db_block]
+
+  set list_path $folder/${level}_spares.csv
+  if {![file isfile $list_path] || [file size $list_path] == 0} {
+    fail "$list_path is missing or empty"
+  }
+  set handle [open $list_path]
+  set rows [split [string trimright [read $handle] \n] \n]
+  close $handle
+  puts "handoff: every view read"
+
+  set header instance,cell,x_um,y_um,orientation,inputs
+  if {[lindex $rows 0] ne $header} {
+    fail "[file tail $list_path] starts with '[lindex $rows 0]', not the header $header"
+  }
+  if {[llength $rows] < 2} {
+    fail "[file tail $list_path] lists no spare"
+  }
+
+  # rows
+  set dbu [$block getDefUnits]
+  set width [expr {[$outline getWidth] / double($dbu)}]
+  set height [expr {[$outline getHeight] / double($dbu)}]
+  set faults {}
+  set spares {}
+  set tie_nets {}
+  set output_count 0
+  set line_number 1
+  foreach row [lrange $rows 1 end] {
+    incr line_number
+    set fields [split $row ,]
+    lassign $fields name cell x y orientation inputs
+    set pins {}
+    if {[llength $fields] != 6 || ![regexp {^spare_([0-9]+)_} $name -> cluster]
+        || ![string is double -strict $x] || ![string is double -strict $y]
+        || $orientation ni {N S W E FN FS FW FE}
+        || [catch {
+          foreach token [split $inputs " "] {
+            if {![regexp {^([^=]+)=([^=]+)$} $token -> pin net] || [dict exists $pins $pin]} {
+              error $token
+            }
+            dict set pins $pin $net
+          }
+        }]} {
+      fail "line $line_number of [file tail $list_path] can't be read: $row"
+    }
+    if {[dict exists $spares $name]} {
+      fail "line $line_number of [file tail $list_path] lists $name again"
+    }
+    dict set spares $name [list $cell $cluster $pins]
+
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is not in $level.v"
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master getName] ne $cell} {
+      lappend faults "$name is [$master getName] in $level.v, $cell in the list"
+    }
+
+    # placed outline of the listed cell inside the abstract's
+    set listed [[ord::get_db] findMaster $cell]
+    if {$listed eq "NULL"} {
+      lappend faults "$name is listed as $cell, which no cell LEF holds"
+    } else {
+      set cell_width [expr {[$listed getWidth] / double($dbu)}]
+      set cell_height [expr {[$listed getHeight] / double($dbu)}]
+      if {$orientation in {W E FW FE}} {
+        lassign [list $cell_height $cell_width] cell_width cell_height
+      }
+      if {$x < 0 || $y < 0 || $x + $cell_width > $width + 1e-6 || $y + $cell_height > $height + 1e-6} {
+        lappend faults [format "%s at %s %s falls outside the %.3f x %.3f um of %s.lef" $name $x $y $width $height $level]
+      }
+    }
+
+    # pins, inputs against the list and outputs open
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        lappend inputs $pin
+        if {![dict exists $pins $pin]} {
+          lappend faults "$name/$pin is not listed"
+        } elseif {$net eq "NULL"} {
+          lappend faults "$name/$pin is open, [dict get $pins $pin] in the list"
+        } elseif {[$net getName] ne [dict get $pins $pin]} {
+          lappend faults "$name/$pin is on [$net getName], [dict get $pins $pin] in the list"
+        } else {
+          dict lappend tie_nets [$net getName] [list $cluster $name/$pin]
+        }
+      } elseif {[$master getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+        incr output_count
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "output $name/$pin drives [$net getName]"
+        }
+      }
+    }
+    foreach pin [dict keys $pins] {
+      if {$pin ni $inputs} {
+        lappend faults "$name has no input $pin"
+      }
+    }
+  }
+
+  # each tie net driven by its own cluster's tie cell alone, and reaching listed pins only
+  set input_count 0
+  dict for {net_name users} $tie_nets {
+    set net [$block findNet $net_name]
+    set clusters [lsort -unique [lmap user $users {lindex $user 0}]]
+    set listed_pins [lmap user $users {lindex $user 1}]
+    incr input_count [llength $listed_pins]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+        lappend drivers $iterm
+      } elseif {$pin_name ni $listed_pins} {
+        lappend faults "$net_name reaches $pin_name, which the list does not tie to it"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend faults "$net_name reaches port [$bterm getName]"
+    }
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [llength $clusters] != 1
+        || ![string match spare_[lindex $clusters 0]_* [[$driver getInst] getName]]
+        || ![dict exists $spares [[$driver getInst] getName]]
+        || [[[$driver getInst] getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+      set names [lmap iterm $drivers {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      lappend faults "$net_name, a tie net of cluster [join $clusters { and }], is driven by [expr {[llength $names] ? [join $names { and }] : {nothing}}]"
+    }
+  }
+
+  # every spare of the netlist listed
+  set netlist_spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr netlist_spares
+      if {![dict exists $spares [$inst getName]]} {
+        lappend faults "[$inst getName] of $level.v is not listed"
+      }
+    }
+  }
+
+  if {[llength $faults] > 0} {
+    set more [expr {[llength $faults] > 8 ? " and [expr {[llength $faults] - 8}] more" : ""}]
+    fail "$level.v and [file tail $list_path] differ, [llength $faults] in all: [join [lrange $faults 0 7] {; }]$more"
+  }
+  set clusters [lsort -unique [lmap {name spare} $spares {lindex $spare 1}]]
+  note "spare list [file tail $list_path]: [dict size $spares] spares in [llength $clusters] clusters, $netlist_spares instances named spare_* in $level.v"
+  note "cells: [dict size $spares] as listed, each placed outline inside the [format {%.3f x %.3f} $width $height] um of $level.lef"
+  note "inputs: $input_count on their listed tie nets, [dict size $tie_nets] tie nets each driven by its own cluster's tie cell alone"
+  note "outputs: $output_count outputs of spare gates and flops, every one open"
 } else {
   fail "no read-back named $check"
 }
