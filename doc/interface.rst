@@ -307,11 +307,12 @@ Each lane's elastic buffer holds 32 samples (one multiframe). The write
 pointer starts at entry 0 with the first sample of the lane's first data
 multiframe. The read side advances one entry every four core cycles, on the
 common slot, from entry 0 at each ``bc_release``. An underflow is a read slot
-that finds no entry written. An overflow is flagged on the write side when
-the buffer holds 32 entries as seen through the synchronized read pointer,
-so it can be flagged up to three entries before an unread entry would be
-overwritten, never after. Either gives an ``st_eb_error`` pulse and stops
-the lane.
+that finds no entry written. An overflow is flagged at the first write that
+finds 30 entries written and not yet read, two writes before an unread entry
+would be overwritten. The write side flags it when its pointer is 32 entries
+ahead of the read pointer synchronized to ``rx_clk``, which is two ``rx_clk``
+cycles old and therefore two entries behind the read side. Either gives an
+``st_eb_error`` pulse and stops the lane.
 
 Which release a lane starts at is fixed by its link-up. ``SYNC~`` deasserts
 only at the multiframe phase at which ``bc_link`` rose, 8 core cycles after
