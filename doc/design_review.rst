@@ -375,6 +375,78 @@ It found L1 to L6.
      - Restated per lane in the interface document.
      - interface document
 
+Tape-out base (release 1.2)
+---------------------------
+
+Release 1.2 folds the late-lane change into the RTL, adds a spare pool to
+both levels and lays both out again. Its plan was read against the
+specification, the rest of the plan, the landed flow and checks, the record
+of the late-lane ECO and the sign-off command's notes on frozen checks and
+spares, by a reader with no part in it. S1 to S5 were found and fixed in
+the plan (Tape-out base).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the patches folded into ``rtl/`` and ``tb/``, the ECO's copy step
+       would still apply them in CI and in ``make signoff``. ``patch`` then
+       fails on changes that are already there, so CI fails on the freeze
+       commit and ``make signoff`` stops before any layout.
+     - serious
+     - The fold takes the build of 1.1 out of the tree in the same commit:
+       patches, make include, stage and helper scripts, configurations,
+       designs, and the steps in CI and ``make signoff``. 1.0 and 1.1 are
+       built from their own commits.
+     - CI and ``make signoff`` from a clean checkout
+       (``runs/release_1_2.rst``)
+   * - S2
+     - The floorplan check counts every scan flop, so tied spare flops show
+       as flops on no chain and their tied scan enable fails. Their D, SI
+       and SE pins would read as unconstrained endpoints. Spares that exist
+       before stitching would be chained with a tied clock, and the
+       stitch's sweep deletes every buffer without a load.
+     - serious
+     - Spares are created after stitching and global placement. The stitch,
+       its sweep and the own chain, enable and endpoint checks pass over
+       ``spare_*``, and the floorplan check confirms instead that every
+       spare input is tied. Every back-end stage compares the spares before
+       and after it.
+     - spare report and floorplan check, each seen to fail on a planted
+       fault (``tests/cases/spare_faults.tcl``); scan shift of every chain
+   * - S3
+     - The lane's core is derived from the synthesized cell area at 53%.
+       The cells of 1.1 add about 24 um² of core, so the derived die gains a
+       row and a site (about 59.35 x 196.56 um) and breaks the locked outline
+       goals.
+     - serious
+     - Both levels keep the dies of 1.0 as fixed figures in their settings
+       (lane 59.292 x 196.29 um, top 574.668 x 287.28 um).
+     - sign-off goals on both dies
+   * - S4
+     - Four clusters (40 gates and 8 flops) in the link region are a
+       fraction of the late-lane ECO, which added 228 cells there and changed
+       37 more registers.
+     - serious
+     - A 6 x 4 grid over the link and elastic-buffer band: at least 16 flops
+       and about 250 gates (built: 48 flops, 264 gates).
+     - spare report, link region item
+   * - S5
+     - The patches also changed the link unit bench and its transmitter
+       model, and only the ECO's lane configuration ran
+       ``+test=late_start``, so the base's sign-off would not run the
+       missed-start test.
+     - serious
+     - The fold takes in ``tests/unit``; the lane's configuration runs
+       ``+test=late_start``; CI runs the unit benches.
+     - sign-off bench check of both levels; CI's unit step
+
 Surviving mutants
 -----------------
 
@@ -451,7 +523,8 @@ interface document defines:
      - ``release_seen`` without its reset value
      - A spurious relink at the first release only delays the link-up, which
        the top bench does not time. The lane bench catches it, but it does
-       not count at a release, so this is listed as a miss there.
+       not count at a release, so this is listed as a miss there (tested
+       from 1.2, below).
    * - top #22 (default draw)
      - as in 1.0 above
      - as in 1.0 above
@@ -466,7 +539,7 @@ interface document defines:
      - ``read_gray`` updated off the slot
      - The overflow is flagged one entry later, still within the interface's
        "up to three entries before, never after". Listed as a miss: no test
-       pins the exact entry.
+       pins the exact entry (tested from 1.2, below).
    * - lane #101 (seed 7)
      - ``code_error_delay`` without its reset
      - Any core reset of the minimum 32 cycles flushes it, and the output
@@ -495,3 +568,28 @@ Figures of these draws, from the sign-off mutant check on the patched RTL:
 lane 27 of 30 and 20 of 20 in control logic with the lane bench (26 of 30
 with the design's bench alone), seed 7 29 of 30 and 16 of 20; top 29 of 30
 and 20 of 20, seed 7 27 of 30 and 17 of 20.
+
+Release 1.2 (the same RTL, folded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two survivors of 1.1 now have tests in the design's own bench, which is the
+bench that counts at a release:
+
+- Lane #8 (``release_seen`` without its reset value) relinked spuriously at
+  the first release, which only delays the link-up. In every run the bench
+  now checks that each enabled lane deasserts ``SYNC~`` once, in the same
+  cycle as the others, 1,032 cycles after the aligning SYSREF, and keeps it
+  deasserted until the links are up. All 12 runs fail on the mutant.
+- Lane #98 of seed 7 (``read_gray`` updated off the slot) flagged an
+  overflow one entry later. The interface document now gives the exact
+  entry (the first write that finds 30 entries unread), and ``+test=buffer``
+  steps each lane's skew to the last one at which it starts and checks that
+  every lane overflows at the 29th sample gained. The mutant flags it one
+  sample later on 6 of 8 lanes, whose ``rx_clk`` phases the run now spreads
+  over the four core cycles.
+
+Figures of the sign-off mutant check on the folded RTL: lane 27 of 30 (all
+by the design's bench) and 20 of 20, seed 7 29 of 30 (28 by the design's
+bench) and 17 of 20 (16); top 29 of 30 and 20 of 20, seed 7 27 of 30 and 17
+of 20. The remaining survivors are those listed above for 1.1, without lane
+#8 and #98.

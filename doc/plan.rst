@@ -500,6 +500,154 @@ takes over the missed-start bench run (``+test=late_start``) that only the
 ECO configuration ran; the top's bench runs were the same in both. CI runs
 the unit benches of ``tests/unit``. The RTL freeze moves to the fold.
 
+Spare pool
+~~~~~~~~~~
+
+A fix after tape-out changes only the metal layers, so every gate and flop
+that it may need must already stand in the base layers. Each level holds a
+pool of spare clusters. A cluster holds the kinds that small logic fixes
+use, in RVT, the threshold voltage of most of the design's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - low (CLK, D, SI, SE)
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - high
+   * - strong buffer
+     - ``BUFx8_ASAP7_75t_R``
+     - 1
+     - low
+   * - hold buffer
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - low
+   * - tie cells
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - drive the cluster's inputs
+
+A cluster is 15 cells: 2 flops, 11 gates and 2 tie cells, 7.24 um of row
+(1.95 um²), laid out in a footprint of 72 sites on two rows (3.89 x
+0.54 um). Flops, tie cells and inverters take the lower row, the other
+gates the upper one. Each cluster's inputs are split between its two tie
+nets (16 and 14 pins), and every output is left open. A metal-only change
+cannot add a hold buffer, so each cluster holds the library's own.
+
+The clusters are created after the scan chains are stitched and the cells
+are placed globally, and before detailed placement, which then legalizes the
+design's cells around them. They are FIRM from then on, gates and tie cells
+are ``dont_touch``, and the flops are left free, because the tree builder
+stops on a ``dont_touch`` flop. The flops are clocked by their tie net, so no
+spare joins a chain or a tree. Each grid point takes the legal footprint
+nearest to it, clear of taps, macros, fences and other clusters, within
+half the larger grid pitch, and a point with no such footprint is dropped.
+Every back-end stage compares the spares' cells, places, orientations,
+status and nets before and after it, and stops if any differ.
+
+Three rules size the pool: at least 1% of the level's placed cells, no
+standard cell farther than a reach from a cluster's centre in a straight
+line (15 um in the lane, 40 um in the top's rows), and in the lane's link and
+elastic-buffer region enough spares for a change the size of the late-lane
+ECO mapped onto the spare kinds. That ECO added 14 flops and 214 gates in
+the region and changed 37 registers' logic, so the region needs at least 16
+flops and about 250 gates, which is 23 clusters of 11 gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and region
+     - Extent
+     - Grid
+     - Pitch
+     - Half diagonal
+   * - lane, link
+     - south 28% of the core (57.13 x 54.36 um), every link and
+       elastic-buffer register of 1.0 lies below 52 um
+     - 6 x 4
+     - 9.52 x 13.59 um
+     - 8.3 um
+   * - lane, rest
+     - 57.13 x 139.77 um
+     - 3 x 8
+     - 19.04 x 17.47 um
+     - 12.9 um
+   * - top, south strip
+     - rows under the lanes (572.51 x 13.97 um)
+     - 9 x 1
+     - 63.61 x 13.97 um
+     - 32.6 um
+   * - top, north strip
+     - above the lanes, up to the SRAMs' edge (572.51 x 72.71 um)
+     - 10 x 2
+     - 57.25 x 36.35 um
+     - 33.9 um
+
+On a regular grid no point is farther from a grid point than half the
+diagonal of a cell of the grid. The margin below the reach (about 2 um in
+the lane, 6 um in the top) takes a cluster that moves off its grid point at
+an SRAM's edge or a tap. The lane's grid over the rest of the core has three
+columns, since two would leave 14.3 um along the rows alone. The top has
+rows only in its south and north strips, so each strip has a grid of its
+own, and the north grid's rows stand above the broadcast stages' fences.
+
+Every grid point found a footprint. The lane has 48 clusters (24 in the
+link band, 24 above it) and the top 29 (9 in the south strip, 20 in the
+north), which the spare report of each final layout counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Top
+   * - clusters, cells
+     - 48, 720
+     - 29, 435
+   * - share of the level's own placed cells (at least 1%)
+     - 2.51% of 28,656
+     - 2.90% of 15,002
+   * - farthest design cell from a cluster centre
+     - 12.7 um (15 um)
+     - 36.1 um (40 um)
+   * - link band: flops, gates
+     - 48, 264 (at least 16, about 250)
+     -
+   * - core utilization with the spares
+     - 55.8%
+     -
+
+The lane's spares take 0.85% of its core, less than a point of utilization.
+
 Clock domain crossings
 ----------------------
 
