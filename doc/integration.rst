@@ -438,6 +438,60 @@ The scan flops have only an inverted output, so a chain of an odd number of
 flops inverts the data from scan in to scan out. The longest chain takes
 26.8 us to load at 100 MHz.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold a pool of spare cells so that a logic fix after the base
+layers are committed changes only metal and vias. The spares stand in
+clusters of 15 cells on a grid over the rows: two scan flops
+(``SDFHx1_ASAP7_75t_R``), two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``,
+one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``BUFx8`` and the hold
+buffer ``HB1xp67``, all RVT, and one ``TIELOx1`` and one ``TIEHIx1`` that
+tie every input of the cluster. Every output is open. The plan gives the
+grid and its sizing (Bissau-CTS plan, section Tape-out base). Cells are
+named ``spare_NN_KIND`` (``spare_NN_KIND_0`` and ``_1`` where there are
+two), and the tie nets ``spare_NN_low`` and ``spare_NN_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares
+     - Farthest cell from a cluster centre
+   * - ``cts_lane``, each copy
+     - 48 (24 over the link and elastic buffer)
+     - 720
+     - 12.7 um
+   * - ``bissau_cts``, own rows
+     - 29
+     - 435
+     - 36.1 um
+
+``LEVEL_spares.csv`` in the hand-off gives each spare's instance, cell,
+location, orientation and the tie net of each input. It is read back
+against the hand-off netlist and the GDS before the manifest is written.
+
+A metal-only change uses the pool as follows.
+
+1. Clear ``dont_touch`` on the spare gates that the change uses. Gates and
+   tie cells carry it, so that no repair step sizes or removes them, and the
+   spare flops do not, because the tree builder stops on a ``dont_touch``
+   flop.
+2. Disconnect the used inputs from their tie net and wire them into the
+   logic. A cluster's tie cells must keep driving the inputs that stay
+   unused.
+3. A spare flop's clock is tied low. Join it to a nearby leaf net of the
+   right clock tree, as the late-lane ECO did with its new flops, and list
+   that flop under the frozen check's ``clock_tree`` exceptions. Its scan
+   input and enable can stay tied, which leaves it out of the chains.
+4. Keep every spare FIRM, and every other cell where it is. The frozen check
+   holds ``base_layers`` (the same cells in the same places, fill included),
+   so no cell may be added, moved or resized. A hold fix must use a spare
+   hold buffer.
+5. Route only the changed nets, hold the other wires, and run the level's
+   sign-off with a ``[frozen]`` table that starts from the released layout.
+
 Open items
 ----------
 
