@@ -310,6 +310,26 @@ router has run.
      - 0 (sign-off)
      - 14,851
      - 1,860.5
+   * - layout_1_2
+     - ``cts_lane``
+     - sign-off, PASS (with 720 spares)
+     - 39.7
+     - 0
+     - 10.2
+     - 0
+     - 0 (sign-off)
+     - 29,376
+     - 4,593.0
+   * - layout_1_2_top
+     - ``bissau_cts``
+     - sign-off (with 435 spares)
+     - 77.7
+     - 0
+     - 19.3
+     - 0
+     - 0 (sign-off)
+     - 15,437
+     - 1,941.7
 
 Records
 -------
@@ -351,3 +371,8 @@ Records
   check, and each level's figures before and after
 - ``release_1_1.rst``: release 1.1, ``make signoff`` with the release bars
   from a clean checkout
+- ``layout_1_2.rst``: both levels laid out again for release 1.2 with the
+  spare pool, the dies of 1.0 held and per-corner port budgets; figures of
+  1.1 and 1.2 side by side, and the worst paths
+- ``release_1_2.rst``: release 1.2, ``make signoff`` with the release bars
+  and ``make handoff`` from a clean checkout
