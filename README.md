@@ -18,6 +18,60 @@ The ports, registers and arithmetic are specified in `doc/interface.rst`,
 the plan with its floorplan, clocking and derived budgets is in
 `doc/plan.rst`, and the review table is in `doc/design_review.rst`.
 
+## Release 1.2
+
+Release 1.2 is the base for tape-out. Releases 1.0 and 1.1 had no spare
+cells, so a fix found after the base layers were committed would have
+needed new masks, and 1.1 lived as patches on a copy of the frozen RTL.
+
+- The late-lane change of 1.1 is folded into the design's own RTL, benches
+  and unit tests (commit b7827c6, the RTL freeze). The folded files equal
+  the patched copy of 1.1 file for file (`doc/plan.rst`, Fold). The patches,
+  the ECO's make include, stage scripts, configurations and CI steps left
+  the tree with it.
+- Both levels hold a pool of spare cells for a metal-only change: clusters
+  of two scan flops, eleven gates (NAND2, NOR2, inverters, AOI22, OAI22,
+  XOR2, a strong buffer and the hold buffer) and two tie cells, on a grid
+  over the rows, denser over the lane's link and elastic-buffer band
+  (`doc/plan.rst`, Spare pool). Every input is tied, every output open,
+  and the spares are FIRM and join no chain or clock tree.
+- Both levels are laid out again from the folded RTL on the floorplans,
+  dies, budgets, grids and clock plans of 1.0. The port budgets now take
+  their reference register per corner, and the scan chains are stitched
+  again in balance (lane 2 x 2,572 flops, top 16 chains of 112 or 111 own
+  flops through the lanes' chains).
+- `make handoff` packages the layouts of 1.2 with each level's spare list,
+  read back against the netlist and the GDS.
+
+The review of the plan's 1.2 section found S1 to S5 (`doc/design_review.rst`).
+
+Release 1.2 is commit 4f633ad. From a clean checkout of it, `make signoff
+SIGNOFF_RUN_OPTIONS=--release` builds both levels and gives SIGNOFF PASS for
+`cts_lane` (29 checks passed, record included) and then for `bissau_cts`
+(30 passed, levels and record included), with the sign-off command's release
+bars, and all 17 steps of its tally pass: both layouts, both sign-off runs,
+the early check of the placed top, the lane's IR feed points, the scan shift
+of all 2 and 16 chains, skew, insertion, the axi_clk balance and flat
+timing, the Gray-pointer report, the four-state reset simulation, the deskew
+simulation on the RTL, the lane netlist and both netlists, SLVT,
+utilization, and the spare report of each level. `make handoff` then builds
+and reads back every view and spare list of both levels
+(`runs/release_1_2.rst`, `runs/layout_1_2.rst`). CI (`.ci/run` from a fresh
+clone with an empty HOME) passed 8 of 8 steps at commit fb922e5, whose
+later commits change records and documents only.
+
+| Spare pool | Lane `cts_lane` (each copy) | Top `bissau_cts` |
+|---|---|---|
+| clusters, cells | 48, 720 (96 flops, 528 gates, 96 tie cells) | 29, 435 (58 flops, 319 gates, 58 tie cells) |
+| share of the level's own cells (at least 1%) | 2.51% of 28,656 | 2.90% of 15,002 |
+| farthest design cell from a cluster centre | 12.7 um (reach 15 um) | 36.1 um (reach 40 um) |
+| link and elastic-buffer region | 24 clusters: 48 flops, 264 gates (at least 16 and about 250) | |
+| area, utilization | 1.95 um² a cluster; lane 55.8% with the spares | |
+
+Block total: 8 x 28,656 + 15,002 = 244,250 cells of the design (the
+specification estimates about 245,000) and 8 x 720 + 435 = 6,195 spares,
+250,445 placed cells in all.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with the late-lane ECO. In 1.0 a lane whose first
@@ -32,21 +86,18 @@ after the start of data is right (`doc/interface.rst`, Elastic buffer and
 release, Link format). The rule and its review are in `doc/plan.rst`
 (Late-lane ECO) and `doc/design_review.rst` (V1 to V5, L1 to L6).
 
-The RTL and the flow scripts of 1.0 are not changed. The RTL change and the
-test changes are patches in `eco/late_lane/`, which `make eco_src` applies to
-a copy of the tree in `build/eco/src`. `make eco_lane` is a scripted ECO on
-the released routed lane: it synthesizes the patched RTL, copies the fan-in
-cones of the 14 added and 37 changed registers into the released database,
-places only the new cells, routes only the changed nets with every other
-wire held, and then fills, extracts and writes the GDS and views. The lane's
-ports are unchanged, so `make eco_top` times the released top with the
-ECO'd lane's views, finds no change needed, and merges its GDS again
-(`runs/eco_late_lane.rst`; `doc/images/cts_lane_eco.png` shows where the
-new cells lie in the lane). Each level has its own configuration,
-`signoff/cts_lane_eco.toml` and `signoff/bissau_cts_eco.toml`, with the
-same locked limits and a `[frozen]` table.
+The RTL and the flow scripts of 1.0 were not changed in 1.1. The RTL change
+and the test changes were patches, which `make eco_src` applied to a copy of
+the tree, and `make eco_lane` was a scripted ECO on the released routed
+lane: it copied the fan-in cones of the 14 added and 37 changed registers
+into the released database, placed only the new cells and routed only the
+changed nets. The top's layout of 1.0 was kept and merged again with the
+ECO'd lane (`runs/eco_late_lane.rst`). Release 1.2 folded the change into
+the RTL and took this build out of the tree.
 
-Release 1.1 is commit c0704c1. From a clean checkout of it,
+Release 1.1 is commit c0704c1, and it is built from a checkout of that
+commit (`git checkout c0704c1`, an empty `build/`, then `make signoff
+SIGNOFF_RUN_OPTIONS=--release`). From a clean checkout of it,
 `make signoff SIGNOFF_RUN_OPTIONS=--release` builds both levels of 1.0,
 applies the ECO and gives SIGNOFF PASS for `cts_lane_eco` (30 checks
 passed, frozen, goals and record included) and then for `bissau_cts_eco`
@@ -70,12 +121,12 @@ both ECO'd netlists, SLVT and utilization (`runs/release_1_1.rst`).
 
 ## Release 1.0
 
-Release 1.0 is commit a0bceb3, and its layouts are still built unchanged by
-`make views gds LEVEL=cts_lane` and `LEVEL=bissau_cts` in this tree;
-`make signoff-1.0` judges them with the configurations of 1.0
-(`signoff/cts_lane.toml`, `signoff/bissau_cts.toml`). With the release bars
-it gave SIGNOFF PASS for both and 15 of 15 steps in the clone of the 1.1
-release run (`runs/release_1_1.rst`). From a clean checkout of a0bceb3,
+Release 1.0 is commit a0bceb3, and it is built from a checkout of that
+commit in the same way (`git checkout a0bceb3`, an empty `build/`, then
+`make signoff SIGNOFF_RUN_OPTIONS=--release`); the tree of 1.1 also built its
+layouts unchanged and judged them with `make signoff-1.0`, which gave SIGNOFF
+PASS for both and 15 of 15 steps (`runs/release_1_1.rst`). From a clean
+checkout of a0bceb3,
 `make signoff SIGNOFF_RUN_OPTIONS=--release` gives SIGNOFF PASS for
 `cts_lane` (29 checks passed) and then for `bissau_cts` (30 passed, levels
 and record included), with the sign-off command's release bars, and all 15
@@ -90,53 +141,49 @@ keeps either level from sign-off.
 
 ## Status
 
-Both levels of release 1.1 are signed off (commit c0704c1,
-`runs/release_1_1.rst`). The figures below come from the whole sign-off runs of the ECO configurations on the
-ECO'd layouts (`runs/eco_late_lane.rst`) and from the project's own checks
-run on the same layouts; those of 1.0 are from its release run of commit
-a0bceb3 where they differ. The RTL of 1.0 is frozen at commit f04d320, and
-the ECO's RTL change is `eco/late_lane/rtl.patch`.
+Both levels of release 1.2 are signed off (commit 4f633ad,
+`runs/release_1_2.rst`). The figures below come from the whole sign-off runs
+of `signoff/cts_lane.toml` and `signoff/bissau_cts.toml` on the 1.2 layouts
+(recorded in `runs/signoff.csv`, `runs/layout_1_2.rst`) and from the
+project's own checks run by `make signoff` on the same layouts; those of 1.1
+(commit c0704c1) are given where they differ. The RTL is frozen at commit
+b7827c6, the fold of the late-lane change.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0 | +38.5 ps | +48.1 ps |
-| hold at FF | >= 0 | +9.9 ps | +19.5 ps |
-| flat timing, both modes, SS and FF, each lane's parasitics | >= 0 | | setup +32.1 ps, hold +10.5 ps (1.0: +34.1, +10.5) |
-| core_clk skew in a lane / across the block | 80 / 100 ps | 11.4 ps (1.0: 8.9) | 67.5 ps flat, lanes included (1.0: 65.2) |
-| core_clk insertion delay | 600 ps | 200.5 ps (1.0: 198) | 511 ps flat, to the lanes' flops (1.0: 509) |
-| axi_clk against the top's core_clk registers (mean) | 30 ps | | -2.0 ps (SS), -15.0 ps (FF) |
-| rx_clk skew / insertion | 80 / 600 ps | 16.0 / 162 ps | |
-| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 20.9 / 237.6 ps, SS (1.0: 20.9 / 233.5) | |
-| lanes released on one core cycle at equal latency | 20 resets | 99 of 99 trials on RTL and both netlists (1.0: 44 of 44 of its bench) | |
-| SLVT share of cells | 32% | 7.9% | 7.9% |
-| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.60% / 0.61% | 0.90% / 0.67% |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0 | +39.7 ps (1.1: +38.5) | +77.7 ps (1.1: +48.1) |
+| hold at FF | >= 0 | +10.2 ps (1.1: +9.9) | +19.3 ps (1.1: +19.5) |
+| flat timing, both modes, SS and FF, each lane's parasitics | >= 0 | | setup +34.2 ps, hold +10.5 ps (1.1: +32.1, +10.5) |
+| core_clk skew in a lane / across the block | 80 / 100 ps | 12.3 ps (1.1: 11.4) | 53.5 ps flat, lanes included (1.1: 67.5) |
+| core_clk insertion delay | 600 ps | 197.5 ps (1.1: 200.5) | 420.7 ps flat, to the lanes' flops (1.1: 511) |
+| axi_clk against the top's core_clk registers (mean) | 30 ps | | -7.1 ps (SS), -13.2 ps (FF) |
+| rx_clk skew / insertion | 80 / 600 ps | 13.3 / 158.8 ps | |
+| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.6 / 217.1 ps, SS (1.1: 20.9 / 237.6) | |
+| lanes released on one core cycle at equal latency | 20 resets | 99 of 99 trials on the RTL, the lane netlist and both netlists | |
+| SLVT share of cells | 32% | 7.3% | 5.8% |
+| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.61% / 0.61% | 0.90% / 0.67% |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
 | core cycles per 256-channel block | 1024 | 1024 (testbench workload) | |
 | coverage, lines / branches | 90% | 99.7% / 99.4% | 99.8% / 99.4% |
-| mutants caught, all / control | 85% / 70% | 86.7% / 100% by the design's bench (90.0% / 100% with the lane bench); 1.0: 86.7% / 95.0% | 96.7% / 100% |
-| power in the workload | | 43.6 mW | 373.1 mW, lanes included |
-| placed cells (specification: about 245,000 in all) | | 28,696 (1.0: 28,581) | 14,851 own; 244,419 with the eight lanes (1.0: 243,499) |
+| mutants caught, all / control | 85% / 70% | 90.0% / 100%, all by the design's bench (1.1: 86.7% / 100%) | 96.7% / 100% |
+| power in the workload | | 43.6 mW | 372.9 mW, lanes included |
+| placed cells (specification: about 245,000 in all) | | 28,656 own and 720 spares | 15,002 own and 435 spares; 244,250 own and 6,195 spares with the eight lanes |
 
 Skew, insertion and the axi_clk balance come from
 `scripts/timing_checks.sh clock flat`, the Gray-pointer figures from
 `scripts/gray_report.sh`, the release figures from
-`scripts/run_deskew.sh all` of the patched tree (`runs/deskew_eco.rst`), and
-the rest from the
-sign-off command. Placed cells are the sign-off figure `placed_cells` of
-each level (8 x 28,696 + 14,851 = 244,419). The
-synthesized logic cells without buffers, ties and taps are fewer: the
-sign-off figure `all_levels_cells` was 8 x 26,454 + 8,044 = 219,676 in 1.0,
-which the README of 1.0 gave in this row by mistake. Its mutant row gave
-90% / 100% for the lane, from an earlier run; the release run of 1.0 caught
-86.7% of all and 95.0% of control mutants, with survivors #0, #1, #15 and #23
-and control #107.
+`scripts/run_deskew.sh all`, the spare figures from `make spare_report`,
+and the rest from the sign-off command. Own cells are the sign-off figure
+`placed_cells` of each level less its spares (8 x 28,656 + 15,002 =
+244,250).
 
-Closed in 1.1: a lane that misses its start never starts a multiframe late
-(flagged and held stopped until it relinks), a `RELEASE_DELAY` write relinks
-every lane together, a restart after an ordinary error keeps the rule of
-1.0, the first scrambled sample is descrambled right and checked, lane
-mutants #1 and #107 of 1.0 are caught by the design's own bench, and the
-seed-7 survivors have tests or listed reasons (`doc/design_review.rst`).
+Closed in 1.2: the late-lane change is the design's own RTL; both levels
+hold a spare pool sized by the plan and checked by the spare report; the
+dies of 1.0 are fixed figures; the port budgets take their reference
+register per corner; lane mutants #8 and #98 (seed 7) are caught by the
+design's own bench, and the interface document gives the entry at which an
+overflow is flagged; `make handoff` packages the 1.2 layouts with their
+spare lists.
 
 Open items and known weaknesses:
 
@@ -151,26 +198,31 @@ Open items and known weaknesses:
 - A restart after an ordinary underflow keeps the rule of 1.0, so a lane that
   loses many entries can come back a multiframe away from the others after
   one flagged error, until it is relinked (review L5).
-- Mutant survivors: lane #0, #15 and #23 and top #22 as in 1.0, lane #8 of
-  the default draw with the design's bench alone, and the seed-7 survivors
-  listed in the review; lane #98 of seed 7 has no test that pins the entry at
-  which an overflow is flagged.
+- The interface document gives an underflow as a read slot that finds no
+  entry written. The read side sees the write pointer three core cycles
+  late, so from one unread entry a lane underflows after losing one or two
+  samples, by its `rx_clk` phase; the document does not say so.
+- Mutant survivors: lane #0, #15 and #23 and top #22 of the default draws,
+  and the seed-7 survivors listed in the review, each with its reason.
 - The scrambler's initial state (the seven most recent bits 0, the eight
   before them 1) is taken from the scrambling clause of JESD204B as the
-  bench's transmitter and the receiver now both use it; the standard's text
-  was not available here to check it against.
+  bench's transmitter and the receiver both use it; the standard's text was
+  not available here to check it against.
+- No metal-only change has been made on the pool yet, so the steps in
+  `doc/integration.rst` and a `[frozen]` check with `base_layers` on a
+  changed layout have not been tried.
+- The spare report holds its own copy of the cluster's kinds and counts,
+  which must change with `flow/spares.tcl`, and it does not check which of
+  its cluster's two tie nets an input uses. The hand-off read-backs cannot
+  see two spares of one cell with their locations swapped in the list.
+- The top's farthest design cell lies 36.1 um from a cluster centre, 3.9 um
+  inside the reach.
+- The top's clock tree came out about 80 ps shorter than in 1.1 with the
+  same settings (block insertion 420.7 against 511 ps); the cause was not
+  traced.
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
   signoff` judges the placed top, where they match.
-- The flow loads three corners at once, so the reference register of the
-  port budgets is chosen across them and sits 6.1 ps from sign-off's slow
-  choice on the top (`runs/top_back_4.rst`). The ECO's 10 ps setup margin
-  covers it; the flow was not changed to choose per corner.
-- The frozen check refuses a start layout equal to the final one, so the
-  top's configuration holds its netlist only, and `make signoff` compares
-  its DEF and netlist with those of 1.0 byte for byte.
-- `make handoff` writes the views of 1.0; the ECO'd lane's LEF and Liberty
-  are in `build/cts_lane_eco/views`, but no hand-off package of 1.1 was made.
 - The SRAMs have no layout in the kit and typical-only timing views, so the
   GDS holds empty cells for them and their power and timing are estimates.
 
@@ -181,49 +233,42 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks for both levels, in the configurations of 1.0 and, on the patched
-copy that `make eco_src` writes, of 1.1, the lane's flow through global
-placement, the
-equivalence check of the placed netlist against the RTL, the early checks on
-both levels (the top's synthesized netlist as the variant
-`bissau_cts-synth`), and the floorplan check (`scripts/check_floorplan.py`).
-`.ci/run` installs what a fresh machine lacks (Debian and Python packages)
-and runs with an empty HOME.
+checks for both levels, the unit benches of `tests/unit`, the lane's flow
+through placement with the placement check, the equivalence check of the
+placed netlist against the RTL, the early checks on both levels (the top's
+synthesized netlist as the variant `bissau_cts-synth`), and the floorplan
+check (`scripts/check_floorplan.py`). `.ci/run` installs what a fresh
+machine lacks (Debian and Python packages) and runs with an empty HOME.
 
-`make signoff` builds both levels of 1.0 from a clean checkout to GDS,
-applies the ECO (`make eco_lane`, `make eco_top`), holds the top to its
-layout of 1.0, and runs the sign-off command on the ECO configurations
-(`SIGNOFF_RUN_OPTIONS=--release` for a release), the early check of the
-placed top and the check that the lane's IR feed points match the top's
-grid, then the scan shift simulation of every chain, the skew, insertion,
-axi_clk balance and flat timing checks, the Gray-pointer report, the
-four-state reset simulation, the deskew simulation on the patched RTL and
-both ECO'd netlists, and the SLVT and utilization checks, and prints a
-tally. `make signoff-1.0` runs the same on the layouts of 1.0 with their own
-configurations.
-`make handoff` then writes each level's GDS, abstract, Liberty at three
-corners, netlist, SPEF and the SDC of each mode to `build/handoff/LEVEL`
-with a manifest, after reading each view back; `doc/integration.rst` is the
-chip team's guide to them. Other targets take `LEVEL=cts_lane` or
-`LEVEL=bissau_cts`:
+`make signoff` builds both levels from a clean checkout to GDS and runs the
+sign-off command on each (`SIGNOFF_RUN_OPTIONS=--release` for a release,
+`--record` to renew `runs/signoff.csv`), the early check of the placed top
+and the check that the lane's IR feed points match the top's grid, then the
+scan shift simulation of every chain, the skew, insertion, axi_clk balance
+and flat timing checks, the Gray-pointer report, the four-state reset
+simulation, the deskew simulation on the RTL, the lane netlist and both
+netlists, the SLVT and utilization checks and the spare report of each
+level, and prints a tally. `make handoff` then writes each level's GDS,
+abstract, Liberty at three corners, netlist, SPEF, the SDC of each mode and
+the spare list to `build/handoff/LEVEL` with a manifest, after reading each
+back; `doc/integration.rst` is the chip team's guide to them. Other targets
+take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/LEVEL/1_synth.v` |
-| `make floorplan`, `power_grid`, `scan`, `place` | one database and DEF per stage |
+| `make floorplan`, `power_grid`, `scan`, `place` | one database and DEF per stage; placement adds the spare pool |
 | `make cts`, `route`, `finish`, `eco` | clock tree, routing, fill and extraction, ECO |
 | `make gds`, `views` | `build/LEVEL/final.gds`, LEF and Liberty for each corner |
-| `make picture`, `routed_picture` | layout pictures in `doc/images/` |
+| `make spare_report` | the spare report and list, `build/LEVEL/reports/spare_report.txt` |
+| `make picture`, `routed_picture`, `spare_picture` | layout pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make ir_estimate` | static drop of the grid stage (`LEVEL=bissau_cts`) |
-| `make eco_src` | the tree with the ECO's patches, `build/eco/src` |
-| `make eco_lane`, `eco_top` | the ECO'd lane and top, `build/cts_lane_eco`, `build/bissau_cts_eco` |
-| `make eco_picture` | the ECO'd lane with its new cells, `doc/images/cts_lane_eco.png` |
 
-Both levels take about ten minutes from RTL to GDS on eight threads. Unit
-tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`, `run_link.sh`,
-`run_top_units.sh`), and the simulator command is taken from `SIM`, which
-`tools/tools.mk` sets.
+Both levels take about fifteen minutes from RTL to GDS on eight threads.
+Unit tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`,
+`run_link.sh`, `run_top_units.sh`), and the simulator command is taken from
+`SIM`, which `tools/tools.mk` sets.
 
 ## Required tools
 
@@ -231,9 +276,9 @@ tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`, `run_link.sh`,
   against `signoff/NAME.toml`. Only its SIGNOFF PASS counts as signed off.
 - The synthesis, layout, simulation and equivalence tools, with their
   versions and the steps each runs, listed in `tools/README.rst`.
-- OpenROAD and KLayout for pictures and the GDS merge, Verilator, Python 3
-  with NumPy, `patch` and `rsync` for `make eco_src`, and the ASAP7 platform
-  of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+- OpenROAD and KLayout for pictures, the GDS merge and the hand-off GDS
+  read-back, Verilator, Python 3 with NumPy, and the ASAP7 platform of
+  OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 `build/` is made by the flow. On a development machine it may be a link to
 a cache folder.
