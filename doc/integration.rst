@@ -9,10 +9,10 @@ the ports and registers is specified in the interface document (Bissau-CTS
 interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
-Both levels pass their whole sign-off runs at commit d823f84 (recorded in
-``runs/signoff.csv``). Figures that change with each layout stand in tables
-that name their source: the whole sign-off runs of that commit, and the
-hand-off built from the same layouts.
+Both levels of release 1.2 pass their whole sign-off runs with the release
+bars at commit 4f633ad (recorded in ``runs/signoff.csv``). Figures that
+change with each layout stand in tables that name their source: the whole
+sign-off runs of that commit, and the hand-off built from the same layouts.
 
 Hand-off views
 --------------
@@ -40,6 +40,9 @@ finish stage for the lane, the ECO stage for the top).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode, the port drivers first, as sign-off reads
        them
+   * - ``LEVEL_spares.csv``
+     - every spare cell: instance, cell, location, orientation and the tie
+       net of each input (see Spare cells and metal-only changes)
    * - ``manifest.txt``
      - size and SHA-256 checksum of each file, the commit and the database
 
@@ -58,7 +61,11 @@ agree. The latest output arrival must fall from the slow view through the
 typical to the fast one. The GDS must have the level as its only top cell
 with the outline of the abstract. The netlist is read with each corner's
 parasitics and each mode's constraints in a session of its own, and no more
-drivers may lack parasitics than there are drivers without a load. The read-back reports are kept in
+drivers may lack parasitics than there are drivers without a load (the
+spares' open outputs among them). The spare list is read against the
+netlist (each spare with its cell, inputs on their tie nets, outputs open,
+every ``spare_*`` instance listed) and against the GDS (each spare placed
+with its cell, location and orientation). The read-back reports are kept in
 ``build/handoff/readback``.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
@@ -120,14 +127,14 @@ The figures of this table are refreshed from the final sign-off runs.
      - Of it in SRAMs and lanes
      - Source
    * - ``cts_lane``, each copy
-     - 43.5 mW
+     - 43.6 mW
      - 62 mA
      - 27.1 mW in its six SRAMs
      - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
    * - ``bissau_cts``, whole block
-     - 372.7 mW
-     - 532 mA
-     - 348.1 mW in the eight lanes
+     - 372.9 mW
+     - 533 mA
+     - 348.5 mW in the eight lanes
      - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
 
 Clocks
@@ -412,7 +419,7 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the layouts of commit d823f84.
+on the layouts of commit 4f633ad. The spare flops join no chain.
 
 .. list-table::
    :header-rows: 1
@@ -422,16 +429,16 @@ on the layouts of commit d823f84.
      - Polarity, scan in to scan out
      - Lockup latches
    * - top chains 0 to 14
-     - 2,677
-     - inverted
+     - 2,684
+     - true
      - 3 or 4
    * - top chain 15
-     - 2,676
-     - true
+     - 2,683
+     - inverted
      - 3
    * - lane chains 0 and 1 (inside the top chains)
-     - 2,565
-     - inverted
+     - 2,572
+     - true
      - 2
 
 The scan flops have only an inverted output, so a chain of an odd number of

@@ -145,8 +145,8 @@ Sign-off figures are from the whole sign-off runs recorded in
      - 373.1 mW
      - 372.9 mW
    * - static drop, VDD
-     - 0.61%
-     - 0.61%
+     - 0.60%
+     - 0.60%
      - 0.90%
      - 0.90%
 

@@ -322,7 +322,7 @@ router has run.
      - 4,593.0
    * - layout_1_2_top
      - ``bissau_cts``
-     - sign-off (with 435 spares)
+     - sign-off, PASS (with 435 spares)
      - 77.7
      - 0
      - 19.3

@@ -161,7 +161,7 @@ b7827c6, the fold of the late-lane change.
 | Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.6 / 217.1 ps, SS (1.1: 20.9 / 237.6) | |
 | lanes released on one core cycle at equal latency | 20 resets | 99 of 99 trials on the RTL, the lane netlist and both netlists | |
 | SLVT share of cells | 32% | 7.3% | 5.8% |
-| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.61% / 0.61% | 0.90% / 0.67% |
+| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.60% / 0.61% | 0.90% / 0.67% |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
 | core cycles per 256-channel block | 1024 | 1024 (testbench workload) | |
 | coverage, lines / branches | 90% | 99.7% / 99.4% | 99.8% / 99.4% |
