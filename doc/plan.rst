@@ -648,6 +648,27 @@ north), which the spare report of each final layout counts:
 
 The lane's spares take 0.85% of its core, less than a point of utilization.
 
+Layout
+~~~~~~
+
+Both levels are laid out again on the floorplans, budgets, grids and clock
+plans of 1.0. The dies are fixed figures in the level settings (lane
+59.292 x 196.29 um, top 574.668 x 287.28 um) rather than derived from the
+synthesized area, because the lane's derived core moves by a row and a site
+for a few square microns of cells and would break the outline goals. The
+lane's core of 57.132 x 194.13 um is 1,058 sites by 719 rows. The scan
+chains are stitched again by location and come out balanced (lane 2 x 2,572
+flops, top 16 chains of 112 or 111 own flops ahead of a lane chain).
+
+The port budgets count from the register nearest each clock's mean arrival.
+Sign-off chooses it with one corner loaded, and the flow, which loads the
+slow and fast corners together, chose one register for both, which lay
+6.1 ps from sign-off's slow choice on the top of 1.0. The flow now gives the
+setup side of each budget the register nearest the mean at the slow corner
+and the hold side the one nearest it at the fast corner. A slack that ends
+more than 10 ps below 1.1's, or a skew more than 10 ps above it, is
+explained in the run record.
+
 Clock domain crossings
 ----------------------
 

@@ -162,6 +162,15 @@ the cause was not traced. Sign-off's own ``clock_latency_ns`` figure of the
 top rose from 0.613 to 0.725 ns over the same run; it is not the flat
 insertion to the lanes' flops that the clock check measures.
 
+On the top's worst input path (``cd_in_data[7]``) the flow's slow
+reference arrives at 380.2 ps and sign-off's at 383.6 ps, 3.4 ps apart
+(1.0: 6.1 ps), and the flow's slack there is 82.3 ps against sign-off's
+77.7 ps. The two still pick different registers near the mean
+(``u_bc_stage6.spec_out[11]`` in the flow, ``u_readout.ro_data[62]`` in
+sign-off). The top's ECO stage reads its constraints, and so picks the
+reference, before it reads the extracted parasitics; whether that explains
+the rest of the offset was not checked.
+
 Worst paths
 -----------
 

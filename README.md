@@ -215,6 +215,11 @@ Open items and known weaknesses:
   which must change with `flow/spares.tcl`, and it does not check which of
   its cluster's two tie nets an input uses. The hand-off read-backs cannot
   see two spares of one cell with their locations swapped in the list.
+- The port budgets' reference register is now taken per corner, but on the
+  top's worst input path the flow's slow reference still arrives 3.4 ps
+  before sign-off's (1.0: 6.1 ps), since the two pick different registers
+  near the mean (`runs/layout_1_2.rst`). The top's setup margin of 77.7 ps
+  covers it.
 - The top's farthest design cell lies 36.1 um from a cluster centre, 3.9 um
   inside the reach.
 - The top's clock tree came out about 80 ps shorter than in 1.1 with the
