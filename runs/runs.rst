@@ -376,3 +376,6 @@ Records
   1.1 and 1.2 side by side, and the worst paths
 - ``release_1_2.rst``: release 1.2, ``make signoff`` with the release bars
   and ``make handoff`` from a clean checkout
+- ``spare_checks.rst``: the spare report, the floorplan, placement and scan
+  checks and the hand-off read-backs of the spare pool, each on the 1.2
+  layouts and on corrupted copies
