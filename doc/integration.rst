@@ -189,17 +189,17 @@ functional mode at each corner).
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
    * - slow
-     - +74.7 / +223.6 ps
-     - +50.4 / +126.8 ps
-     - -74.7 to +50.4 ps
+     - +109.7 / +172.5 ps
+     - +126.5 / +120.3 ps
+     - -109.7 to +126.5 ps
    * - fast
-     - +485.3 / +110.8 ps
-     - +466.4 / +34.2 ps
-     - -34.2 to +110.8 ps
+     - +501.2 / +85.3 ps
+     - +499.0 / +24.0 ps
+     - -24.0 to +85.3 ps
 
-Over both corners the block tolerates ``axi_clk`` arriving from 34.2 ps
-before to 50.4 ps after ``core_clk`` at its ports, less whatever margin the
-chip keeps for its own clock skew.
+Over both corners the block tolerates ``axi_clk`` arriving from 24.0 ps
+before to 85.3 ps after ``core_clk`` at its ports, less whatever margin the
+chip keeps for its own clock skew (the hand-off of commit 4f633ad).
 
 The port budgets below count from each clock as it reaches the level's own
 registers, not from the clock port. The constraints take a register at the
@@ -219,13 +219,13 @@ registers are refreshed from the final sign-off runs.
      - Source
    * - ``cts_lane``
      - ``core_clk``, ``rx_clk``
-     - 178 ps, 147 ps
-     - 107 ps, 89 ps
+     - 177 ps, 144 ps
+     - 108 ps, 86 ps
      - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
    * - ``bissau_cts``
      - ``core_clk``, ``axi_clk``
-     - 432 ps, 427 ps
-     - 263 ps, 245 ps
+     - 357 ps, 349 ps
+     - 212 ps, 198 ps
      - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
 
 The top's ``axi_clk`` tree is delayed at its root to the insertion of the
