@@ -295,13 +295,14 @@ second with K28.4 as its second character. The first data multiframe
 follows. In the data phase K28.7 at the end of a frame and K28.3 at the end
 of a multiframe are replaced as JESD204B states. A K28.3 or K28.7 at any
 other position, a character outside the 8b/10b table and a running disparity
-error each give one ``st_code_error`` pulse and do not drop the link.
+error each give one ``st_code_error`` pulse and do not drop the link. A
+misplaced K28.3 or K28.7 also relinks a running lane (see Self-relink).
 
 Elastic buffer and release
 --------------------------
 
-This section states release 1.1. Release 1.0 differs only where noted at
-its end.
+This section states release 1.3. Releases 1.0 to 1.2 differ only where
+noted at its end.
 
 Each lane's elastic buffer holds 32 samples (one multiframe). The write
 pointer starts at entry 0 with the first sample of the lane's first data
@@ -312,7 +313,7 @@ finds 30 entries written and not yet read, two writes before an unread entry
 would be overwritten. The write side flags it when its pointer is 32 entries
 ahead of the read pointer synchronized to ``rx_clk``, which is two ``rx_clk``
 cycles old and therefore two entries behind the read side. Either gives an
-``st_eb_error`` pulse and stops the lane.
+``st_eb_error`` pulse, stops the lane and relinks it (see Self-relink).
 
 Which release a lane starts at is fixed by its link-up. ``SYNC~`` deasserts
 only at the multiframe phase at which ``bc_link`` rose, 8 core cycles after
@@ -334,13 +335,9 @@ to 8. At the due release the lane takes its verdict, once for the link-up:
 
 A lane that is missed therefore sets its bit of ``ERROR`` again within 128
 cycles of every W1C clear, while ``LINK_STATUS`` shows its link up and the
-lane not running. A lane that started at its due release and then stops on
-an underflow or overflow starts again at any later release at which entry 0
-is written and synchronized, as in release 1.0, and its fill is then
-whatever the link left it. A lane whose writer has drifted against the
-common slot keeps overflowing or underflowing until its link is reset or the
-block is relinked. A link that goes down while the lane runs stops the lane
-with no ``st_eb_error`` pulse.
+lane not running. A lane starts only at its due release, once for each
+link-up. A link that goes down while the lane runs stops the lane with no
+``st_eb_error`` pulse.
 
 The release delay (register ``RELEASE_DELAY``) is chosen so that at the due
 release the latest lane has written and synchronized its first entry and the
@@ -386,6 +383,64 @@ entry was written and synchronized, so a lane more than about 21 ``rx_clk``
 cycles behind (at a lead of 63) started 128 core cycles after the others
 with a latency one multiframe longer and no error, and a write of
 ``RELEASE_DELAY`` while links were up left running lanes at the old latency.
+
+Self-relink
+-----------
+
+A running lane that loses its alignment to the converter's multiframe
+relinks by itself, so that it rejoins at the common latency without a relink
+of the block. The lane is running from its start, and watched from four read
+slots later. It relinks on:
+
+- an underflow or an overflow, each with one ``st_eb_error`` pulse;
+- in the data phase, a K28.3 at the end of a frame that does not end a
+  multiframe, or a K28.7 at the end of a multiframe, once the lane is
+  watched. It is passed to the read side as an overflow: the lane gives an
+  ``st_eb_error`` pulse and stops, and the alignment monitor's
+  ``st_code_error`` pulse follows a few cycles later.
+
+The lane asserts ``SYNC~`` in the cycle in which ``st_eb_error`` pulses at
+its pins and then behaves as after a lost link. ``SYNC~`` is held for at
+least 64 core cycles and deasserts at the lane's link-up phase of the
+multiframe clock once the lane has seen four K28.5 again, and the lane's next
+start is due at the first ``bc_release`` after the fifth boundary from
+there. It therefore starts at the same latency as the lanes that kept
+running, which are not disturbed. Writing ``RELEASE_DELAY`` during a
+self-relink relinks every lane at the new delay, as for any relink. The
+error pulses of a missed lane do not relink it, so the missed-start rule
+above is unchanged.
+
+A slip of k samples on the line (a converter sample lost or repeated
+between the converter and the lane, with the converter's multiframe clock
+unmoved) changes the fill by k. A lane that held F entries at its release
+underflows at once when k samples are lost and k is at least F, and
+overflows at the next write when k samples are gained and F + k reaches 30.
+F is 6 to 28 across the release window (22 for a lane at zero skew with a
+converter lead of 63 and the reset value of ``RELEASE_DELAY``). A smaller
+slip, which is not a multiple of 32 samples, moves every later K28.3 and
+K28.7 by k frames, and the lane relinks at the first one that the converter
+sends. A converter sends K28.3 at the end of a multiframe, and K28.7 at the
+end of a frame, only when the data allow it (the frame's last octet equals
+that of the frame before, or, scrambled, is 0x7C or 0xFC). With random
+samples that happens in about one multiframe in 128, and with a constant
+quadrature sample in every multiframe. A slip that keeps the fill in range and is
+followed by no such character is not seen, and the lane runs on with its
+samples k slots from those of the other lanes.
+
+A writer that keeps drifting late relinks each time its fill runs out, each
+time flagged, until its first entry after a link-up comes after its due
+release. It then misses its start and stays stopped under the missed-start
+rule. A writer that keeps drifting early relinks each time it overflows or
+its alignment characters move, each time flagged, and starts again at its
+due release.
+
+In releases 1.0 to 1.2 a lane that stopped on an underflow or overflow
+started again at any later release at which entry 0 was written and
+synchronized, with whatever fill the link left it, and a misplaced K28.3 or
+K28.7 gave only an ``st_code_error`` pulse. A lane whose line slipped
+therefore ran on with its samples moved against the other lanes, and a lane
+whose writer drifted kept overflowing or underflowing until its link was
+reset or the block relinked.
 
 Block timing
 ------------
