@@ -156,3 +156,4 @@ include flow/back.mk
 include spares.mk
 -include signoff.mk
 include handoff.mk
+include eco.mk
