@@ -21,9 +21,13 @@ CI_STEPS := \
   ci-equiv:cts_lane:30 \
   ci-early:cts_lane:20 \
   ci-floorplan:cts_lane:5 \
-  ci-early:bissau_cts:40
+  ci-early:bissau_cts:40 \
+  ci-eco:cts_lane_eco:30 \
+  ci-eco:bissau_cts_eco:30 \
+  ci-eco-unit:all:20 \
+  ci-eco-deskew:all:20
 
-.PHONY: ci ci-signoff ci-unit ci-early ci-floorplan ci-top-netlist
+.PHONY: ci ci-signoff ci-unit ci-early ci-floorplan ci-top-netlist ci-eco ci-eco-unit ci-eco-deskew
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
@@ -70,3 +74,20 @@ ci-top-netlist:
 
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) build/$(LEVEL)/5_place.def
+
+# release 1.3: the self-relink change's configurations, unit benches and
+# deskew trials on the patched copy of the tree
+ci-eco: eco_src
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
+
+ci-eco-unit: eco_src
+	@mkdir -p build/unit_eco
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "-- tests/unit/run_$$bench.sh, patched"; \
+	  BUILD_DIR=$(abspath build/unit_eco/$$bench) $(ECO_SRC)/tests/unit/run_$$bench.sh > build/unit_eco/$$bench.log 2>&1 \
+	    || { tail -n 20 build/unit_eco/$$bench.log; echo "ci-eco-unit: $$bench failed"; exit 1; }; \
+	  tail -n 1 build/unit_eco/$$bench.log; \
+	done
+
+ci-eco-deskew: eco_src
+	BUILD_DIR=$(abspath build/deskew_eco) $(ECO_SRC)/scripts/run_deskew.sh rtl

@@ -399,12 +399,13 @@ slots later. It relinks on:
   ``st_eb_error`` pulse and stops, and the alignment monitor's
   ``st_code_error`` pulse follows a few cycles later.
 
-The lane asserts ``SYNC~`` in the cycle in which ``st_eb_error`` pulses at
-its pins and then behaves as after a lost link. ``SYNC~`` is held for at
-least 64 core cycles and deasserts at the lane's link-up phase of the
-multiframe clock once the lane has seen four K28.5 again, and the lane's next
-start is due at the first ``bc_release`` after the fifth boundary from
-there. It therefore starts at the same latency as the lanes that kept
+The lane asserts ``SYNC~`` one cycle after ``st_eb_error`` pulses at its
+pins and then behaves as after a lost link. ``SYNC~`` is held for at least 64
+core cycles and deasserts at the lane's link-up phase of the multiframe clock
+once the link has left the data phase and the lane has seen four K28.5 again.
+(An ``rx_clk`` that stopped with the slip leaves the link's state as it was
+until the clock runs again.) The lane's next start is due at the first
+``bc_release`` after the fifth boundary from there. It therefore starts at the same latency as the lanes that kept
 running, which are not disturbed. Writing ``RELEASE_DELAY`` during a
 self-relink relinks every lane at the new delay, as for any relink. The
 error pulses of a missed lane do not relink it, so the missed-start rule

@@ -669,6 +669,83 @@ and the hold side the one nearest it at the fast corner. A slack that ends
 more than 10 ps below 1.1's, or a skew more than 10 ps above it, is
 explained in the run record.
 
+Self-relink, a metal-only change (release 1.3)
+----------------------------------------------
+
+Releases 1.0 to 1.2 restart a lane that underflows or overflows at any later
+release, with whatever fill its link left it, and a misplaced alignment
+character only flags a code error. A lane whose line slips (a converter
+sample lost or repeated between the converter and the lane) therefore runs
+on with its samples moved against the other lanes, which breaks the equal
+latency of the specification until the block is relinked (design review,
+L5). Release 1.3 relinks such a lane by itself, as the interface document
+states under Self-relink, and makes the change in the metal layers of the
+1.2 lane alone, on its spare pool.
+
+Logic
+~~~~~
+
+The change needs no flip-flop. Four conditions change:
+
+- ``relink``, an ``st_eb_error`` pulse of a lane that has not missed its
+  start, clears ``sync_allowed`` for one cycle, so ``SYNC~`` is asserted and
+  its hold count restarts as for a lost link. A missed lane's pulses come
+  with ``missed`` set and leave it alone.
+- A misplaced K28.3 or K28.7 in the data phase (``align_error``) is passed to
+  the read side as an overflow, through the existing pulse synchronizer, so
+  the alignment monitor acts in the ``rx_clk`` domain and no crossing is
+  added. The overflow path is taken only while the lane is watched.
+- ``start`` needs ``decided`` clear, so a lane starts only at its due
+  release. This closes the two cycles after an error stop in which 1.2 still
+  restarted (design review, E3).
+- ``SYNC~`` is released only once ``link_up`` has fallen. An ``rx_clk`` that
+  stops with a slip of more than 16 words leaves ``cgs_done`` and
+  ``link_up`` as they were through the 64-cycle hold, and without this term
+  the lane deasserted ``SYNC~`` for a cycle at the next link-up phase and
+  relinked twice (the deskew trials "33 lost, every lane" and "random slip
+  4" on the first form of the change).
+
+On the gates of the 1.2 lane these are nine spare cells
+(``eco/self_relink/change.txt``): an XOR2 of the start condition with
+``decided`` (which holds the old start or'ed with ``decided``), a NAND2 and an
+AOI22 that clear ``cgs_done`` into ``sync_allowed`` on a relink, two NAND2
+that gate the release term with ``link_up``, and an AOI22, an OAI22 and two
+NAND2 that or the alignment monitor's finding into the overflow comparison.
+Every tie-low net of the pool has M4 wiring, so only spare kinds tied high
+are used: a NAND2 with one input left high inverts, and an AOI22 with two
+inputs left high is a NOR2. The patched RTL is synthesized with the settings
+of 1.2, and the sign-off equivalence check proves the changed lane equal to
+that netlist.
+
+Spares and wires
+~~~~~~~~~~~~~~~~
+
+``scripts/eco_map.py`` places each gate on a spare of its kind in the link
+region, nearest first and then improved by swaps while the total distance to
+the cells and nets that it joins falls, and writes the spare map. It uses
+clusters 06, 07 and 12. A net that only gains a spare input is tapped: its
+wires stay as they are and it gains a branch routed from a pin on its own
+nearest M2 or M3 wire. A net that loses a pin is routed again whole, so it
+must be wired on M1 to M3 alone, which the script checks from the 1.2 layout.
+The stage routes in a scratch session in which every other net is special
+wiring, on M2 and M3 alone, and splices the new wires into the patched
+layout. The spare map gives 26 nets with new wires (10 tapped, 4 that lose a
+pin, 3 tie-high nets of the clusters used, 9 new), which is the bound of the
+changed lane's ``nets_rerouted`` goal, set before the first sign-off run. No
+cell is added, removed, resized or moved.
+
+Sign-off
+~~~~~~~~
+
+``signoff/cts_lane_eco.toml`` holds the frozen check against the 1.2 lane
+built in the same run (ports, pins, pin order, outline, placement, base
+layers and clock tree, with M4, M5, V3 and V4 held), so the change costs the
+masks of M1 to M3 and the vias below M3. The top keeps its 1.2 netlist and
+layout byte for byte and is timed again with the changed lane's views; its
+configuration holds the netlist, since the frozen check refuses a start
+equal to the final layout, and ``make signoff`` compares the layout. Both
+configurations keep the margins of 1.2 as goals.
+
 Clock domain crossings
 ----------------------
 
