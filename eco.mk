@@ -177,7 +177,10 @@ $(ECO_TOP)/9_eco.odb: $(ECO_TOP)/9_eco.sum
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/9_eco.odb
 	cp $(ECO_TOP)/9_eco.v $(ECO_TOP)/final.v
-	for corner in $(VIEW_CORNERS); do cp $(ECO_TOP_FROM)/$(ECO_TOP_STAGE)_$$corner.spef $(ECO_TOP)/final_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(ECO_TOP_FROM)/$(ECO_TOP_STAGE)_$$corner.spef $(ECO_TOP)/final_$$corner.spef; \
+	  cp $(ECO_TOP_FROM)/$(ECO_TOP_STAGE)_$$corner.spef $(ECO_TOP)/9_eco_$$corner.spef; \
+	done
 	cp $(ECO_TOP_FROM)/logs/5_place.log $(ECO_TOP)/logs/5_place.log
 	cp $(ECO_TOP)/9_eco.def $@
 

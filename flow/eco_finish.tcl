@@ -17,10 +17,30 @@ set_propagated_clock [all_clocks]
 source flow/modes.tcl
 set reports $::env(BUILD_DIR)/reports
 
-# the DEF keeps no placement status: spares go back to FIRM, used ones too
+# A DEF keeps neither FIRM nor dont_touch. Every spare goes back to FIRM, and
+# the pool left to dont_touch as in 1.2: its gates, ties and tie nets, flops
+# free. The spares used stay free of it.
+set used {}
+set handle [open $::env(ECO_MAP)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(spare_[^,]+),} $line -> name]} {
+    dict set used $name 1
+  }
+}
+close $handle
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  if {![dict exists $used $name] && ![string match spare_*_flop_* $name]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+    $net setDoNotTouch 1
   }
 }
 
@@ -57,16 +77,8 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 
 # the worst paths through each used spare, at each corner
-set handle [open $::env(ECO_MAP)]
-set used {}
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(spare_[^,]+),[^,]+,[^,]+,Y,} $line -> name]} {
-    lappend used $name
-  }
-}
-close $handle
 set handle [open $reports/eco_spare_slack.txt w]
-foreach name $used {
+foreach name [lsort [dict keys $used]] {
   set pin [get_pins $name/Y]
   foreach corner $corners {
     foreach side {max min} {
