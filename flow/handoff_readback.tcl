@@ -263,6 +263,44 @@ if {$check eq "views"} {
   }
   note "netlist $level.v: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 } elseif {$check eq "spares"} {
+  # spares of a DEF's components: units, and name to cell, x, y, orientation and status
+  proc def_spares {path} {
+    if {![file isfile $path] || [catch {open $path} handle]} {
+      fail "$path is missing or can't be read"
+    }
+    set units ""
+    set spares {}
+    set statement ""
+    set section before
+    while {[gets $handle line] >= 0} {
+      if {$section eq "before"} {
+        regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)} $line -> units
+        if {[regexp {^\s*COMPONENTS\s+[0-9]+} $line]} {
+          set section inside
+        }
+        continue
+      }
+      if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+        set section after
+        break
+      }
+      append statement " " [string trim $line]
+      if {![string match "*;" $statement]} {
+        continue
+      }
+      if {[regexp {^\s*-\s+(spare_\S+)\s+(\S+)\s.*\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?[0-9]+)\s+(-?[0-9]+)\s*\)\s*(\S+)} \
+          $statement -> name cell status x y orient]} {
+        dict set spares $name [list $cell $x $y $orient $status]
+      }
+      set statement ""
+    }
+    close $handle
+    if {$section ne "after" || $units eq ""} {
+      fail "$path has no units or no complete COMPONENTS section"
+    }
+    list $units $spares
+  }
+
   foreach lef $::env(HANDOFF_MACRO_LEFS) {
     read_lef $lef
   }
@@ -297,6 +335,49 @@ if {$check eq "views"} {
     fail "[file tail $list_path] lists no spare"
   }
 
+  # where the layout places each spare, since the netlist has no locations
+  set def_path $::env(HANDOFF_DEF)
+  lassign [def_spares $def_path] units placed
+
+  # the spare map of a metal-only change: its spares are left out of the list
+  set used {}
+  set map_name ""
+  if {[info exists ::env(HANDOFF_SPARE_MAP)] && $::env(HANDOFF_SPARE_MAP) ne ""} {
+    set map_path $::env(HANDOFF_SPARE_MAP)
+    set map_name [file tail $map_path]
+    if {![file isfile $map_path] || [catch {open $map_path} handle]} {
+      fail "$map_path is missing or can't be read"
+    }
+    set map_rows [split [read $handle] \n]
+    close $handle
+    set header ""
+    set line_number 0
+    foreach row $map_rows {
+      incr line_number
+      if {[string trim $row] eq "" || [string match #* $row]} {
+        continue
+      }
+      if {$header eq ""} {
+        set header $row
+        if {$header ne "spare,cell,cluster,pin,net"} {
+          fail "$map_name starts with '$header', not the header spare,cell,cluster,pin,net"
+        }
+        continue
+      }
+      set fields [split $row ,]
+      lassign $fields name cell cluster pin net
+      if {[llength $fields] != 5 || ![regexp {^spare_([0-9]+)_} $name -> name_cluster] || $name_cluster ne $cluster
+          || [lsearch -exact [list $cell $pin $net] ""] >= 0 || [dict exists $used $name pins $pin]} {
+        fail "line $line_number of $map_name can't be read: $row"
+      }
+      dict set used $name cell $cell
+      dict set used $name pins $pin $net
+    }
+    if {[dict size $used] == 0} {
+      fail "$map_name lists no spare"
+    }
+  }
+
   # rows
   set dbu [$block getDefUnits]
   set width [expr {[$outline getWidth] / double($dbu)}]
@@ -328,6 +409,25 @@ if {$check eq "views"} {
       fail "line $line_number of [file tail $list_path] lists $name again"
     }
     dict set spares $name [list $cell $cluster $pins]
+    if {[dict exists $used $name]} {
+      lappend faults "$name is listed, but $map_name uses it"
+    }
+
+    # the listed place against the layout's, name by name
+    if {![dict exists $placed $name]} {
+      lappend faults "$name is no component of [file tail $def_path]"
+    } else {
+      lassign [dict get $placed $name] placed_cell placed_x placed_y placed_orientation status
+      if {$placed_cell ne $cell || round($x * $units) != $placed_x || round($y * $units) != $placed_y
+          || $placed_orientation ne $orientation} {
+        lappend faults [format "%s is listed as %s at %s %s %s, placed as %s at %.3f %.3f %s in %s" $name $cell $x $y \
+          $orientation $placed_cell [expr {$placed_x / double($units)}] [expr {$placed_y / double($units)}] \
+          $placed_orientation [file tail $def_path]]
+      }
+      if {$status ne "FIXED"} {
+        lappend faults "$name is $status in [file tail $def_path], not FIXED"
+      }
+    }
 
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -388,7 +488,49 @@ if {$check eq "views"} {
     }
   }
 
-  # each tie net driven by its own cluster's tie cell alone, and reaching listed pins only
+  # the map's spares, each on its nets of the map and still placed
+  set mapped_ties {}
+  set mapped_pins 0
+  dict for {name entry} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name of $map_name is not in $level.v"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $entry cell]} {
+      lappend faults "$name is [[$inst getMaster] getName] in $level.v, [dict get $entry cell] in $map_name"
+    }
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 4] ne "FIXED"} {
+      lappend faults "$name of $map_name is not a FIXED component of [file tail $def_path]"
+    }
+    set cell_pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      lappend cell_pins $pin
+      # the netlist reader escapes the hierarchy divider in flat names, which the map gives plain
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [string map {\\ ""} [[$iterm getNet] getName]]}]
+      if {![dict exists $entry pins $pin]} {
+        lappend faults "$name/$pin is not in $map_name"
+      } elseif {$net ne [dict get $entry pins $pin]} {
+        lappend faults "$name/$pin is on [expr {$net eq {} ? {no net} : $net}] in $level.v, [dict get $entry pins $pin] in $map_name"
+      } else {
+        incr mapped_pins
+        if {[regexp {^spare_[0-9]+_(low|high)$} $net]} {
+          dict lappend mapped_ties $net $name/$pin
+        }
+      }
+    }
+    foreach pin [dict keys [dict get $entry pins]] {
+      if {$pin ni $cell_pins} {
+        lappend faults "$name has no pin $pin of $map_name"
+      }
+    }
+  }
+
+  # each tie net driven by its own cluster's tie cell alone, and reaching listed or mapped pins only
   set input_count 0
   dict for {net_name users} $tie_nets {
     set net [$block findNet $net_name]
@@ -400,7 +542,8 @@ if {$check eq "views"} {
       set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
         lappend drivers $iterm
-      } elseif {$pin_name ni $listed_pins} {
+      } elseif {$pin_name ni $listed_pins
+                && !([dict exists $mapped_ties $net_name] && $pin_name in [dict get $mapped_ties $net_name])} {
         lappend faults "$net_name reaches $pin_name, which the list does not tie to it"
       }
     }
@@ -417,12 +560,12 @@ if {$check eq "views"} {
     }
   }
 
-  # every spare of the netlist listed
+  # every spare of the netlist listed or in the map
   set netlist_spares 0
   foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
       incr netlist_spares
-      if {![dict exists $spares [$inst getName]]} {
+      if {![dict exists $spares [$inst getName]] && ![dict exists $used [$inst getName]]} {
         lappend faults "[$inst getName] of $level.v is not listed"
       }
     }
@@ -430,13 +573,17 @@ if {$check eq "views"} {
 
   if {[llength $faults] > 0} {
     set more [expr {[llength $faults] > 8 ? " and [expr {[llength $faults] - 8}] more" : ""}]
-    fail "$level.v and [file tail $list_path] differ, [llength $faults] in all: [join [lrange $faults 0 7] {; }]$more"
+    fail "$level.v, [file tail $def_path] and [file tail $list_path] differ, [llength $faults] in all: [join [lrange $faults 0 7] {; }]$more"
   }
   set clusters [lsort -unique [lmap {name spare} $spares {lindex $spare 1}]]
   note "spare list [file tail $list_path]: [dict size $spares] spares in [llength $clusters] clusters, $netlist_spares instances named spare_* in $level.v"
   note "cells: [dict size $spares] as listed, each placed outline inside the [format {%.3f x %.3f} $width $height] um of $level.lef"
+  note "places: [dict size $spares] listed spares at their location and orientation in [file tail $def_path], each FIXED there"
   note "inputs: $input_count on their listed tie nets, [dict size $tie_nets] tie nets each driven by its own cluster's tie cell alone"
   note "outputs: $output_count outputs of spare gates and flops, every one open"
+  if {[dict size $used]} {
+    note "map $map_name: [dict size $used] used spares, none listed, $mapped_pins pins on their nets of the map, each spare FIXED in [file tail $def_path]"
+  }
 } else {
   fail "no read-back named $check"
 }

@@ -49,6 +49,7 @@ source flow/platform.tcl
 source flow/query.tcl
 set_thread_count $::env(THREADS)
 
+set message ""
 if {![file readable $database] || [catch {read_db $database} message]} {
   judge database "not read" [list "$database is not a readable database ([string trim $message])"]
   finish
@@ -56,22 +57,84 @@ if {![file readable $database] || [catch {read_db $database} message]} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# planned cells of a cluster: kind, cell and count
+# planned cells of a cluster: kind, cell, count, tie net of every input and row,
+# in the order that the placement lays them from the footprint's left edge
 set plan {
-  flop  SDFHx1_ASAP7_75t_R  2
-  tielo TIELOx1_ASAP7_75t_R 1
-  tiehi TIEHIx1_ASAP7_75t_R 1
-  inv   INVx1_ASAP7_75t_R   2
-  nand2 NAND2x1_ASAP7_75t_R 2
-  nor2  NOR2x1_ASAP7_75t_R  2
-  aoi22 AOI22x1_ASAP7_75t_R 1
-  oai22 OAI22x1_ASAP7_75t_R 1
-  xor2  XOR2x1_ASAP7_75t_R  1
-  buf   BUFx8_ASAP7_75t_R   1
-  hold  HB1xp67_ASAP7_75t_R 1
+  flop  SDFHx1_ASAP7_75t_R  2 low  lower
+  tielo TIELOx1_ASAP7_75t_R 1 -    lower
+  tiehi TIEHIx1_ASAP7_75t_R 1 -    lower
+  inv   INVx1_ASAP7_75t_R   2 low  lower
+  nand2 NAND2x1_ASAP7_75t_R 2 high upper
+  nor2  NOR2x1_ASAP7_75t_R  2 low  upper
+  aoi22 AOI22x1_ASAP7_75t_R 1 high upper
+  oai22 OAI22x1_ASAP7_75t_R 1 high upper
+  xor2  XOR2x1_ASAP7_75t_R  1 high upper
+  buf   BUFx8_ASAP7_75t_R   1 low  upper
+  hold  HB1xp67_ASAP7_75t_R 1 low  upper
 }
-set kinds [lmap {kind master count} $plan {set kind}]
-set cluster_size [tcl::mathop::+ {*}[lmap {kind master count} $plan {set count}]]
+set kinds [lmap {kind master count tie row} $plan {set kind}]
+set cluster_size [tcl::mathop::+ {*}[lmap {kind master count tie row} $plan {set count}]]
+foreach {kind master count tie row} $plan {
+  dict set planned_master $kind $master
+  dict set planned_tie $kind $tie
+}
+
+# the spare map of a metal-only change: spare, cell, cluster, pin and net
+set map_path [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+set mapped [expr {$map_path ne ""}]
+set used {}
+set map_faults {}
+set map_rows 0
+if {$mapped} {
+  if {![file isfile $map_path] || [catch {open $map_path} handle]} {
+    judge "spare map" "not read" [list "$map_path is missing or can't be read"]
+    finish
+  }
+  set map_lines [split [read $handle] \n]
+  close $handle
+
+  # comment lines and blank lines are passed over, the first other line is the header
+  set map_header spare,cell,cluster,pin,net
+  set header ""
+  set number 0
+  foreach line $map_lines {
+    incr number
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    if {$header eq ""} {
+      set header $line
+      if {$header ne $map_header} {
+        lappend map_faults "[file tail $map_path] starts with '$header', not the header $map_header"
+      }
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields name cell cluster pin net
+    if {[llength $fields] != 5 || ![regexp {^spare_(\d{2,})_[a-z]+[0-9]*(_\d+)?$} $name -> name_cluster]
+        || ![regexp {^\d+$} $cluster] || ![regexp {^\S+$} $cell] || ![regexp {^[A-Za-z][A-Za-z0-9_]*$} $pin]
+        || ![regexp {^\S+$} $net]} {
+      lappend map_faults "line $number can't be read: '$line'"
+      continue
+    }
+    incr map_rows
+    if {$cluster ne $name_cluster} {
+      lappend map_faults "line $number gives $name the cluster $cluster"
+    }
+    if {[dict exists $used $name pins $pin]} {
+      lappend map_faults "line $number lists $name/$pin again"
+      continue
+    }
+    if {[dict exists $used $name cell] && [dict get $used $name cell] ne $cell} {
+      lappend map_faults "line $number gives $name the cell $cell, an earlier line [dict get $used $name cell]"
+    }
+    dict set used $name cell $cell
+    dict set used $name pins $pin $net
+  }
+  if {[dict size $used] == 0} {
+    lappend map_faults "[file tail $map_path] lists no spare"
+  }
+}
 
 # spares by cluster and kind
 set spare_count 0
@@ -90,15 +153,24 @@ foreach inst [$block getInsts] {
     continue
   }
   set master [[$inst getMaster] getName]
-  set planned_master [lindex $plan [expr {[lsearch -exact $plan $kind] + 1}]]
-  if {$master ne $planned_master} {
-    lappend kind_faults "$name is $master, planned $planned_master"
+  if {$master ne [dict get $planned_master $kind]} {
+    lappend kind_faults "$name is $master, planned [dict get $planned_master $kind]"
   }
   dict set spares $name [list $inst $cluster $kind]
   dict update clusters $cluster entry {
     dict incr entry $kind
     dict lappend entry insts $inst
   }
+}
+
+# the pool left is every spare that the map does not name
+set pool [dict filter $spares script {name spare} {expr {![dict exists $used $name]}}]
+set pool_clusters [lsort -unique [lmap {name spare} $pool {lindex $spare 1}]]
+set of_pool [expr {$mapped ? " of the pool left" : ""}]
+
+# a figure of the pool left, beside one of the pool as planned
+proc left_note {text} {
+  expr {$::mapped ? "; $text" : ""}
 }
 
 # cluster centres, the middle of the two rows they take, and their regions
@@ -125,7 +197,7 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
   }
   dict set centres $cluster [list $x $y $region]
-  foreach {kind master count} $plan {
+  foreach {kind master count tie row} $plan {
     set found [expr {[dict exists $clusters $cluster $kind] ? [dict get $clusters $cluster $kind] : 0}]
     if {$found != $count} {
       lappend kind_faults "cluster $cluster has $found $kind, planned $count"
@@ -158,7 +230,8 @@ foreach kind $kinds {
 }
 lappend body [format "%s %6d" $line $spare_count]
 
-judge clusters [format "%d spare cells in %d clusters of %d planned cells" $spare_count [dict size $centres] $cluster_size] \
+judge clusters [format "%d spare cells in %d clusters of %d planned cells%s" $spare_count [dict size $centres] $cluster_size \
+  [left_note "[dict size $pool] left in [llength $pool_clusters] clusters"]] \
   [expr {$spare_count == 0 ? [list "no spare cells"] : $kind_faults}]
 
 # design cells and their distance to the nearest cluster centre
@@ -166,6 +239,7 @@ set design_cells 0
 set farthest -1.0
 set farthest_cell ""
 set farthest_cluster ""
+set farthest_left -1.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL} || [string match spare_* [$inst getName]]} {
     continue
@@ -176,13 +250,18 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nearest inf
   set nearest_cluster ""
+  set nearest_left inf
   dict for {cluster centre} $centres {
     set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
     if {$distance < $nearest} {
       set nearest $distance
       set nearest_cluster $cluster
     }
+    if {$cluster in $pool_clusters} {
+      set nearest_left [expr {min($nearest_left, $distance)}]
+    }
   }
+  set farthest_left [expr {max($farthest_left, $nearest_left)}]
   if {$nearest > $farthest} {
     set farthest $nearest
     set farthest_cell [$inst getName]
@@ -191,14 +270,16 @@ foreach inst [$block getInsts] {
 }
 
 set share [expr {$design_cells ? 100.0 * $spare_count / $design_cells : 0.0}]
-judge share [format "%d spare cells, %.2f%% of %d design cells, at least 1%%" $spare_count $share $design_cells] \
+judge share [format "%d spare cells, %.2f%% of %d design cells, at least 1%%%s" $spare_count $share $design_cells \
+  [left_note [format "%d left, %.2f%%" [dict size $pool] [expr {$design_cells ? 100.0 * [dict size $pool] / $design_cells : 0.0}]]]] \
   [expr {$share >= 1.0 ? {} : [list [format "%.2f%% is below 1%%" $share]]}]
 
 if {[dict size $centres] == 0 || $design_cells == 0} {
   judge reach "not measured" [list "no clusters or no design cells"]
 } else {
   set reach [microns $farthest]
-  judge reach [format "farthest design cell %s is %.1f um from cluster %s, at most %g um" $farthest_cell $reach $farthest_cluster $spare_reach] \
+  judge reach [format "farthest design cell %s is %.1f um from cluster %s, at most %g um%s" $farthest_cell $reach $farthest_cluster \
+    $spare_reach [left_note [format "%.1f um from a cluster with spares left" [microns $farthest_left]]]] \
     [expr {$reach <= $spare_reach ? {} : [list [format "%s at %.1f um" $farthest_cell $reach]]}]
 }
 
@@ -222,6 +303,19 @@ if {$::env(LEVEL) eq "cts_lane"} {
       }
     }
   }
+  set left_flops 0
+  set left_gates 0
+  dict for {name spare} $pool {
+    lassign $spare inst cluster kind
+    if {![dict exists $centres $cluster] || [lindex [dict get $centres $cluster] 2] ne "link"} {
+      continue
+    }
+    if {$kind eq "flop"} {
+      incr left_flops
+    } elseif {$kind ni {"" tielo tiehi}} {
+      incr left_gates
+    }
+  }
   set faults {}
   if {![dict exists $region_boxes link]} {
     lappend faults "no region link in spare_regions"
@@ -232,7 +326,7 @@ if {$::env(LEVEL) eq "cts_lane"} {
   if {$link_gates < 250} {
     lappend faults "$link_gates gates, fewer than 250"
   }
-  judge "link region" "$link_flops flops and $link_gates gates, at least 16 and 250" $faults
+  judge "link region" "$link_flops flops and $link_gates gates, at least 16 and 250[left_note "$left_flops flops and $left_gates gates left"]" $faults
 }
 
 # pins of a spare other than supplies
@@ -272,7 +366,7 @@ foreach cluster [lsort [dict keys $centres]] {
 
 set inputs 0
 set untied {}
-dict for {name spare} $spares {
+dict for {name spare} $pool {
   lassign $spare inst cluster kind
   foreach iterm [signal_iterms $inst] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
@@ -289,12 +383,12 @@ dict for {name spare} $spares {
     }
   }
 }
-judge "inputs tied" "[expr {$inputs - [llength $untied]}] of $inputs inputs on their own cluster's tie nets" [concat $tie_faults $untied]
+judge "inputs tied" "[expr {$inputs - [llength $untied]}] of $inputs inputs$of_pool on their own cluster's tie nets" [concat $tie_faults $untied]
 
 # open outputs; the tie cells' outputs are their tie nets
 set outputs 0
 set loaded {}
-dict for {name spare} $spares {
+dict for {name spare} $pool {
   lassign $spare inst cluster kind
   if {$kind in {tielo tiehi}} {
     continue
@@ -310,7 +404,7 @@ dict for {name spare} $spares {
     }
   }
 }
-judge "outputs open" "[expr {$outputs - [llength $loaded]}] of $outputs outputs open" $loaded
+judge "outputs open" "[expr {$outputs - [llength $loaded]}] of $outputs outputs$of_pool open" $loaded
 
 # tie nets, by name and by what the tie cells drive
 set tie_nets {}
@@ -348,7 +442,7 @@ judge "tie nets" "non-spare pins on [dict size $tie_nets] tie nets: [llength $st
 # scan chains: a flop's scan and data pins see a tie net or nothing
 set flops 0
 set chained {}
-dict for {name spare} $spares {
+dict for {name spare} $pool {
   lassign $spare inst cluster kind
   if {$kind ne "flop"} {
     continue
@@ -368,7 +462,7 @@ dict for {name spare} $spares {
     }
   }
 }
-judge "scan chains" "scan and data pins of $flops flops joined to the design: [llength $chained]" $chained
+judge "scan chains" "scan and data pins of $flops flops$of_pool joined to the design: [llength $chained]" $chained
 
 # clock trees, by the clocks that timing finds at each spare pin
 set clock_faults {}
@@ -377,7 +471,7 @@ set clocked 0
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
   lappend clock_faults "the constraints could not be read: $message"
 } else {
-  dict for {name spare} $spares {
+  dict for {name spare} $pool {
     lassign $spare inst cluster kind
     foreach iterm [signal_iterms $inst] {
       incr spare_pins
@@ -393,9 +487,9 @@ if {[catch {read_sdc $::env(SDC_FILE)} message]} {
     }
   }
 }
-judge "clock trees" "$clocked of $spare_pins spare pins reached by a clock" $clock_faults
+judge "clock trees" "$clocked of $spare_pins spare pins$of_pool reached by a clock" $clock_faults
 
-# threshold, placement status and dont_touch
+# threshold, placement status and dont_touch; the used spares have their own item
 set slvt {}
 set unfixed {}
 set touchable {}
@@ -408,7 +502,7 @@ dict for {name spare} $spares {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     lappend unfixed "$name [$inst getPlacementStatus]"
   }
-  if {$kind ne "flop"} {
+  if {$kind ne "flop" && [dict exists $pool $name]} {
     incr kept
     if {![$inst isDoNotTouch]} {
       lappend touchable $name
@@ -423,14 +517,223 @@ dict for {name net} $tie_nets {
 judge threshold "[llength $slvt] of $spare_count spares slvt" $slvt
 judge placement "[expr {$spare_count - [llength $unfixed]}] of $spare_count spares FIRM" $unfixed
 set marked [expr {$kept + [dict size $tie_nets]}]
-judge dont_touch "[expr {$marked - [llength $touchable]}] of $marked gates, ties and tie nets dont_touch" $touchable
+judge dont_touch "[expr {$marked - [llength $touchable]}] of $marked gates, ties and tie nets$of_pool dont_touch" $touchable
 
-# spare list for ECOs
+# the polarity of each tied input against the plan
+set tied_inputs 0
+set wrong_ties {}
+dict for {name spare} $pool {
+  lassign $spare inst cluster kind
+  if {$kind eq "" || [dict get $planned_tie $kind] eq "-"} {
+    continue
+  }
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || $net eq "NULL"
+        || [$net getName] ni [list spare_${cluster}_low spare_${cluster}_high]} {
+      continue
+    }
+    incr tied_inputs
+    if {[$net getName] ne "spare_${cluster}_[dict get $planned_tie $kind]"} {
+      lappend wrong_ties "[pin_name $iterm] on [$net getName], planned [dict get $planned_tie $kind]"
+    }
+  }
+}
+judge "tie polarity" "[expr {$tied_inputs - [llength $wrong_ties]}] of $tied_inputs tied inputs$of_pool on the tie net of their kind" $wrong_ties
+
+# Each spare against its slot in the cluster footprint. The footprint's corner
+# is the one that most of the cluster's cells give, so a single moved cell
+# shows, while a cluster moved as a whole would not.
+set slots {}
+set slot_faults {}
+set cursor {lower 0 upper 0}
+foreach {kind master count tie row} $plan {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    lappend slot_faults "no cell $master in the database"
+    continue
+  }
+  for {set copy 0} {$copy < $count} {incr copy} {
+    dict set slots [expr {$count > 1 ? "${kind}_$copy" : $kind}] [list $row [dict get $cursor $row]]
+    dict incr cursor $row [$cell getWidth]
+  }
+}
 set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set row_orients {}
+set row_height 0
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [dict get $orients [$row getOrient]]
+  set row_height [[$row getSite] getHeight]
+}
+set in_place 0
+set off_place {}
+dict for {cluster entry} $clusters {
+  set corners {}
+  set members {}
+  foreach inst [dict get $entry insts] {
+    regexp {^spare_\d+_(.+)$} [$inst getName] -> slot
+    if {![dict exists $slots $slot]} {
+      lappend slot_faults "[$inst getName] has no slot in the plan"
+      continue
+    }
+    lassign [dict get $slots $slot] row offset
+    set rise [expr {$row eq "upper" ? $row_height : 0}]
+    lassign [$inst getLocation] x y
+    set corner [list [expr {$x - $offset}] [expr {$y - $rise}]]
+    dict incr corners $corner
+    lappend members [list $inst $offset $rise]
+  }
+  if {[dict size $corners] == 0} {
+    continue
+  }
+  lassign [lindex [lsort -stride 2 -index 1 -integer -decreasing $corners] 0] left lower
+  foreach member $members {
+    lassign $member inst offset rise
+    lassign [$inst getLocation] x y
+    set planned_x [expr {$left + $offset}]
+    set planned_y [expr {$lower + $rise}]
+    set planned_orient [expr {[dict exists $row_orients $planned_y] ? [dict get $row_orients $planned_y] : "no row"}]
+    set orient [dict get $orients [$inst getOrient]]
+    if {$x != $planned_x || $y != $planned_y || $orient ne $planned_orient} {
+      dict set off_place [$inst getName] [format "%s at %.3f %.3f %s, planned %.3f %.3f %s" [$inst getName] \
+        [microns $x] [microns $y] $orient [microns $planned_x] [microns $planned_y] $planned_orient]
+    } else {
+      incr in_place
+    }
+  }
+}
+judge places "$in_place of $spare_count spares in their slot of the cluster footprint" [concat $slot_faults [dict values $off_place]]
+
+# the change's spares against the map, and the pool left
+proc load_count {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+proc off_tie_pins {inst cluster} {
+  set pins {}
+  foreach iterm [signal_iterms $inst] {
+    set net [$iterm getNet]
+    set direction [[$iterm getMTerm] getIoType]
+    if {$direction eq "INPUT" && $net ne "NULL" && [$net getName] ni [list spare_${cluster}_low spare_${cluster}_high]} {
+      lappend pins [pin_name $iterm]
+    } elseif {$direction in {OUTPUT INOUT} && ![string match spare_${cluster}_* [expr {$net eq "NULL" ? "" : [$net getName]}]]
+              && [load_count $iterm] > 0} {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  return $pins
+}
+
+if {$mapped} {
+  dict for {name spare} $pool {
+    lassign $spare inst cluster kind
+    if {$kind ne "" && [llength [off_tie_pins $inst $cluster]]} {
+      lappend map_faults "$name is wired into the design ([join [off_tie_pins $inst $cluster] {, }]) but not in the map"
+    }
+  }
+  set map_clusters [lsort -unique [lmap name [dict keys $used] {regsub {^spare_(\d+)_.*$} $name {\1}}]]
+  judge "spare map" "$map_rows rows for [dict size $used] spares in [llength $map_clusters] clusters, [file tail $map_path]" $map_faults
+
+  set used_faults {}
+  set used_good 0
+  dict for {name entry} $used {
+    if {![dict exists $spares $name] || [lindex [dict get $spares $name] 2] eq ""} {
+      lappend used_faults "$name of the map is no spare of the database"
+      continue
+    }
+    set faults {}
+    lassign [dict get $spares $name] inst cluster kind
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $entry cell]} {
+      lappend faults "$name is $master, the map gives [dict get $entry cell]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[dict exists $off_place $name]} {
+      lappend faults [dict get $off_place $name]
+    }
+    if {[$inst isDoNotTouch]} {
+      lappend faults "$name is still dont_touch"
+    }
+    set map_pins [dict get $entry pins]
+    set cell_pins {}
+    foreach iterm [signal_iterms $inst] {
+      set pin [[$iterm getMTerm] getName]
+      lappend cell_pins $pin
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      if {![dict exists $map_pins $pin]} {
+        lappend faults "$name/$pin is not in the map"
+        continue
+      }
+      if {$net ne [dict get $map_pins $pin]} {
+        lappend faults "$name/$pin is on [expr {$net eq {} ? {no net} : $net}], the map gives [dict get $map_pins $pin]"
+        continue
+      }
+      set direction [[$iterm getMTerm] getIoType]
+      if {$direction in {OUTPUT INOUT} && [load_count $iterm] == 0} {
+        lappend faults "$name/$pin drives no load"
+      }
+      if {$direction eq "INPUT" && [regexp {^spare_(\d+)_(low|high)$} $net -> tie_cluster] && $tie_cluster ne $cluster} {
+        lappend faults "$name/$pin is on the tie net $net of another cluster"
+      }
+    }
+    foreach pin [dict keys $map_pins] {
+      if {$pin ni $cell_pins} {
+        lappend faults "$name has no pin $pin of the map"
+      }
+    }
+    if {[llength [off_tie_pins $inst $cluster]] == 0} {
+      lappend faults "$name is in the map but wired to nothing of the design"
+    }
+    if {[llength $faults]} {
+      lappend used_faults {*}$faults
+    } else {
+      incr used_good
+    }
+  }
+  judge "used spares" "$used_good of [dict size $used] spares of the map FIRM in their slot, not dont_touch, every pin on its net of the map" $used_faults
+
+  # pool left by cluster and kind
+  set columns [format "%-8s" cluster]
+  foreach kind $kinds {
+    append columns [format " %5s" $kind]
+  }
+  lappend body "" "pool left" "$columns   left  used"
+  set left_totals {}
+  foreach cluster [lsort [dict keys $clusters]] {
+    set line [format "%-8s" $cluster]
+    set left 0
+    foreach kind $kinds {
+      set found [llength [lmap name [dict keys $pool] {
+        expr {[lrange [dict get $pool $name] 1 2] eq [list $cluster $kind] ? 1 : [continue]}
+      }]]
+      append line [format " %5d" $found]
+      dict incr left_totals $kind $found
+      incr left $found
+    }
+    set all [llength [dict get $clusters $cluster insts]]
+    lappend body [format "%s %6d %5d" $line $left [expr {$all - $left}]]
+  }
+  set line [format "%-8s" all]
+  foreach kind $kinds {
+    append line [format " %5d" [expr {[dict exists $left_totals $kind] ? [dict get $left_totals $kind] : 0}]]
+  }
+  lappend body [format "%s %6d %5d" $line [dict size $pool] [expr {$spare_count - [dict size $pool]}]]
+  set used_kinds [lmap kind $kinds {
+    set count [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}]
+    set left [expr {[dict exists $left_totals $kind] ? [dict get $left_totals $kind] : 0}]
+    expr {$count > $left ? "[expr {$count - $left}] $kind" : [continue]}
+  }]
+  judge "pool left" "[dict size $pool] of $spare_count spares left, [expr {$spare_count - [dict size $pool]}] used ([join $used_kinds {, }])" {}
+}
+
+# spare list for ECOs, the pool left alone
 set handle [open $reports/spare_list.csv w]
 puts $handle instance,cell,x_um,y_um,orientation,inputs
-foreach name [lsort [dict keys $spares]] {
-  set inst [lindex [dict get $spares $name] 0]
+foreach name [lsort [dict keys $pool]] {
+  set inst [lindex [dict get $pool $name] 0]
   lassign [$inst getLocation] x y
   set ties [lmap iterm [signal_iterms $inst] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} {

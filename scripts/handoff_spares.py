@@ -1,5 +1,5 @@
 # klayout -zz -r scripts/handoff_spares.py -rd spares_path=CSV -rd gds_path=GDS -rd level=LEVEL
-#   -rd cell_lefs="LEF ..." -rd report=REPORT
+#   -rd cell_lefs="LEF ..." -rd report=REPORT [-rd map_path=MAP]
 import re
 import sys
 from collections import Counter
@@ -39,6 +39,27 @@ if not spares:
 if len({spare[0] for spare in spares}) != len(spares):
     fail(f"{spares_path} lists an instance twice")
 
+# spares that a metal-only change uses, by name and cell
+used = {}
+map_path = globals().get("map_path", "")
+if map_path:
+    try:
+        with open(map_path) as handle:
+            map_lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"{map_path} can't be read: {error}")
+    rows = [(number, line) for number, line in enumerate(map_lines, start=1)
+            if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][1] != "spare,cell,cluster,pin,net":
+        fail(f"{map_path} does not start with the header spare,cell,cluster,pin,net")
+    for number, line in rows[1:]:
+        fields = line.split(",")
+        if len(fields) != 5 or not re.match(r"spare_\d+_", fields[0]) or not all(fields):
+            fail(f"line {number} of {map_path} can't be read: {line}")
+        used[fields[0]] = fields[1]
+    if not used:
+        fail(f"{map_path} lists no spare")
+
 # outline of each kit cell, by which the placement point is found
 sizes = {}
 for path in cell_lefs.split():
@@ -57,17 +78,20 @@ if tops != [level]:
     fail(f"{gds_path} has the top cells {tops or 'none'}, not {level} alone")
 top = layout.top_cell()
 
-# placements in the top cell of every listed cell, by cell, orientation and origin
-placements = Counter()
-for cell_name in {spare[1] for spare in spares}:
-    cell = layout.cell(cell_name)
-    if cell is None:
+# Every placement in the top cell carries its DEF instance name as property 1,
+# which the platform's reader settings attach, so each spare is found by name.
+named = {}
+placed_as = {}
+for instance in top.each_inst():
+    name = dict(layout.properties(instance.prop_id)).get(1) if instance.prop_id else None
+    if not isinstance(name, str) or not name.startswith("spare_"):
         continue
-    for parent in cell.each_parent_inst():
-        instance = parent.child_inst()
-        if parent.parent_cell_index() != top.cell_index() or instance.is_complex() or instance.is_regular_array():
-            continue
-        placements[(cell_name, instance.trans.rot, instance.trans.disp.x, instance.trans.disp.y)] += 1
+    if name in named or instance.is_complex() or instance.is_regular_array():
+        fail(f"{name} is placed more than once or as an array in {level} of {gds_path}")
+    named[name] = (instance.cell.name, instance.trans.rot, instance.trans.disp.x, instance.trans.disp.y)
+    placed_as[name] = instance.dtrans.to_s()
+if not named:
+    fail(f"{level} of {gds_path} has no placement named spare_*, so no spare can be found by name")
 
 # A DEF location is the lower-left corner of the placed outline, and the GDS
 # reference carries the cell's own origin, so the outline is turned first.
@@ -79,20 +103,34 @@ for name, cell, x, y, orientation, turn in spares:
         continue
     outline = turn * pya.DBox(0, 0, *sizes[cell])
     key = (cell, turn.rot, round((x - outline.left) / layout.dbu), round((y - outline.bottom) / layout.dbu))
-    if placements[key] == 0:
-        missing.append(f"{name} ({cell} at {x:.3f} {y:.3f} {orientation})")
+    if name in used:
+        missing.append(f"{name} (listed, but {map_path.split('/')[-1]} uses it)")
+    elif name not in named:
+        missing.append(f"{name} (no placement of that name)")
+    elif named[name] != key:
+        missing.append(f"{name} ({cell} at {x:.3f} {y:.3f} {orientation} in the list, {named[name][0]} placed "
+                       f"{placed_as[name]} in the GDS)")
+    else:
+        found[cell] += 1
+listed = {spare[0] for spare in spares}
+for name, (placed_cell, *_) in sorted(named.items()):
+    if name in listed:
         continue
-    placements[key] -= 1
-    found[cell] += 1
+    if name not in used:
+        missing.append(f"{name} (placed, but not listed)")
+    elif used[name] != placed_cell:
+        missing.append(f"{name} ({placed_cell} in the GDS, {used[name]} in {map_path.split('/')[-1]})")
+for name in sorted(set(used) - set(named)):
+    missing.append(f"{name} of {map_path.split('/')[-1]} (no placement of that name)")
 if missing:
     more = f" and {len(missing) - 8} more" if len(missing) > 8 else ""
-    fail(f"{len(missing)} of {len(spares)} spares are not placed as listed in {level} of {gds_path}: "
-         f"{'; '.join(missing[:8])}{more}")
+    fail(f"{len(missing)} spares of {level} in {gds_path} differ from the list: {'; '.join(missing[:8])}{more}")
 
 width = max(len(cell) for cell in found)
 with open(report, "w") as handle:
     handle.write(f"spares in {gds_path.split('/')[-1]}: {len(spares)} of {len(spares)} listed spares placed in {level} "
-                 f"with the listed cell, location and orientation\n\n")
+                 f"under their own name, with the listed cell, location and orientation; {len(named)} placements "
+                 f"named spare_*, {len(used)} of them used by the change\n\n")
     handle.write(f"{'cell':<{width}}  placements\n")
     for cell, count in sorted(found.items()):
         handle.write(f"{cell:<{width}}  {count:>10}\n")

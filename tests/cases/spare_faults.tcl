@@ -95,6 +95,16 @@ switch $fault {
     set chain [[design_input SDFH* SI] getNet]
     rewire [spare_pin spare_04_flop_1 SI] $chain
   }
+  tie_swap {
+    rewire [spare_pin spare_12_nand2_1 A] [$block findNet spare_12_low]
+  }
+  moved {
+    set inst [$block findInst spare_15_buf]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    $inst setPlacementStatus FIRM
+  }
   no_spares {
     set tie_nets [lmap net [$block getNets] {expr {[string match spare_* [$net getName]] ? $net : [continue]}}]
     foreach net $tie_nets {
