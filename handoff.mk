@@ -14,14 +14,31 @@ endif
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
 
+# The build folder and final stage that each level is packaged from, and the
+# spare map of a metal-only change made on it, which the package then carries
+# as LEVEL_spare_map.csv. Release 1.3 packages the changed lane and the top
+# around it; the variables give the layouts of 1.2 back.
+HANDOFF_BUILD_cts_lane ?= $(BUILD_ROOT)/cts_lane_eco
+HANDOFF_BUILD_bissau_cts ?= $(BUILD_ROOT)/bissau_cts_eco
+HANDOFF_STAGE_cts_lane ?= 9_eco
+HANDOFF_STAGE_bissau_cts ?= 9_eco
+HANDOFF_SPARE_MAP_cts_lane ?= eco/self_relink/spare_map.csv
+HANDOFF_SPARE_MAP_bissau_cts ?=
+# the note of the masks that a metal-only change touches, against the layout
+# it was made on, with the layers that it must leave as they are
+HANDOFF_MASK_BASE_cts_lane ?= $(BUILD_ROOT)/cts_lane/final.def
+HANDOFF_HELD_LAYERS := M4 M5 V3 V4
+handoff_masks = $(if $(HANDOFF_SPARE_MAP_$(1)),$(HANDOFF_DIR)/$(1)/$(1)_masks.txt)
+
 # A level's own files are named by their full path, so that make takes them as they
 # stand and never starts a layout stage of the Makefile from here.
-handoff_input = $(abspath $(BUILD_ROOT)/$(1))/$(2)
-handoff_stage = $($(1)_FINAL_STAGE)
+handoff_input = $(abspath $(HANDOFF_BUILD_$(1)))/$(2)
+handoff_stage = $(HANDOFF_STAGE_$(1))
+handoff_map = $(if $(HANDOFF_SPARE_MAP_$(1)),$(HANDOFF_DIR)/$(1)/$(1)_spare_map.csv)
 
 handoff_files = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_spares.csv
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_spares.csv $(notdir $(call handoff_map,$(1)) $(call handoff_masks,$(1)))
 handoff_checks = $(addprefix $(HANDOFF_DIR)/readback/$(1)_,views.txt gds.txt spares_netlist.txt spares_gds.txt \
   $(foreach mode,$(HANDOFF_MODES),constraints_$(mode).txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),timing_$(corner)_$(mode).txt)))
@@ -36,7 +53,7 @@ handoff_black_boxes = $($(1)_MACROS) $(foreach block,$($(1)_BLACK_BOXES),$($(blo
 
 # a view session: $(call handoff_write,LEVEL,CORNER)
 handoff_write = SETTINGS=flow/$(1).tcl BACK_SETTINGS=flow/$(1)_back.tcl SDC_FILE=constraints/$(1)_func.sdc \
-  BUILD_DIR=$(BUILD_ROOT)/$(1) FINAL_STAGE=$(call handoff_stage,$(1)) MACRO_LIBS="$(call handoff_macro_libs,$(1))" \
+  BUILD_DIR=$(HANDOFF_BUILD_$(1)) FINAL_STAGE=$(call handoff_stage,$(1)) MACRO_LIBS="$(call handoff_macro_libs,$(1))" \
   HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) VIEW_CORNER=$(2) \
   $(call run_layout,flow/handoff_views.tcl,$(HANDOFF_DIR)/logs/$(1)_views_$(2).log)
 
@@ -64,6 +81,15 @@ $(HANDOFF_DIR)/$(1)/$(1)_spares.csv: $(call handoff_input,$(1),reports/spare_lis
 	@mkdir -p $$(@D)
 	@test $$< -nt $$(word 2,$$^) || { echo "handoff: $$< is older than $$(word 2,$$^), so make spare_report LEVEL=$(1) first"; exit 1; }
 	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_spare_map.csv: $(HANDOFF_SPARE_MAP_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_masks.txt: $(HANDOFF_MASK_BASE_$(1)) $(call handoff_input,$(1),final.def) scripts/mask_note.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/mask_note.py $$< $$(word 2,$$^) --held $(HANDOFF_HELD_LAYERS) --out $$@ > /dev/null \
+	  || { cat $$@; rm -f $$@; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_input,$(1),$(call handoff_stage,$(1)).v)
 	@mkdir -p $$(@D)
@@ -105,17 +131,22 @@ $(HANDOFF_DIR)/readback/$(1)_gds.txt: $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR
 	  -rd blocks="$($(1)_BLACK_BOXES)" -rd black_boxes="$(call handoff_black_boxes,$(1))" -rd report=$$@ \
 	  > $(HANDOFF_DIR)/logs/$(1)_readback_gds.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/logs/$(1)_readback_gds.log; exit 1; }
 
-# the spare list against the netlist by the layout tool, and against the GDS by the reader of the merge
+# The spare list against the netlist by the layout tool, each spare at its
+# place in the DEF that the GDS is written from, and against the GDS by the
+# reader of the merge, which finds each spare by its instance name.
 $(HANDOFF_DIR)/readback/$(1)_spares_netlist.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).v \
-    $(HANDOFF_DIR)/$(1)/$(1).lef $(call handoff_block_views,$(1),.lef) flow/handoff_readback.tcl
+    $(HANDOFF_DIR)/$(1)/$(1).lef $(call handoff_block_views,$(1),.lef) $(call handoff_input,$(1),final.def) \
+    $(call handoff_map,$(1)) flow/handoff_readback.tcl
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	$$(call handoff_read,$(1),spares,readback_spares_netlist)
+	$$(call handoff_read,$(1),spares,readback_spares_netlist, \
+	  HANDOFF_DEF=$(call handoff_input,$(1),final.def) HANDOFF_SPARE_MAP=$(call handoff_map,$(1)))
 
-$(HANDOFF_DIR)/readback/$(1)_spares_gds.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).gds scripts/handoff_spares.py
+$(HANDOFF_DIR)/readback/$(1)_spares_gds.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).gds \
+    $(call handoff_map,$(1)) scripts/handoff_spares.py
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
 	@rm -f $$@ $(HANDOFF_DIR)/$(1)/manifest.txt
 	$(KLAYOUT) -zz -r scripts/handoff_spares.py -rd spares_path=$$< -rd gds_path=$$(word 2,$$^) -rd level=$(1) \
-	  -rd cell_lefs="$(CELL_LEFS)" -rd report=$$@ \
+	  -rd cell_lefs="$(CELL_LEFS)" -rd report=$$@ $(if $(call handoff_map,$(1)),-rd map_path=$(call handoff_map,$(1))) \
 	  > $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log; exit 1; }
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback/$(1)_constraints_$(mode).txt): \
@@ -127,7 +158,7 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback/$(1)_constraints_$(mode)
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_files,$(1))) \
     $(call handoff_checks,$(1)) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) \
-	  --database $(BUILD_ROOT)/$(1)/$(call handoff_stage,$(1)).odb --readback $(call handoff_checks,$(1)) \
+	  --database $(HANDOFF_BUILD_$(1))/$(call handoff_stage,$(1)).odb --readback $(call handoff_checks,$(1)) \
 	  --out $$@ $(call handoff_files,$(1))
 endef
 

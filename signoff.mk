@@ -16,6 +16,7 @@ SIGNOFF_STEPS := \
   eco_layout:bissau_cts \
   eco_map_check:cts_lane \
   eco_top_held:bissau_cts \
+  eco_masks:cts_lane \
   command:cts_lane_eco \
   early:bissau_cts \
   ir_sources:cts_lane \
@@ -30,7 +31,7 @@ SIGNOFF_STEPS := \
   eco_slvt:bissau_cts \
   eco_utilization:cts_lane \
   eco_spare_report:cts_lane \
-  spare_report:bissau_cts
+  eco_spare_report:bissau_cts
 
 SIGNOFF_STEPS_1_2 := \
   layout:cts_lane \
@@ -119,6 +120,9 @@ else ifeq ($(STEP),eco_layout)
 	$(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane eco_picture) LEVEL=cts_lane
 else ifeq ($(STEP),eco_map_check)
 	$(MAKE) --no-print-directory eco_map_check LEVEL=cts_lane
+else ifeq ($(STEP),eco_masks)
+	$(PYTHON) scripts/mask_note.py build/cts_lane/final.def $(ECO_LANE)/final.def --held M4 M5 V3 V4 \
+	  --out $(ECO_LANE)/reports/masks.txt
 else ifeq ($(STEP),eco_top_held)
 	cmp build/bissau_cts/final.def $(ECO_TOP)/final.def && cmp build/bissau_cts/final.v $(ECO_TOP)/final.v \
 	  && echo "eco_top_held: the top's layout and netlist equal those of release 1.2"
@@ -145,7 +149,11 @@ else ifeq ($(STEP),eco_slvt)
 else ifeq ($(STEP),eco_utilization)
 	$(PYTHON) scripts/utilization.py $(ECO_LANE)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
 else ifeq ($(STEP),eco_spare_report)
-	$(MAKE) --no-print-directory spare_report LEVEL=cts_lane BUILD_DIR=$(ECO_LANE) FINAL_STAGE=9_eco SPARE_MAP=$(ECO_MAP)
+ifeq ($(LEVEL),bissau_cts)
+	$(MAKE) --no-print-directory spare_report LEVEL=bissau_cts SPARE_BUILD=$(ECO_TOP) SPARE_STAGE=9_eco
+else
+	$(MAKE) --no-print-directory eco_spare_report
+endif
 else
 	@echo "signoff-step: no step $(STEP)"; exit 1
 endif
