@@ -362,11 +362,11 @@ It found L1 to L6.
        the link left and may then read a multiframe away from the others
        after one error.
      - moderate
-     - Kept, because a restart after an ordinary error keeps the rule of
-       1.0. The error is flagged once, and a link reset or relink restores
-       the lane.
-     - deskew trials ``underflow ...`` and ``overflow ...``; interface
-       document
+     - Kept in 1.1 and 1.2, because a restart after an ordinary error kept
+       the rule of 1.0. Release 1.3 relinks the lane by itself (E1 to E5
+       below).
+     - deskew trials ``underflow ...`` and ``overflow ...``; the slip trials
+       of release 1.3
    * - L6
      - "Every lane is missed alike" outside the window is not true per lane;
        repeated overflows come a few cycles after each release; the SYSREF
@@ -446,6 +446,160 @@ the plan (Tape-out base).
      - The fold takes in ``tests/unit``; the lane's configuration runs
        ``+test=late_start``; CI runs the unit benches.
      - sign-off bench check of both levels; CI's unit step
+
+Self-relink, a metal-only change (release 1.3)
+----------------------------------------------
+
+Release 1.3 fixes L5: a running lane that slips on its line relinks by
+itself, and the change is made on the spare pool of the 1.2 lane in the
+metal layers alone. The first form of its plan (a lane that stops on an
+underflow or overflow relinks, the change made with M4 and M5 held) was read
+by a reader with no part in it, against the specification, the plan, the
+interface document, the link and elastic-buffer RTL, the deskew bench and
+record, the spare pool's documents and the sign-off command's notes on
+frozen checks and spares. Its numbers are worked from the deskew record at a
+converter lead of 63 and the reset value of ``RELEASE_DELAY``. E1 to E4 were
+found and fixed in the plan and the interface document; E5 was found by the
+first run of the new trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A lane at zero skew holds about 22 entries at its release. Two lost
+       samples leave 20, so no read finds the buffer empty and no write finds
+       30 unread; the lane reads 8 core cycles away from the others for
+       good. One repeated sample gives 23 and no overflow either. A rule on
+       buffer errors alone never fires for small slips.
+     - serious
+     - A misplaced K28.3 or K28.7 in the data phase also relinks a watched
+       lane. It is passed as an overflow through the existing pulse
+       synchronizer, so the monitor acts in the ``rx_clk`` domain. The
+       interface document states which slips are caught at which fill and
+       how soon.
+     - deskew trials ``1 lost``, ``2 lost``, ``1 gained``, ``2 gained`` and
+       ``16 lost`` at skews 0, 8 and 16 (caught by the monitor in 25 to 153
+       cycles with a steady quadrature octet)
+   * - E2
+     - The deskew bench's slip trials paused or sped the transmitter's own
+       clock, which moves its multiframe clock with it. A 32-sample slip then
+       lands at the common latency under 1.2's restart and the new rule
+       alike, so the trial cannot fail on 1.2, and a slip that is not a
+       multiple of 32 moves the converter's epoch, so it fails on any design.
+     - serious
+     - Slips are modelled on the line: the lane's ``rx_clk`` is gated or
+       given extra edges while the transmitter's clock runs on, and latency
+       is judged against the transmitter's unmoved epoch. The old slip
+       trials stay, with the new rule's results.
+     - the new trials, every one of which fails on the 1.2 RTL (74 failures
+       in 168 trials, all 69 new and the 6 old slip trials less the set-up
+       trial) and passes on the patched RTL
+   * - E3
+     - With a restart kept, an overflow taken two cycles before a release
+       leaves ``decided`` set and ``missed`` clear in the release cycle, so
+       the lane starts with the fill its link left, drops when its link
+       goes down and starts again at its due release. Two phases in 128 hit
+       it.
+     - serious
+     - A start needs ``decided`` clear, so a lane starts only at its due
+       release, once for each link-up.
+     - deskew trials ``overflow, phase P, offset O`` (16 overflows placed
+       from 7 cycles before to 10 after a release, each start counted)
+   * - E4
+     - The lane's ``eb_error`` net also runs to the ``st_eb_error`` register
+       far to the north on M4 and M5. Routing every touched net again would
+       change those layers and fail the held layers.
+     - serious
+     - A net that only gains a spare input keeps its wires and gains a
+       branch on M2 or M3 from its own nearest wire. A net that loses a pin
+       must be wired on M1 to M3 alone. The spare map's script checks both
+       from the 1.2 layout, and the frozen check holds M4, M5, V3 and V4.
+     - frozen check of ``cts_lane_eco``; ``eco/self_relink/nets.csv``
+   * - E5
+     - A slip of more than 16 lost words stops ``rx_clk`` for longer than
+       the 64-cycle hold of ``SYNC~``, so ``cgs_done`` and ``link_up`` keep
+       their old values. The first form of the change released ``SYNC~`` at
+       the next link-up phase, asserted it again when the link dropped, and
+       the lane relinked twice with two errors and two starts.
+     - serious
+     - ``SYNC~`` is released only once ``link_up`` has fallen (two spare
+       NAND2 on the release term).
+     - deskew trials ``33 lost, every lane`` and ``random slip 4``, which
+       failed on the first form
+
+The rule as the interface document states it (Self-relink, and the
+paragraphs on ``SYNC~`` and the elastic buffer) was then read once more by
+one reader who had only the specification and those sections. H1 to H4 are
+its serious findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A slip that keeps the fill in range is caught only by a misplaced
+       alignment character, which random or scrambled data give in about
+       one multiframe in 128 (16,400 cycles on average, 1% still unseen
+       after 75,000). Data that never repeat the quadrature octet give none,
+       and the lane runs one sample off with no flag.
+     - serious
+     - Not fixed. A fill check at each release against the fill at the start
+       would catch slips of two or more samples but needs about six flops,
+       against a change that the plan keeps without flops. The interface
+       document states the limit and the rates.
+     - open (README)
+   * - H2
+     - One bit error turns D28.3 sent with positive disparity into K28.3
+       (with a disparity error), and at a misplaced position the lane now
+       relinks for about 800 cycles, where 1.2 gave a code error alone.
+       JESD204B realigns only on two successive characters at one new
+       position.
+     - serious
+     - Not fixed; the two-character rule needs a flop. The interface
+       document states it.
+     - open (README)
+   * - H3
+     - The ``SYNC~`` paragraph and the plan said any misplaced K28.3 or
+       K28.7 relinks, the Self-relink list only those at the end of a frame.
+       After a slip of one octet the characters land in the first octet of
+       frames, which gives code errors alone.
+     - serious
+     - One statement: only the last octet of a frame relinks; the first
+       octet gives the code error of 1.2, and a one-octet slip is stated as
+       not caught.
+     - interface document
+   * - H4
+     - The overflow of a lane that fills before its due release was not
+       stated, and a lane that holds 30 or 31 entries at its release was
+       said to flag an error in every multiframe.
+     - serious
+     - Underflow and overflow are judged only while the lane runs, so a lane
+       that fills first is missed; a lane at 30 or 31 starts, overflows and
+       relinks after every link-up.
+     - interface document; deskew trials ``overflow, phase P, offset O``
+
+Lesser points, taken into the interface document: the drifting writer is
+stated for a rate drift and for a line delay that grows or shrinks; the
+K28.7 case relinks only where it lands at the end of a multiframe; the
+scrambled mapping (0x7C to K28.3, 0xFC to K28.7); a slip before the lane is
+watched; F is defined with its one-entry tolerance; the code error follows
+the ``st_eb_error`` pulse within 8 cycles. Points left as they stand:
+whether a ``RELEASE_DELAY`` write while links are up is accepted (it is,
+and relinks every lane, as since 1.1), what the integrators see during a
+relink (the lane's powers are marked invalid as after any link event),
+that ``ERROR`` now also reports alignment faults through the buffer bit, and
+the width of the pointers.
 
 Surviving mutants
 -----------------

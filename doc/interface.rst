@@ -296,7 +296,8 @@ follows. In the data phase K28.7 at the end of a frame and K28.3 at the end
 of a multiframe are replaced as JESD204B states. A K28.3 or K28.7 at any
 other position, a character outside the 8b/10b table and a running disparity
 error each give one ``st_code_error`` pulse and do not drop the link. A
-misplaced K28.3 or K28.7 also relinks a running lane (see Self-relink).
+misplaced K28.3 or K28.7 at the end of a frame also relinks a watched lane
+(see Self-relink).
 
 Elastic buffer and release
 --------------------------
@@ -361,11 +362,12 @@ converters take to sample it. With the bench's transmitter, which samples
 
 Outside the window a lane never starts at a later release. Each lane is
 judged on its own: a lane whose first entry is synchronized after its due
-release, or whose buffer already holds 32 entries there, is missed. A lane
-that holds 30 or 31 entries at its due release starts and then overflows a
-few cycles later, and it keeps doing so after every later release, so it
-flags an error in every multiframe as well (the deskew simulation saw 29
-entries run cleanly at a lead of 88).
+release, or whose buffer already holds 32 entries there, is missed. Underflow
+and overflow are judged only while the lane runs, so a lane that fills
+before its start is missed, not stopped. A lane that holds 30 or 31 entries
+at its due release starts and then overflows a few cycles later, and it
+relinks, starts and overflows again after every link-up, each time flagged
+(the deskew simulation saw 29 entries run cleanly at a lead of 88).
 
 Writing ``RELEASE_DELAY`` while links are up relinks every lane at the new
 delay. The register is written only while the block is stopped, and the
@@ -393,11 +395,12 @@ of the block. The lane is running from its start, and watched from four read
 slots later. It relinks on:
 
 - an underflow or an overflow, each with one ``st_eb_error`` pulse;
-- in the data phase, a K28.3 at the end of a frame that does not end a
-  multiframe, or a K28.7 at the end of a multiframe, once the lane is
-  watched. It is passed to the read side as an overflow: the lane gives an
-  ``st_eb_error`` pulse and stops, and the alignment monitor's
-  ``st_code_error`` pulse follows a few cycles later.
+- in the data phase, a K28.3 in the last octet of a frame that does not end
+  a multiframe, or a K28.7 in the last octet of a multiframe, once the lane
+  is watched. It is passed to the read side as an overflow: the lane gives
+  an ``st_eb_error`` pulse and stops, and the alignment monitor's
+  ``st_code_error`` pulse follows within 8 cycles. A K28.3 or K28.7 in the
+  first octet of a frame gives the code error alone, as in release 1.2.
 
 The lane asserts ``SYNC~`` one cycle after ``st_eb_error`` pulses at its
 pins and then behaves as after a lost link. ``SYNC~`` is held for at least 64
@@ -413,27 +416,42 @@ above is unchanged.
 
 A slip of k samples on the line (a converter sample lost or repeated
 between the converter and the lane, with the converter's multiframe clock
-unmoved) changes the fill by k. A lane that held F entries at its release
-underflows at once when k samples are lost and k is at least F, and
-overflows at the next write when k samples are gained and F + k reaches 30.
-F is 6 to 28 across the release window (22 for a lane at zero skew with a
-converter lead of 63 and the reset value of ``RELEASE_DELAY``). A smaller
-slip, which is not a multiple of 32 samples, moves every later K28.3 and
-K28.7 by k frames, and the lane relinks at the first one that the converter
-sends. A converter sends K28.3 at the end of a multiframe, and K28.7 at the
-end of a frame, only when the data allow it (the frame's last octet equals
-that of the frame before, or, scrambled, is 0x7C or 0xFC). With random
-samples that happens in about one multiframe in 128, and with a constant
-quadrature sample in every multiframe. A slip that keeps the fill in range and is
-followed by no such character is not seen, and the lane runs on with its
-samples k slots from those of the other lanes.
+unmoved) changes the fill by k. F is the fill that the lane held at its
+start, within one entry by the phase of ``rx_clk``: up to 28 across the
+release window, and 22 for a lane at zero skew with a converter lead of 63
+and the reset value of ``RELEASE_DELAY``. A lane underflows when k samples
+are lost and k reaches F, and overflows at the next write when k samples are
+gained and F + k reaches 30. A slip of 32 samples or more is therefore
+always caught by the buffer. A smaller slip that is not a multiple of 32
+moves every later K28.3 and K28.7 by k frames, and the lane relinks at the
+first that lands misplaced. The converter sends K28.3 in the last octet of a
+multiframe, and K28.7 in the last octet of another frame, only where the data
+allow it: unscrambled, where that octet equals the last octet of the frame
+before; scrambled, where the scrambled octet is 0x7C (K28.3) or 0xFC (K28.7).
+A misplaced character then comes with each K28.3 the converter sends, and
+with a K28.7 only where it lands at the end of a multiframe. With random
+samples that is about one multiframe in 128 (16,000 core cycles on average),
+and with a constant quadrature sample it is the next multiframe (the deskew
+simulation caught slips of one and two samples in 25 to 153 cycles that
+way). A slip that keeps the fill in range and is followed by no misplaced
+character is not seen, and the lane runs on with its samples k slots from
+those of the other lanes. The same holds for a slip before the lane is
+watched, until the next misplaced character, and for a slip of one octet
+(10 line bits), which moves the characters into the first octet of the
+frame. A single bit error that turns a data octet into K28.3 or K28.7 at a
+misplaced position also relinks the lane.
 
-A writer that keeps drifting late relinks each time its fill runs out, each
-time flagged, until its first entry after a link-up comes after its due
-release. It then misses its start and stays stopped under the missed-start
-rule. A writer that keeps drifting early relinks each time it overflows or
-its alignment characters move, each time flagged, and starts again at its
-due release.
+A lane whose writer keeps losing or gaining samples (an ``rx_clk`` slower
+or faster than the converter's) relinks each time the fill runs out or
+reaches 30, or a character lands misplaced, each time flagged, and each
+relink brings it back to F at the common latency. A lane whose line delay
+keeps growing underflows once the delay has grown by F samples, and its
+first entry then comes after its due release: it misses its start and stays
+stopped under the missed-start rule until software relinks it. A lane whose
+line delay keeps shrinking overflows once it has shrunk by 30 - F samples
+and then holds 30 or 31 entries at its due release, so it starts, overflows
+and relinks after every link-up, each time flagged, until it holds 32 and
+misses its start.
 
 In releases 1.0 to 1.2 a lane that stopped on an underflow or overflow
 started again at any later release at which entry 0 was written and
