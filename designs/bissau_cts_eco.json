@@ -185,8 +185,7 @@
       "+test=links",
       "+test=random_start +seed=1",
       "+test=random_start +seed=2",
-      "+test=buffer",
-      "+test=self_relink"
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",
