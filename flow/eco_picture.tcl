@@ -17,13 +17,13 @@ proc draw_layout {} {
     select -type Net -name $pattern -highlight 1
   }
   set block [ord::get_db_block]
+  gui::fit
   if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
-    gui::zoom_to {*}$::env(PICTURE_AREA)
     set height [expr {[lindex $::env(PICTURE_AREA) 3] - [lindex $::env(PICTURE_AREA) 1]}]
+    save_image -area $::env(PICTURE_AREA) -resolution [expr {$height / 800.0}] $::env(PICTURE)
   } else {
-    gui::fit
     set height [expr {[[$block getDieArea] dy] / double([$block getDefUnits])}]
+    save_image -resolution [expr {$height / 500.0}] $::env(PICTURE)
   }
-  save_image -resolution [expr {$height / 500.0}] $::env(PICTURE)
 }
 gui::show draw_layout false
