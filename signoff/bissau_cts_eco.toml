@@ -33,14 +33,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the margins of 1.2 kept: setup +77.7 ps at SS, hold +19.3 ps at FF
+# the margins of 1.2 kept exactly: setup +77.663 ps at SS, hold +19.282 ps at FF
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0776
+min = 0.077663
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.0192
+min = 0.019282
 
 [[mode]]
 name = "func"
