@@ -479,7 +479,17 @@ two), and the tie nets ``spare_NN_low`` and ``spare_NN_high``.
 location, orientation and the tie net of each input. It is read back
 against the hand-off netlist and the GDS before the manifest is written.
 
-A metal-only change uses the pool as follows.
+A metal-only change uses the pool as follows. Release 1.3 made the first
+such change, the self-relink change of the lane (``eco/self_relink``), in
+this way: nine spare gates of clusters 06, 07 and 12 in the lane's link
+region, 26 nets with new wires on M1 to M3 and the vias below M3, and no
+cell added, moved or resized. Its spare map, ``cts_lane_spare_map.csv`` in
+the hand-off, gives each used spare's cell, cluster and the net on each pin,
+and ``cts_lane_spares.csv`` lists only the 711 spares left (by cluster and
+kind in the spare report). ``cts_lane_masks.txt`` compares the changed lane
+with that of 1.2 mask by mask: M1, V1, M2, V2 and M3 change, and V3, M4, V4,
+M5 and every cell stay as they were. The top's own layout and netlist are
+those of 1.2; its GDS changes only inside the lanes.
 
 1. Clear ``dont_touch`` on the spare gates that the change uses. Gates and
    tie cells carry it, so that no repair step sizes or removes them, and the
@@ -498,6 +508,12 @@ A metal-only change uses the pool as follows.
    hold buffer.
 5. Route only the changed nets, hold the other wires, and run the level's
    sign-off with a ``[frozen]`` table that starts from the released layout.
+   A net that only gains an input keeps its wires and gains a branch on the
+   low layers; a net that loses a pin is routed again and must therefore lie
+   on the layers that may change. Every tie-low net of the lane's pool has
+   M4 wiring, so a change that holds M4 uses the kinds tied high (a NAND2 or
+   XOR2 with one input left high inverts, an AOI22 with two left high is a
+   NOR2).
 
 Open items
 ----------

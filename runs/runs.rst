@@ -330,6 +330,16 @@ router has run.
      - 0 (sign-off)
      - 15,437
      - 1,941.7
+   * - eco_self_relink
+     - ``cts_lane``
+     - metal-only change on the 1.2 lane, sign-off
+     - 39.7
+     - 0
+     - 10.2
+     - 0
+     - 0 (sign-off)
+     - 29,376 (9 spares used)
+     - 4,593.0
 
 Records
 -------
@@ -379,3 +389,11 @@ Records
 - ``spare_checks.rst``: the spare report, the floorplan, placement and scan
   checks and the hand-off read-backs of the spare pool, each on the 1.2
   layouts and on corrupted copies
+- ``top_tree_1_2.rst``: why the top's clock tree of 1.2 came out about 80 ps
+  shorter than that of 1.1, traced from the two routed layouts
+- ``eco_self_relink.rst``: the self-relink change of release 1.3 on the 1.2
+  lane's spare pool, its trials failing on 1.2, the spare map, the wires
+  and masks touched, the frozen check, and the lane's figures before and
+  after
+- ``release_1_3.rst``: release 1.3, ``make signoff`` with the release bars,
+  ``make signoff-1.2`` and ``make handoff`` from a clean checkout
