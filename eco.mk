@@ -89,7 +89,7 @@ ECO_ENV = LEVEL=$(ECO_LEVEL) DESIGN_TOP=$(ECO_LEVEL) BUILD_DIR=$(ECO_B) RESULTS_
 ECO_SCRIPTS := flow/platform.tcl flow/query.tcl flow/timing.tcl flow/port_budgets.tcl flow/corners.tcl flow/modes.tcl \
   flow/summary.tcl flow/$(ECO_LEVEL).tcl flow/$(ECO_LEVEL)_back.tcl $(BACK_HOOK) $(ECO_SDC) $(ECO_SHIFT_SDC) $(ECO_PORT_DRIVERS_SDC)
 
-eco_lane: $(ECO_B)/final.gds $(ECO_V)/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_V)/$(ECO_LEVEL)_$(corner).lib)
+eco_lane: $(ECO_B)/1_synth.v $(ECO_B)/final.gds $(ECO_V)/$(ECO_LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_V)/$(ECO_LEVEL)_$(corner).lib)
 
 # spares joined to the design's nets on the routed 1.2 lane
 $(ECO_B)/9_1_spares.sum: $(ECO_B)/map/spare_map.csv FORCE
