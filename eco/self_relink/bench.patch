@@ -27,16 +27,18 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
      end
      if (pending != 0) begin
        fail($sformatf("lanes %02h show no elastic buffer error after 40 samples", pending));
-@@ -2092,11 +2094,15 @@
+@@ -2092,11 +2094,16 @@
    // lane overflows at the 29th sample it gains. After a relink to the same
    // fill it loses one sample at a time until it underflows. The first
    // overwrite of an unread entry comes 32 samples above the underflow, and
 -  // the overflow must be flagged at most three samples before it.
+-  task automatic run_buffer();
 +  // the overflow must be flagged at most three samples before it. A lane
 +  // whose alignment monitor sees a misplaced /A/ or /F/ first stops on it
 +  // with a code error as well, earlier, and its overflow is not judged.
-   task automatic run_buffer();
++  task automatic run_buffer(bit scrambled = 1'b0);
      logic [4:0] latest [8];
++    int judged;
      int overflow_step [8];
      int underflow_step [8];
 +    logic [7:0] overflow_coded;
@@ -44,7 +46,15 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
      int overwrite_step;
  
      // rx_clk phases a core cycle apart, so that the lanes take the read
-@@ -2112,11 +2118,11 @@
+@@ -2105,18 +2112,19 @@
+       rx_phase_ns[n] = period_ns * (real'(n % 4) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0);
+     end
+     power_on();
+-    link_up(1'b0, 8'hFF, 1, 0, 1'b0);
++    link_up(scrambled, 8'hFF, 1, 0, 1'b0);
+     latest_starts(latest);
+     relink_at(latest);
+     wait_register(REG_LINK_STATUS, 32'hFFFF, 32'hFFFF, 4000, "every lane at its latest skew");
      write_register(REG_ERROR, 32'hFFFF_FFFF);
      ticks(2 * BLOCK);
      expect_register(REG_ERROR, 32'h0);
@@ -55,10 +65,11 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
      expect_register(REG_ERROR, 32'h0);
 -    step_until_error(-1.0, underflow_step);
 +    step_until_error(-1.0, underflow_step, underflow_coded);
++    judged = 0;
      for (int n = 0; n < 8; n++) begin
        overwrite_step = 32 - underflow_step[n];
        note($sformatf("lane %0d at skew %0d: overflow after %0d samples gained, underflow after %0d lost",
-@@ -2124,6 +2130,10 @@
+@@ -2124,6 +2132,11 @@
        if (overflow_step[n] < 0 || underflow_step[n] < 0) begin
          continue;
        end
@@ -66,10 +77,20 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
 +        note($sformatf("lane %0d: the alignment monitor stopped it after %0d samples gained", n, overflow_step[n]));
 +        continue;
 +      end
++      judged++;
        if (overflow_step[n] != OVERFLOW_GAIN) begin
          fail($sformatf("lane %0d: overflow flagged after %0d samples gained from one entry unread, not %0d",
                         n, overflow_step[n], OVERFLOW_GAIN));
-@@ -2136,6 +2146,85 @@
+@@ -2133,9 +2146,94 @@
+                        n, overwrite_step - overflow_step[n]));
+       end
+     end
++    note($sformatf("%0s: the overflow entry judged on %0d lanes", scrambled ? "scrambled" : "plain", judged));
++    // scrambled data rarely give a misplaced character, so the buffer itself
++    // must stop at least half the lanes there
++    if (scrambled && judged < 4) begin
++      fail($sformatf("scrambled: the overflow entry judged on %0d lanes, not at least 4", judged));
++    end
      relink_all();
    endtask
  
@@ -155,7 +176,7 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
    // link resets on every lane, until all run again with no error left
    task automatic relink_all();
      bit seen_low;
-@@ -2277,10 +2366,16 @@
+@@ -2277,10 +2375,19 @@
        "axi": run_axi();
        "sequencer": run_sequencer();
        "sysref": run_sysref();
@@ -168,7 +189,11 @@ diff -ru a/tb/bissau_cts_tb.sv b/tb/bissau_cts_tb.sv
 +      end
        "random_start": run_random_start();
        "links": run_links();
-       "buffer": run_buffer();
+-      "buffer": run_buffer();
++      "buffer": begin
++        run_buffer();
++        run_buffer(1'b1);
++      end
 +      "self_relink": run_self_relink();
        default: fail($sformatf("no run named '%s'", test_name));
      endcase
