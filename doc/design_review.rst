@@ -747,3 +747,21 @@ by the design's bench) and 20 of 20, seed 7 29 of 30 (28 by the design's
 bench) and 17 of 20 (16); top 29 of 30 and 20 of 20, seed 7 27 of 30 and 17
 of 20. The remaining survivors are those listed above for 1.1, without lane
 #8 and #98.
+
+Release 1.3 (mutants drawn on the patched RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL a gained sample repeats a frame, which the transmitter
+sends as K28.7 and which then lands misplaced, so in the plain pass of
+``+test=buffer`` the alignment monitor stops every lane before its buffer
+overflows, and the overflow entry was no longer judged. Top mutant #0 (one
+bit of the write side's copy of the read pointer inverted in its Gray
+decoding) then survived, where 1.2's bench caught it. ``+test=buffer`` now
+runs a second pass on a scrambled link, where a misplaced character is rare,
+and judges the overflow entry on the lanes that the buffer stops (5 of 8,
+at least 4 required); a hand-made copy of the mutant fails it on every
+judged lane, and the 1.2 RTL passes both passes on all 8 lanes. The lane's
+survivors are those of 1.2 (#0, #15, #23, 27 of 30 and 20 of 20). Two
+mutants of the top's control draw fell in the changed logic and were
+caught by the design's bench: #91 (``eb_error`` stuck at 1 in the relink
+condition) and #101 (``!link_up`` inverted in the release term).

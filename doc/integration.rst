@@ -9,17 +9,20 @@ the ports and registers is specified in the interface document (Bissau-CTS
 interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
-Both levels of release 1.2 pass their whole sign-off runs with the release
-bars at commit 4f633ad (recorded in ``runs/signoff.csv``). Figures that
-change with each layout stand in tables that name their source: the whole
-sign-off runs of that commit, and the hand-off built from the same layouts.
+Both levels of release 1.3 pass their whole sign-off runs with the release
+bars at commit XXREL (recorded in ``runs/signoff.csv``). Release 1.3 changes
+the lane in its metal layers alone (see Spare cells and metal-only changes),
+and every timing, power and drop figure below is that of release 1.2 (commit
+4f633ad), which the runs of 1.3 gave again. Figures that change with each
+layout stand in tables that name their source: the whole sign-off runs, and
+the hand-off built from the same layouts.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each level, ``build/handoff/cts_lane``
-and ``build/handoff/bissau_cts``, from the level's final database (the
-finish stage for the lane, the ECO stage for the top).
+and ``build/handoff/bissau_cts``, from the level's final database of
+release 1.3 (the changed lane, and the top of 1.2 around it).
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +44,11 @@ finish stage for the lane, the ECO stage for the top).
      - constraints of each mode, the port drivers first, as sign-off reads
        them
    * - ``LEVEL_spares.csv``
-     - every spare cell: instance, cell, location, orientation and the tie
-       net of each input (see Spare cells and metal-only changes)
+     - every spare cell left: instance, cell, location, orientation and the
+       tie net of each input (see Spare cells and metal-only changes)
+   * - ``cts_lane_spare_map.csv``, ``cts_lane_masks.txt``
+     - the spares that the change of 1.3 used, with the net on each pin, and
+       the masks that it changed against the lane of 1.2
    * - ``manifest.txt``
      - size and SHA-256 checksum of each file, the commit and the database
 
@@ -63,9 +69,11 @@ with the outline of the abstract. The netlist is read with each corner's
 parasitics and each mode's constraints in a session of its own, and no more
 drivers may lack parasitics than there are drivers without a load (the
 spares' open outputs among them). The spare list is read against the
-netlist (each spare with its cell, inputs on their tie nets, outputs open,
-every ``spare_*`` instance listed) and against the GDS (each spare placed
-with its cell, location and orientation). The read-back reports are kept in
+netlist and the DEF (each spare by name with its cell, place and
+orientation, inputs on their tie nets, outputs open, every ``spare_*``
+instance listed that the spare map does not use) and against the GDS (each
+spare found by its instance name with its cell, location and orientation),
+so two spares of one cell with their places swapped fail. The read-back reports are kept in
 ``build/handoff/readback``.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
