@@ -72,7 +72,13 @@ ECO_MAP_OPTIONS = --change $(ECO_CHANGE) --def $(ECO_BASE)/final.def --region "$
 eco_map:
 	python3 scripts/eco_map.py $(ECO_MAP_OPTIONS) --map $(ECO_MAP) --moves $(ECO_MOVES) --nets $(ECO_NETS)
 
-$(ECO_B)/map/spare_map.csv: $(ECO_BASE)/final.def $(ECO_CHANGE) scripts/eco_map.py $(ECO_MAP) $(ECO_MOVES) $(ECO_NETS)
+# The 1.2 lane is read by checksum only, so that no rule here rebuilds it
+# with the settings of another level.
+$(ECO_B)/map.sum: FORCE
+	@test -f $(ECO_BASE)/final.def || { echo "eco: no $(ECO_BASE)/final.def; make views gds LEVEL=$(ECO_LEVEL) builds the 1.2 lane"; exit 1; }
+	$(call eco_sum,$(ECO_BASE)/final.def $(ECO_CHANGE) scripts/eco_map.py $(ECO_MAP) $(ECO_MOVES) $(ECO_NETS))
+
+$(ECO_B)/map/spare_map.csv: $(ECO_B)/map.sum
 	@mkdir -p $(@D)
 	python3 scripts/eco_map.py $(ECO_MAP_OPTIONS) --map $@.new --moves $(@D)/rewired.csv --nets $(@D)/nets.csv
 	cmp $@.new $(ECO_MAP) && cmp $(@D)/rewired.csv $(ECO_MOVES) && cmp $(@D)/nets.csv $(ECO_NETS) \

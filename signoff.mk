@@ -116,8 +116,10 @@ else ifeq ($(STEP),utilization)
 else ifeq ($(STEP),spare_report)
 	$(MAKE) --no-print-directory spare_report LEVEL=$(LEVEL)
 else ifeq ($(STEP),eco_layout)
-# the change's rules take the lane's libraries, so they run with the lane's settings
-	$(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane eco_picture) LEVEL=cts_lane
+# the change's rules take the lane's libraries, so they run with the lane's
+# settings, and none of this level's exported ones
+	env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS -u FINAL_STAGE -u RTL_DIR \
+	  $(MAKE) --no-print-directory $(if $(filter bissau_cts,$(LEVEL)),eco_top,eco_lane eco_picture) LEVEL=cts_lane
 else ifeq ($(STEP),eco_map_check)
 	$(MAKE) --no-print-directory eco_map_check LEVEL=cts_lane
 else ifeq ($(STEP),eco_masks)
