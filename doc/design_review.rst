@@ -760,8 +760,10 @@ decoding) then survived, where 1.2's bench caught it. ``+test=buffer`` now
 runs a second pass on a scrambled link, where a misplaced character is rare,
 and judges the overflow entry on the lanes that the buffer stops (5 of 8,
 at least 4 required); a hand-made copy of the mutant fails it on every
-judged lane, and the 1.2 RTL passes both passes on all 8 lanes. The lane's
-survivors are those of 1.2 (#0, #15, #23, 27 of 30 and 20 of 20). Two
+judged lane, and the 1.2 RTL passes both passes on all 8 lanes. In the
+release run the top's check caught 29 of 30 (#0 among them) and 20 of 20,
+the survivor being #22 as in 1.2, and the lane's survivors are those of 1.2
+(#0, #15, #23; 27 of 30 and 20 of 20). Two
 mutants of the top's control draw fell in the changed logic and were
 caught by the design's bench: #91 (``eb_error`` stuck at 1 in the relink
 condition) and #101 (``!link_up`` inverted in the release term).

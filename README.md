@@ -18,6 +18,85 @@ The ports, registers and arithmetic are specified in `doc/interface.rst`,
 the plan with its floorplan, clocking and derived budgets is in
 `doc/plan.rst`, and the review table is in `doc/design_review.rst`.
 
+## Release 1.3
+
+Release 1.3 is the first change made on the 1.2 base in the metal layers
+alone, as a fix found after the base masks are made would be. It closes
+review item L5. In 1.2 a running lane that lost or gained samples on its
+line kept reading at the common slot, so its samples sat that many slots
+from the other lanes: a small slip flagged only a code error and the lane
+ran on misaligned, and a larger one stopped the lane, which restarted at any
+later release, again misaligned. In 1.3 such a lane relinks by itself
+(`doc/interface.rst`, Self-relink): an underflow or overflow of a running
+lane, or a misplaced K28.3 or K28.7 in the data phase once the lane is
+watched, gives an `st_eb_error` pulse, `SYNC~` is asserted and held as for a
+lost link and released at the lane's link-up phase once the link has left
+the data phase, and the lane starts again at the due release of the 1.1
+rule, at the same latency as the lanes that kept running. A lane starts only
+at its due release, and a missed lane's errors do not relink it.
+
+- The change needs no flip-flop: nine spare gates of the lane's link region
+  (clusters 06, 07 and 12), tied high in the pool, so no tie-low net with M4
+  wiring is cut (`doc/plan.rst`, Self-relink, a metal-only change). 711
+  spares are left in the lane.
+- Masks: M1, V1, M2, V2 and M3 of the lane change; V3, M4, V4, M5, every
+  cell (fill included) and the whole top are as in 1.2
+  (`build/handoff/cts_lane/cts_lane_masks.txt`, `scripts/mask_note.py`).
+- The RTL, bench, deskew and unit-test changes are patches in
+  `eco/self_relink/` that `make eco_src` applies to a copy of the tree, so
+  the RTL and scripts of 1.2 are unchanged and `make signoff-1.2` still
+  builds and judges 1.2. The patched RTL is synthesized with the settings of
+  1.2, and that netlist is the reference of the changed lane's equivalence
+  check.
+- `make eco_lane` maps the gates onto spares (`scripts/eco_map.py`, which
+  writes the committed spare map and checks it against the 1.2 layout),
+  joins them on the routed 1.2 lane, routes only the new wires on M2 and M3
+  with every other wire held (a tapped net keeps its wires and gains a
+  branch), extracts and writes the views. `make eco_top` times the 1.2 top
+  with the changed lane's views and merges its GDS again.
+- The deskew simulation models a slip on the line and gained 69 trials, of
+  which the 68 that slip or relink a lane each fail on the 1.2 RTL; the lane
+  bench gains `+test=self_relink` and the
+  design bench runs the self-relink scenario after `+test=rejoin`
+  (`runs/eco_self_relink.rst`).
+- The spare report reads the spare map and now checks each input's tie
+  polarity, and the hand-off spare list, which holds only the pool left, is
+  read back spare by spare against the DEF and the GDS.
+
+The review of the plan found E1 to E4, the first trials E5, and a second
+reading of the rule against the specification H1 to H4
+(`doc/design_review.rst`).
+
+Release 1.3 is commit 33edcf1. From a clean checkout of it, `make signoff
+SIGNOFF_RUN_OPTIONS=--release` builds both levels of 1.2, applies the change
+and gives SIGNOFF PASS for `cts_lane_eco` (30 checks passed, frozen, goals
+and record included) and then for `bissau_cts_eco` (31 passed, frozen,
+levels, goals and record included), with the sign-off command's release
+bars, and all 22 steps of its tally pass: the layouts of 1.2, the change on
+both levels, the spare map written again and compared, the top's DEF and
+netlist equal to 1.2's, the note of the masks, both sign-off runs, the early
+check of the placed top, the lane's IR feed points, the scan shift of all 2
+and 16 chains, skew, insertion, the axi_clk balance and flat timing, the
+Gray-pointer report, the four-state reset simulation, the deskew simulation
+on the patched RTL and the changed netlists, SLVT, utilization and the
+spare report of each level. `make handoff` then builds and reads back both
+packages (`runs/release_1_3.rst`). `make signoff-1.2` in another clean
+checkout of the same commit judged the 1.2 layouts with their own
+configurations and passed 17 of 17 steps. CI (`.ci/run` from a fresh clone
+with an empty HOME) passed 12 of 12 steps at commit 33edcf1; the commits
+after it change records and documents only.
+
+| Change target (own goal) | Lane `cts_lane_eco` | Top `bissau_cts_eco` |
+|---|---|---|
+| cells added / removed / resized / moved | 0 / 0 / 0 / 0 (goal 0) | 0 / 0 / 0 (netlist held) |
+| nets with new wires | 26 (bound 26, the spare map's count) | 0 (DEF equal to 1.2's) |
+| frozen check | 11 of 11 items, M4, M5, V3, V4 held, no exception | 4 of 4 items, and the DEF and netlist equal 1.2's byte for byte |
+| setup / hold | +39.676 / +10.154 ps (1.2: the same) | +77.663 / +19.282 ps (1.2: the same) |
+| flat timing, setup / hold | | +34.2 / +10.5 ps (1.2: the same) |
+| skew / insertion, core_clk | 12.3 / 197.5 ps (1.2: the same) | 53.5 / 420.7 ps, block (1.2: the same) |
+| power in the workload | 43.562 mW (1.2: 43.562) | 372.86 mW (1.2: 372.856) |
+| spares used / left | 9 / 711 | 0 / 435 |
+
 ## Release 1.2
 
 Release 1.2 is the base for tape-out. Releases 1.0 and 1.1 had no spare
@@ -45,7 +124,14 @@ needed new masks, and 1.1 lived as patches on a copy of the frozen RTL.
 
 The review of the plan's 1.2 section found S1 to S5 (`doc/design_review.rst`).
 
-Release 1.2 is commit 4f633ad. From a clean checkout of it, `make signoff
+Release 1.2 is commit 4f633ad, and it is built from a checkout of that
+commit (`git checkout 4f633ad`, an empty `build/`, then `make signoff
+SIGNOFF_RUN_OPTIONS=--release`). The tree of 1.3 builds the same layouts of
+1.2, byte for byte, and judges them with their own configurations by `make
+signoff-1.2`: from a clean checkout of 33edcf1 it gave SIGNOFF PASS for
+`cts_lane` (29 checks passed) and `bissau_cts` (30 passed) with the release
+bars and 17 of 17 steps (`runs/release_1_3.rst`). From a clean checkout of
+4f633ad, `make signoff
 SIGNOFF_RUN_OPTIONS=--release` builds both levels and gives SIGNOFF PASS for
 `cts_lane` (29 checks passed, record included) and then for `bissau_cts`
 (30 passed, levels and record included), with the sign-off command's release
@@ -141,13 +227,14 @@ keeps either level from sign-off.
 
 ## Status
 
-Both levels of release 1.2 are signed off (commit 4f633ad,
-`runs/release_1_2.rst`). The figures below come from the whole sign-off runs
-of `signoff/cts_lane.toml` and `signoff/bissau_cts.toml` on the 1.2 layouts
-(recorded in `runs/signoff.csv`, `runs/layout_1_2.rst`) and from the
-project's own checks run by `make signoff` on the same layouts; those of 1.1
-(commit c0704c1) are given where they differ. The RTL is frozen at commit
-b7827c6, the fold of the late-lane change.
+Both levels of release 1.3 are signed off (commit 33edcf1,
+`runs/release_1_3.rst`). The figures below come from the whole sign-off runs
+of `signoff/cts_lane_eco.toml` and `signoff/bissau_cts_eco.toml` on the
+changed layouts (recorded in `runs/signoff.csv`, `runs/eco_self_relink.rst`)
+and from the project's own checks run by `make signoff` on the same layouts.
+Every timing, skew, power and drop figure equals that of 1.2 (commit
+4f633ad); the RTL of 1.2 is frozen at commit b7827c6, and the change of 1.3
+is the patch set `eco/self_relink`.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
@@ -159,15 +246,15 @@ b7827c6, the fold of the late-lane change.
 | axi_clk against the top's core_clk registers (mean) | 30 ps | | -7.1 ps (SS), -13.2 ps (FF) |
 | rx_clk skew / insertion | 80 / 600 ps | 13.3 / 158.8 ps | |
 | Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.6 / 217.1 ps, SS (1.1: 20.9 / 237.6) | |
-| lanes released on one core cycle at equal latency | 20 resets | 99 of 99 trials on the RTL, the lane netlist and both netlists | |
+| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the patched RTL (1.2: 99 of 99); 136 of 136 on the changed lane's netlist and 136 of 136 on both netlists, 4 resets | |
 | SLVT share of cells | 32% | 7.3% | 5.8% |
 | static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.60% / 0.61% | 0.90% / 0.67% |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
 | core cycles per 256-channel block | 1024 | 1024 (testbench workload) | |
 | coverage, lines / branches | 90% | 99.7% / 99.4% | 99.8% / 99.4% |
-| mutants caught, all / control | 85% / 70% | 90.0% / 100%, all by the design's bench (1.1: 86.7% / 100%) | 96.7% / 100% |
+| mutants caught, all / control | 85% / 70% | 90.0% / 100%, all by the design's bench (1.2: the same) | 96.7% / 100% (1.2: the same; the scrambled pass of `+test=buffer` catches #0) |
 | power in the workload | | 43.6 mW | 372.9 mW, lanes included |
-| placed cells (specification: about 245,000 in all) | | 28,656 own and 720 spares | 15,002 own and 435 spares; 244,250 own and 6,195 spares with the eight lanes |
+| placed cells (specification: about 245,000 in all) | | 28,656 own and 720 spares, 9 of them used | 15,002 own and 435 spares; 244,250 own and 6,195 spares with the eight lanes, 72 of them used |
 
 Skew, insertion and the axi_clk balance come from
 `scripts/timing_checks.sh clock flat`, the Gray-pointer figures from
@@ -177,27 +264,50 @@ and the rest from the sign-off command. Own cells are the sign-off figure
 `placed_cells` of each level less its spares (8 x 28,656 + 15,002 =
 244,250).
 
+Closed in 1.3: a running lane that slips on its line relinks by itself and
+rejoins at equal latency (review L5, E1 to E5); the first metal-only change
+was made on the pool, judged by a frozen check with `base_layers` and the
+held layers; the spare report checks each input's tie polarity and reads the
+change's spare map; the hand-off read-backs compare each spare by name, so
+swapped spares fail; the top's shorter tree of 1.2 is traced
+(`runs/top_tree_1_2.rst`).
+
 Closed in 1.2: the late-lane change is the design's own RTL; both levels
 hold a spare pool sized by the plan and checked by the spare report; the
 dies of 1.0 are fixed figures; the port budgets take their reference
 register per corner; lane mutants #8 and #98 (seed 7) are caught by the
 design's own bench, and the interface document gives the entry at which an
-overflow is flagged; `make handoff` packages the 1.2 layouts with their
-spare lists.
+overflow is flagged; `make handoff` packages the layouts with their spare
+lists.
 
 Open items and known weaknesses:
 
+- A slip that keeps a lane's fill in range is caught only by a misplaced
+  K28.3 or K28.7, which random or scrambled data give in about one
+  multiframe in 128; data that never repeat the quadrature octet give none,
+  and a slip of one octet moves the characters where they give code errors
+  alone. Such a lane runs on misaligned (review H1). A fill check at each
+  release would need flops, which the metal-only change avoided.
+- One bit error that turns a data octet into K28.3 or K28.7 at a misplaced
+  position now relinks the lane for about 800 cycles, where 1.2 flagged a
+  code error alone (review H2); JESD204B's rule of two successive
+  characters needs a flop.
+- The top's configuration holds its netlist of 1.2, not its layout, since
+  the frozen check refuses a start equal to the final layout; `make signoff`
+  compares the top's DEF and netlist with those of 1.2 byte for byte
+  (`eco_top_held`), which stands in for it.
+- On the patched RTL the plain pass of the design bench's buffer run loses
+  every lane to the alignment monitor, so the overflow entry is judged only
+  in its scrambled pass (5 of 8 lanes).
+- The top's clock tree can come out up to about 180 ps longer on a new
+  layout of the top: the tree builder switches between a short and a long
+  form on very small changes of placement (`runs/top_tree_1_2.rst`).
 - The converters' multiframe boundary must not fall in the few cycles after
   `SYNC~` deasserts, or converters can start a multiframe apart, which no
   lane can tell from skew (review L1). The interface document gives the
   leads to avoid; a programmable `SYNC~` phase was not built.
 - The window of leads at the reset `RELEASE_DELAY` (41 to 85) was checked at
-  its edges on 16 seeds, with little margin there (review L4). Beyond the
-  window each lane is judged alone, and a lane with 30 or 31 entries starts
-  and overflows at every release rather than being held.
-- A restart after an ordinary underflow keeps the rule of 1.0, so a lane that
-  loses many entries can come back a multiframe away from the others after
-  one flagged error, until it is relinked (review L5).
+  its edges on 16 seeds, with little margin there (review L4).
 - The interface document gives an underflow as a read slot that finds no
   entry written. The read side sees the write pointer three core cycles
   late, so from one unread entry a lane underflows after losing one or two
@@ -208,23 +318,15 @@ Open items and known weaknesses:
   before them 1) is taken from the scrambling clause of JESD204B as the
   bench's transmitter and the receiver both use it; the standard's text was
   not available here to check it against.
-- No metal-only change has been made on the pool yet, so the steps in
-  `doc/integration.rst` and a `[frozen]` check with `base_layers` on a
-  changed layout have not been tried.
 - The spare report holds its own copy of the cluster's kinds and counts,
-  which must change with `flow/spares.tcl`, and it does not check which of
-  its cluster's two tie nets an input uses. The hand-off read-backs cannot
-  see two spares of one cell with their locations swapped in the list.
-- The port budgets' reference register is now taken per corner, but on the
+  which must change with `flow/spares.tcl`, and a whole cluster moved
+  together would pass its slot check.
+- The port budgets' reference register is taken per corner, but on the
   top's worst input path the flow's slow reference still arrives 3.4 ps
-  before sign-off's (1.0: 6.1 ps), since the two pick different registers
-  near the mean (`runs/layout_1_2.rst`). The top's setup margin of 77.7 ps
-  covers it.
+  before sign-off's, since the two pick different registers near the mean
+  (`runs/layout_1_2.rst`). The top's setup margin of 77.7 ps covers it.
 - The top's farthest design cell lies 36.1 um from a cluster centre, 3.9 um
   inside the reach.
-- The top's clock tree came out about 80 ps shorter than in 1.1 with the
-  same settings (block insertion 420.7 against 511 ps); the cause was not
-  traced.
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
   signoff` judges the placed top, where they match.
@@ -241,23 +343,33 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks for both levels, the unit benches of `tests/unit`, the lane's flow
 through placement with the placement check, the equivalence check of the
 placed netlist against the RTL, the early checks on both levels (the top's
-synthesized netlist as the variant `bissau_cts-synth`), and the floorplan
-check (`scripts/check_floorplan.py`). `.ci/run` installs what a fresh
+synthesized netlist as the variant `bissau_cts-synth`), the floorplan
+check (`scripts/check_floorplan.py`), and for release 1.3 the same sign-off
+checks of both changed levels' configurations, the unit benches and the
+deskew simulation on the patched copy of the tree. `.ci/run` installs what a fresh
 machine lacks (Debian and Python packages) and runs with an empty HOME.
 
-`make signoff` builds both levels from a clean checkout to GDS and runs the
-sign-off command on each (`SIGNOFF_RUN_OPTIONS=--release` for a release,
-`--record` to renew `runs/signoff.csv`), the early check of the placed top
-and the check that the lane's IR feed points match the top's grid, then the
-scan shift simulation of every chain, the skew, insertion, axi_clk balance
-and flat timing checks, the Gray-pointer report, the four-state reset
-simulation, the deskew simulation on the RTL, the lane netlist and both
-netlists, the SLVT and utilization checks and the spare report of each
-level, and prints a tally. `make handoff` then writes each level's GDS,
-abstract, Liberty at three corners, netlist, SPEF, the SDC of each mode and
-the spare list to `build/handoff/LEVEL` with a manifest, after reading each
-back; `doc/integration.rst` is the chip team's guide to them. Other targets
-take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
+`make signoff` builds both levels of 1.2 from a clean checkout to GDS,
+applies the self-relink change to the lane (`make eco_lane`) and times the
+1.2 top around it (`make eco_top`), and runs the sign-off command on both
+changed levels (`signoff/cts_lane_eco.toml`, `signoff/bissau_cts_eco.toml`;
+`SIGNOFF_RUN_OPTIONS=--release` for a release, `--record` to renew
+`runs/signoff.csv`), then the project's own checks on the changed layouts
+and the patched sources: the spare map written again from the 1.2 layout,
+the top's layout and netlist equal to 1.2's, the note of the masks touched,
+the early check of the placed top and the lane's IR feed points, the scan
+shift simulation of every chain, the skew, insertion, axi_clk balance and
+flat timing checks, the Gray-pointer report, the four-state reset
+simulation, the deskew simulation on the patched RTL (20 resets) and the
+changed lane's netlist and both netlists (4 resets), the SLVT and
+utilization checks and the spare report of each level, and prints a tally.
+`make signoff-1.2` judges the 1.2 layouts with their own configurations
+and the steps of release 1.2. `make handoff` then writes each changed
+level's GDS, abstract, Liberty at three corners, netlist, SPEF, the SDC of
+each mode and the spare list (the pool left), with the lane's spare map and
+note of the masks, to `build/handoff/LEVEL` with a manifest, after reading
+each back; `doc/integration.rst` is the chip team's guide to them. Other
+targets take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
 
 | Target | Result |
 |---|---|
@@ -269,6 +381,10 @@ take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
 | `make picture`, `routed_picture`, `spare_picture` | layout pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make ir_estimate` | static drop of the grid stage (`LEVEL=bissau_cts`) |
+| `make eco_src`, `eco_synth` | the patched copy of the tree, `build/eco/src`, and its lane netlist |
+| `make eco_map`, `eco_map_check` | the spare map of the change, written or compared from the 1.2 lane |
+| `make eco_lane`, `eco_top`, `eco_picture` | the changed lane and the 1.2 top around it, and their pictures |
+| `make eco_spare_report`, `spare_faults` | the changed lane's spare report with its map; the report's failure cases |
 
 Both levels take about fifteen minutes from RTL to GDS on eight threads.
 Unit tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`,
