@@ -10,7 +10,7 @@ interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
 Both levels of release 1.3 pass their whole sign-off runs with the release
-bars at commit XXREL (recorded in ``runs/signoff.csv``). Release 1.3 changes
+bars at commit 33edcf1 (recorded in ``runs/signoff.csv``). Release 1.3 changes
 the lane in its metal layers alone (see Spare cells and metal-only changes),
 and every timing, power and drop figure below is that of release 1.2 (commit
 4f633ad), which the runs of 1.3 gave again. Figures that change with each

@@ -91,11 +91,11 @@ Trials after the change
    * - changed lane netlist in the top's RTL
      - 4
      - 136 of 136
-     - see the release record
+     - 17 minutes
    * - both netlists
      - 4
-     - see the release record
-     - see the release record
+     - 136 of 136
+     - 31 minutes
 
 Detection on the patched RTL (106 slips, from the first lost or repeated word
 to the ``st_eb_error`` pulse at the lane pins):
