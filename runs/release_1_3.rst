@@ -7,7 +7,9 @@ signoff SIGNOFF_RUN_OPTIONS=--release SIGNOFF_JOBS=10 THREADS=8`` and then
 self-relink change to the lane and timed the 1.2 top around it. The final
 DEF of the 1.2 lane, and the changed lane's DEF and netlist and the top's
 DEF, equal those of the development build that renewed
-``runs/signoff.csv`` byte for byte. Both changed levels were judged by the
+``runs/signoff.csv`` byte for byte, and the final DEF of both 1.2 levels, in
+this clone and in the clone of ``make signoff-1.2`` below, equals that of the
+release run of 1.2 (commit 4f633ad). Both changed levels were judged by the
 sign-off command with its release bars (no open item allowed, only the
 design's own bench counting for mutants) and compared with the record
 (within 2%).
