@@ -156,4 +156,3 @@ include flow/back.mk
 include spares.mk
 -include signoff.mk
 include handoff.mk
-include eco.mk

@@ -17,17 +17,14 @@ CI_STEPS := \
   ci-signoff:cts_lane:30 \
   ci-signoff:bissau_cts:30 \
   ci-unit:all:20 \
+  ci-deskew:all:20 \
   ci-place:cts_lane:60 \
   ci-equiv:cts_lane:30 \
   ci-early:cts_lane:20 \
   ci-floorplan:cts_lane:5 \
-  ci-early:bissau_cts:40 \
-  ci-eco:cts_lane_eco:30 \
-  ci-eco:bissau_cts_eco:30 \
-  ci-eco-unit:all:20 \
-  ci-eco-deskew:all:20
+  ci-early:bissau_cts:40
 
-.PHONY: ci ci-signoff ci-unit ci-early ci-floorplan ci-top-netlist ci-eco ci-eco-unit ci-eco-deskew
+.PHONY: ci ci-signoff ci-unit ci-deskew ci-early ci-floorplan ci-top-netlist
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
@@ -64,6 +61,10 @@ ci-unit:
 	  tail -n 1 build/unit/$$bench.log; \
 	done
 
+# the deskew trials on the RTL, 20 resets each
+ci-deskew:
+	BUILD_DIR=$(abspath build/deskew) scripts/run_deskew.sh rtl
+
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
 	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL)) $(early_options_$(LEVEL))
@@ -75,19 +76,3 @@ ci-top-netlist:
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(LEVEL) build/$(LEVEL)/5_place.def
 
-# release 1.3: the self-relink change's configurations, unit benches and
-# deskew trials on the patched copy of the tree
-ci-eco: eco_src
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
-
-ci-eco-unit: eco_src
-	@mkdir -p build/unit_eco
-	@for bench in $(UNIT_BENCHES); do \
-	  echo "-- tests/unit/run_$$bench.sh, patched"; \
-	  BUILD_DIR=$(abspath build/unit_eco/$$bench) $(ECO_SRC)/tests/unit/run_$$bench.sh > build/unit_eco/$$bench.log 2>&1 \
-	    || { tail -n 20 build/unit_eco/$$bench.log; echo "ci-eco-unit: $$bench failed"; exit 1; }; \
-	  tail -n 1 build/unit_eco/$$bench.log; \
-	done
-
-ci-eco-deskew: eco_src
-	BUILD_DIR=$(abspath build/deskew_eco) $(ECO_SRC)/scripts/run_deskew.sh rtl

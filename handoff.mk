@@ -16,17 +16,15 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
 
 # The build folder and final stage that each level is packaged from, and the
 # spare map of a metal-only change made on it, which the package then carries
-# as LEVEL_spare_map.csv. Release 1.3 packages the changed lane and the top
-# around it; the variables give the layouts of 1.2 back.
-HANDOFF_BUILD_cts_lane ?= $(BUILD_ROOT)/cts_lane_eco
-HANDOFF_BUILD_bissau_cts ?= $(BUILD_ROOT)/bissau_cts_eco
-HANDOFF_STAGE_cts_lane ?= 9_eco
-HANDOFF_STAGE_bissau_cts ?= 9_eco
-HANDOFF_SPARE_MAP_cts_lane ?= eco/self_relink/spare_map.csv
+# as LEVEL_spare_map.csv with a note of the masks it touches against
+# HANDOFF_MASK_BASE_LEVEL. A base release has no map.
+HANDOFF_BUILD_cts_lane ?= $(BUILD_ROOT)/cts_lane
+HANDOFF_BUILD_bissau_cts ?= $(BUILD_ROOT)/bissau_cts
+HANDOFF_STAGE_cts_lane ?= $(cts_lane_FINAL_STAGE)
+HANDOFF_STAGE_bissau_cts ?= $(bissau_cts_FINAL_STAGE)
+HANDOFF_SPARE_MAP_cts_lane ?=
 HANDOFF_SPARE_MAP_bissau_cts ?=
-# the note of the masks that a metal-only change touches, against the layout
-# it was made on, with the layers that it must leave as they are
-HANDOFF_MASK_BASE_cts_lane ?= $(BUILD_ROOT)/cts_lane/final.def
+# the layers that a metal-only change must leave as they are
 HANDOFF_HELD_LAYERS := M4 M5 V3 V4
 handoff_masks = $(if $(HANDOFF_SPARE_MAP_$(1)),$(HANDOFF_DIR)/$(1)/$(1)_masks.txt)
 

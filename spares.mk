@@ -1,4 +1,4 @@
-.PHONY: spare_report eco_spare_report spare_faults
+.PHONY: spare_report spare_faults
 
 # SPARE_DB=FILE reads another database, such as a corrupted test copy. Its
 # report and log then go to a folder beside it (x.odb gives x_spares), so that
@@ -27,17 +27,6 @@ spare_report: $(spare_own)
 	  echo "SPARES FAIL: no report, see $(spare_log)"; status=1; \
 	fi; \
 	exit $$status
-
-# The lane after the metal-only change of release 1.3, with the settings of
-# the lane and the change's spare map. It reads the ECO'd database as it
-# stands and never starts the ECO's own stages.
-ECO_SPARE_BUILD ?= build/cts_lane_eco
-ECO_SPARE_STAGE ?= 9_eco
-ECO_SPARE_MAP ?= eco/self_relink/spare_map.csv
-
-eco_spare_report:
-	@env -u SETTINGS -u SDC_FILE -u FINAL_STAGE -u BUILD_DIR $(MAKE) --no-print-directory spare_report LEVEL=cts_lane \
-	  SPARE_BUILD=$(ECO_SPARE_BUILD) SPARE_STAGE=$(ECO_SPARE_STAGE) SPARE_MAP=$(ECO_SPARE_MAP)
 
 # Failure test of the spare report on copies of the lane's final database,
 # written to SPARE_FAULT_DIR: the database as built and the hand-wired copy

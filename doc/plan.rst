@@ -746,6 +746,70 @@ configuration holds the netlist, since the frozen check refuses a start
 equal to the final layout, and ``make signoff`` compares the layout. Both
 configurations keep the margins of 1.2 as goals.
 
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 is a new tape-out base of both levels, built from the RTL of
+1.3, that draws at least 10% less power at each level while the block runs,
+at the same clock, with the same function, and as a drop-in for the chip:
+the same dies, pins, port budgets, constraints and clock arrivals.
+
+Fold
+~~~~
+
+The self-relink patches of release 1.3 (RTL, lane and top benches, deskew
+bench and its RTL bind, link unit test) are folded into ``rtl/``, ``tb/``
+and ``tests/unit/``. The folded folders equal the patched copy that ``make
+eco_src`` wrote at release 1.3 (commit 33edcf1), file for file (``diff -r``
+over the three folders found no difference), and every file of the locked
+bench equals its locked copy (``signoff lock``: 0 of 76 locked files missing
+or changed). The nine files that the patches changed, with the first 16
+hexadecimal digits of their SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``rtl/cts_elastic_buffer.sv``
+     - ``8e63c6e61933c5b5``
+   * - ``rtl/cts_lane_link.sv``
+     - ``6b012ce0bd8c2051``
+   * - ``rtl/cts_rx_framer.sv``
+     - ``8d044d9ccbf20279``
+   * - ``tb/bissau_cts_tb.sv``
+     - ``f07fd2a78d591531``
+   * - ``tb/cts_lane_tb.sv``
+     - ``1262f31d45aec3b9``
+   * - ``tb/deskew_probe.sv``
+     - ``7a90117cbb123515``
+   * - ``tb/deskew_tb.sv``
+     - ``3f4be40485bb006b``
+   * - ``tb/deskew_bind_rtl.sv``
+     - ``193eeae49b99dd03``
+   * - ``tests/unit/link_tb.sv``
+     - ``60205c0fb3179757``
+
+The bench of 1.3 is locked from here on: every file of ``tb/`` except the
+two deskew bind files, and the generated files of ``tests/cases`` (the hex
+vectors and ``fft_manifest.txt``). The bind files only connect the probe to
+the elastic buffer's registers by name; they change only to follow a
+register's new name or mapped type, with the same probe points, and each
+such change is stated in its commit and in the record. The hand-written
+fault cases of ``tests/cases`` and its README stay the project's. One
+pending list, ``signoff/pending``, serves both levels.
+
+The patches no longer apply to the folded tree, so the build of 1.3 leaves
+with them: ``eco/``, the ECO's make include, stage scripts and mapping
+scripts, its two sign-off configurations and designs, its steps in CI and
+``make signoff``, ``make signoff-1.2``, and the paths of the hand-off and
+spare make files that named the changed lane. The lane's sign-off
+configuration takes over the self-relink bench run (``+test=self_relink``)
+that only the ECO configuration ran; the top's bench runs were the same in
+both. CI runs the deskew trials on the RTL. The mask note script and the
+spare map support of the spare report and the hand-off stay, for a later
+metal-only change. The RTL freeze moves to the fold.
+
 Clock domain crossings
 ----------------------
 

@@ -14,11 +14,13 @@ module cts_elastic_buffer (
   input  logic       link_open,
   input  logic       release_due,
   input  logic       bc_release,
+  input  logic       align_error,
   output logic       sample_valid,
   output logic [7:0] sample_re,
   output logic [7:0] sample_im,
   output logic       running,
-  output logic       eb_error
+  output logic       eb_error,
+  output logic       missed
 );
 
   function automatic logic [5:0] to_gray(input logic [5:0] value);
@@ -51,7 +53,6 @@ module cts_elastic_buffer (
   logic        start;
   logic        startable;
   logic        decided;
-  logic        missed;
   logic [1:0]  watch_count;
   logic        watch;
   logic        overflow;
@@ -95,9 +96,12 @@ module cts_elastic_buffer (
 
   // An overflow is flagged when the buffer looks full at a write. The read
   // pointer seen here lags by up to three entries, so this errs early.
+  // A misplaced alignment character (align_error) means that the line
+  // slipped. It is passed to the read side as an overflow, so that a running
+  // lane stops with an error and relinks.
   assign read_seen = from_gray(read_sync);
   assign write_fill = write_pointer - read_seen;
-  assign overflow_rx = rx_rst_n && write_valid && !write_restart && watch_rx && write_fill >= 6'd32;
+  assign overflow_rx = rx_rst_n && write_valid && !write_restart && watch_rx && (write_fill >= 6'd32 || align_error);
 
   cts_pulse_sync u_overflow_sync (
     .src_clk  (rx_clk),
@@ -120,12 +124,13 @@ module cts_elastic_buffer (
   // slots every fourth cycle from bc_release
   assign slot = bc_release || slot_count == 2'd0;
   assign empty = write_copy == read_pointer;
-  // The first start after a link-up is taken at the due release only, and
+  // A start is taken at the due release only, once after each link-up, and
   // needs entry 0 written and not yet overwritten. A lane that misses it
-  // stays stopped until SYNC~ is asserted again. Restarts after an underflow
-  // or overflow take any release.
+  // stays stopped until SYNC~ is asserted again. A lane that stops on an
+  // underflow or overflow relinks (cts_lane_link), so it never restarts
+  // before its next link-up.
   assign startable = link_up && written;
-  assign start = bc_release && startable && (decided ? !missed : release_due && !write_copy[5]);
+  assign start = bc_release && startable && !decided && release_due && !write_copy[5];
 
   // the wrap bit leaves 1 to 32 entries ahead of the reader
   assign start_pointer = {write_copy[5] ^ (write_copy[4:0] == 5'd0), 5'd1};

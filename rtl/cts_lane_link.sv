@@ -50,6 +50,7 @@ module cts_lane_link (
   logic [7:0]      frame_re;
   logic [7:0]      frame_im;
   logic            error_event;
+  logic            align_error;
   logic            write_valid;
   logic [7:0]      write_re;
   logic [7:0]      write_im;
@@ -145,7 +146,8 @@ module cts_lane_link (
     .frame_valid    (frame_valid),
     .frame_re       (frame_re),
     .frame_im       (frame_im),
-    .error_event    (error_event)
+    .error_event    (error_event),
+    .align_error    (align_error)
   );
 
   cts_rx_descrambler u_descrambler (
@@ -216,8 +218,15 @@ module cts_lane_link (
   // SYNC~
   logic [5:0] sync_hold_count;
   logic       sync_allowed;
+  logic       eb_missed;
+  logic       relink;
 
-  assign sync_allowed = cfg_enable && bc_link && cgs_done;
+  // A running lane that underflows or overflows (a slip on its line, or a
+  // misplaced alignment character in the data phase) relinks by itself:
+  // SYNC~ is asserted as for a lost link. The error pulses of a lane that
+  // missed its start (eb_missed) do not relink it.
+  assign relink = eb_error && !eb_missed;
+  assign sync_allowed = cfg_enable && bc_link && cgs_done && !relink;
 
   // bc_link rises at one phase of the multiframe clock, after SYSREF and after
   // a relink alike. SYNC~ rises only at that phase, so that after a lone link
@@ -289,7 +298,10 @@ module cts_lane_link (
     end
   end
 
-  assign sync_release = sync_allowed && sync_phase && (!relink_wait || boundary_count == 3'(RELINK_BOUNDARIES - 1));
+  // After a relink SYNC~ stays asserted until the link has left the data
+  // phase, since an rx_clk that stopped with the slip leaves link_up and
+  // cgs_done as they were.
+  assign sync_release = sync_allowed && !link_up && sync_phase && (!relink_wait || boundary_count == 3'(RELINK_BOUNDARIES - 1));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -332,11 +344,13 @@ module cts_lane_link (
     .link_open    (rx_sync_n),
     .release_due  (release_due),
     .bc_release   (bc_release),
+    .align_error  (align_error),
     .sample_valid (sample_valid),
     .sample_re    (sample_re),
     .sample_im    (sample_im),
     .running      (running),
-    .eb_error     (eb_error)
+    .eb_error     (eb_error),
+    .missed       (eb_missed)
   );
 
 endmodule

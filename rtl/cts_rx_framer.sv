@@ -14,7 +14,8 @@ module cts_rx_framer (
   output logic            frame_valid,
   output logic [7:0]      frame_re,
   output logic [7:0]      frame_im,
-  output logic            error_event
+  output logic            error_event,
+  output logic            align_error
 );
 
   localparam logic [7:0] K28_0 = 8'h1C;
@@ -231,8 +232,10 @@ module cts_rx_framer (
   assign replaced = last_is_k28_7 || last_is_k28_3;
   assign restored = (replaced && !scrambled) ? previous_last : fr_octet[1];
 
-  // alignment monitor
+  // alignment monitor. In the data phase a misplaced character means that
+  // the line slipped, which the elastic buffer turns into a relink.
   assign misplaced = (last_is_k28_3 && !frame_last) || (last_is_k28_7 && frame_last);
+  assign align_error = state == DATA && !resync && misplaced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,21 +14,6 @@ bissau_cts,setup_slack_ns,0.077663
 bissau_cts,synth_cells,8170
 bissau_cts,timed_endpoints,10546
 bissau_cts,wire_length_um,358096
-bissau_cts_eco,bench_cycles_per_block,1024
-bissau_cts_eco,cell_area_um2,1941.74
-bissau_cts_eco,core_area_um2,163233
-bissau_cts_eco,die_area_um2,165091
-bissau_cts_eco,die_aspect,2.00038
-bissau_cts_eco,excepted_endpoints,104
-bissau_cts_eco,exceptions,16
-bissau_cts_eco,hold_slack_ns,0.019282
-bissau_cts_eco,max_delays_ns,0.7
-bissau_cts_eco,period_ns,0.941176
-bissau_cts_eco,power_mw,372.857
-bissau_cts_eco,setup_slack_ns,0.077663
-bissau_cts_eco,synth_cells,8170
-bissau_cts_eco,timed_endpoints,10546
-bissau_cts_eco,wire_length_um,358096
 cts_lane,bench_cycles_per_block,1024
 cts_lane,cell_area_um2,4592.96
 cts_lane,core_area_um2,11091
@@ -43,17 +28,3 @@ cts_lane,setup_slack_ns,0.039676
 cts_lane,synth_cells,26477
 cts_lane,timed_endpoints,22074
 cts_lane,wire_length_um,127137
-cts_lane_eco,bench_cycles_per_block,1024
-cts_lane_eco,cell_area_um2,4592.96
-cts_lane_eco,core_area_um2,11091
-cts_lane_eco,die_area_um2,11638.4
-cts_lane_eco,excepted_endpoints,110
-cts_lane_eco,exceptions,24
-cts_lane_eco,hold_slack_ns,0.010154
-cts_lane_eco,max_delays_ns,0.7
-cts_lane_eco,period_ns,0.941176
-cts_lane_eco,power_mw,43.5623
-cts_lane_eco,setup_slack_ns,0.039676
-cts_lane_eco,synth_cells,26544
-cts_lane_eco,timed_endpoints,22074
-cts_lane_eco,wire_length_um,127290

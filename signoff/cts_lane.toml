@@ -292,4 +292,4 @@ reason = "lockup latches hold the shifted bit where a scan chain passes from one
 [[extra_bench]]
 top = "cts_lane_tb"
 files = ["tb/cts_tb_pkg.sv", "tb/clock_source.sv", "tb/jesd_transmitter.sv", "tb/cts_lane_tb.sv"]
-plusargs = ["+test=powers", "+test=code_errors", "+test=resync", "+test=alignment", "+test=early_release", "+test=late_start"]
+plusargs = ["+test=powers", "+test=code_errors", "+test=resync", "+test=alignment", "+test=early_release", "+test=late_start", "+test=self_relink"]
