@@ -58,6 +58,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [power]
 workload = "test=workload"
+# The running part of the workload: from the core clock edge at which the last
+# lane takes its first bc_block (scripts/power_window.sh, which checks this
+# figure) to the end of the run. Before it the tables load and the links come up.
+from_ns = 8624.937
 
 [[allow]]
 what = "unread_input"

@@ -91,6 +91,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 
 [power]
 workload = "test=workload"
+# The running part of the workload: from the core clock edge at which the last
+# lane takes its first bc_block (scripts/power_window.sh, which checks this
+# figure) to the end of the run. Before it the tables load and the links come up.
+from_ns = 8624.937
 # The lane is fed where the top's M6 straps cross its M5 supply straps, so that
 # its own straps and vias are measured here; the top's run covers what lies above.
 # feed points from scripts/lane_ir_sources.py, do not edit by hand
