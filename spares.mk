@@ -33,7 +33,7 @@ spare_report: $(spare_own)
 # with its map must pass, and every other case must fail.
 SPARE_FAULT_DIR ?= $(B)/spare_faults
 SPARE_FAULT_BASE ?= build/cts_lane/$(cts_lane_FINAL_STAGE).odb
-SPARE_FAULTS := untied placed missing_kind clock loaded slvt touchable tie_leak scan tie_swap moved no_spares
+SPARE_FAULTS := untied placed missing_kind clock loaded slvt touchable tie_leak scan tie_swap moved tie_m4 no_spares
 SPARE_MAP_FAULTS := map_other_net map_unused map_missing map_unparsed map_header
 SPARE_WIRED_FAULTS := pool_tie_swap used_moved used_dont_touch used_no_load
 

@@ -574,6 +574,16 @@ half the larger grid pitch, and a point with no such footprint is dropped.
 Every back-end stage compares the spares' cells, places, orientations,
 status and nets before and after it, and stops if any differ.
 
+From release 1.4 each cluster's tie nets are wired on M1 to M3 alone, so
+that a metal-only change can cut a branch off any of them and free any spare
+kind while M4 and above stay as they are. In one routing pass with all nets
+the router took every tie-low net over its cluster's flops on M4 (48 of 48
+in the lane, 29 of 29 in the top of 1.2). The route stage therefore routes
+the tie nets first in a pass of their own, limited to M3, with every other
+net marked special, and then routes the rest around them. The route and ECO
+stages stop if a tie net has a wire or via above M3, and the spare report
+checks the same.
+
 Three rules size the pool: at least 1% of the level's placed cells, no
 standard cell farther than a reach from a cluster's centre in a straight
 line (15 um in the lane, 40 um in the top's rows), and in the lane's link and

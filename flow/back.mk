@@ -34,7 +34,7 @@ $(B)/6_cts.odb: $(B)/6_cts.sum
 	$(call run_layout,flow/cts.tcl,$(B)/logs/6_cts.log)
 
 $(B)/7_route.sum: $(B)/6_cts.odb FORCE
-	$(call record_sum,$(B)/6_cts.odb flow/route.tcl $(BACK_SCRIPTS), threads $(THREADS))
+	$(call record_sum,$(B)/6_cts.odb flow/route.tcl flow/spare_ties.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/7_route.odb: $(B)/7_route.sum
 	$(call run_layout,flow/route.tcl,$(B)/logs/7_route.log)
@@ -46,7 +46,7 @@ $(B)/8_finish.odb: $(B)/8_finish.sum
 	$(call run_layout,flow/finish.tcl,$(B)/logs/8_finish.log)
 
 $(B)/9_eco.sum: $(B)/8_finish.odb FORCE
-	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl flow/clock_balance.tcl $(BACK_SCRIPTS), threads $(THREADS))
+	$(call record_sum,$(B)/8_finish.odb flow/eco.tcl flow/clock_balance.tcl flow/spare_ties.tcl $(BACK_SCRIPTS), threads $(THREADS))
 
 $(B)/9_eco.odb: $(B)/9_eco.sum
 	$(call run_layout,flow/eco.tcl,$(B)/logs/9_eco.log)

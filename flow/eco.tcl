@@ -4,6 +4,7 @@ set corners {slow fast typ}
 source flow/corners.tcl
 source flow/summary.tcl
 source flow/query.tcl
+source flow/spare_ties.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/8_finish.odb
@@ -98,6 +99,7 @@ global_connect
 check_placement -verbose
 drt::check_drc -output_file $reports/eco_check_drc.rpt
 check_antennas -report_file $reports/eco_antenna.txt
+spare_tie_check M3 eco
 
 spare_check $spares eco
 write_db $::env(BUILD_DIR)/9_eco.odb

@@ -3,6 +3,7 @@ source $::env(BACK_SETTINGS)
 source flow/corners.tcl
 source flow/summary.tcl
 source flow/query.tcl
+source flow/spare_ties.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD_DIR)/6_cts.odb
@@ -57,8 +58,10 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
 }
 
 # detailed route; the kit states no antenna rules, so the antenna check can only confirm
+route_spare_ties M3
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antenna.txt
+spare_tie_check M3 route
 
 spare_check $spares route
 write_db $::env(BUILD_DIR)/7_route.odb

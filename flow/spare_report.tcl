@@ -47,6 +47,7 @@ if {[llength $missing]} {
 }
 source flow/platform.tcl
 source flow/query.tcl
+source flow/spare_ties.tcl
 set_thread_count $::env(THREADS)
 
 set message ""
@@ -438,6 +439,36 @@ dict for {name net} $tie_nets {
   }
 }
 judge "tie nets" "non-spare pins on [dict size $tie_nets] tie nets: [llength $strays]" $strays
+
+# Tie nets are wired on M1 to M3 alone, so that a metal-only change can cut a
+# branch off any of them while M4 and above stay as they are.
+set tie_top_layer M3
+set tie_top_level [[[ord::get_db_tech] findLayer $tie_top_layer] getRoutingLevel]
+set tie_layer_nets {}
+set tie_wire_faults {}
+dict for {name net} $tie_nets {
+  set layers [net_wire_layers $net]
+  if {[dict size $layers] == 0} {
+    lappend tie_wire_faults "$name has no wire"
+    continue
+  }
+  set above {}
+  dict for {layer reach} $layers {
+    dict incr tie_layer_nets $layer
+    if {$reach > $tie_top_level} {
+      lappend above $layer
+    }
+  }
+  if {[llength $above]} {
+    lappend tie_wire_faults "$name on [join [lsort $above] {, }]"
+  }
+}
+set layer_counts [lmap layer [[ord::get_db_tech] getLayers] {
+  expr {[dict exists $tie_layer_nets [$layer getName]] ? "[$layer getName] [dict get $tie_layer_nets [$layer getName]]" : [continue]}
+}]
+lappend body "" "tie nets by layer of their wires and vias: [join $layer_counts {, }]"
+judge "tie wiring" "[expr {[dict size $tie_nets] - [llength $tie_wire_faults]}] of [dict size $tie_nets] tie nets wired on $tie_top_layer and below" \
+  [expr {[dict size $tie_nets] ? $tie_wire_faults : [list "no tie nets"]}]
 
 # scan chains: a flop's scan and data pins see a tie net or nothing
 set flops 0

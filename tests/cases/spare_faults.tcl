@@ -105,6 +105,36 @@ switch $fault {
     $inst setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
     $inst setPlacementStatus FIRM
   }
+  tie_m4 {
+    set net [$block findNet spare_08_high]
+    set tech [ord::get_db_tech]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "spare_faults: spare_08_high has no wire"
+    }
+
+    # a via from the middle of one of its M3 wires up to a short M4 wire
+    set point {}
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M3"} {
+        set point [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+        break
+      }
+    }
+    if {$point eq ""} {
+      error "spare_faults: spare_08_high has no M3 wire"
+    }
+    lassign $point x y
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath [$tech findLayer M3] ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia VIA34]
+    $encoder addPoint [expr {$x + 4 * [[$tech findLayer M4] getPitch]}] $y
+    $encoder end
+  }
   no_spares {
     set tie_nets [lmap net [$block getNets] {expr {[string match spare_* [$net getName]] ? $net : [continue]}}]
     foreach net $tie_nets {
