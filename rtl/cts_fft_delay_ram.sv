@@ -9,11 +9,14 @@ module cts_fft_delay_ram #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // 256 and 128 samples are kept two to a word, 64 samples one to a word
+  // Samples are kept two to a word, and each port is clocked every other
+  // cycle. The 64-sample line fills half of its 64-word macro.
   localparam int SLOT_BITS = $clog2(DEPTH);
-  localparam int PACK = (DEPTH > 64) ? 2 : 1;
+  localparam int PACK = (WIDTH <= 32) ? 2 : 1;
   localparam int WORDS = DEPTH / PACK;
   localparam int ADDR_BITS = $clog2(WORDS);
+  localparam int MACRO_WORDS = (WORDS > 64) ? 128 : 64;
+  localparam int MACRO_BITS = $clog2(MACRO_WORDS);
 
   // The write register and the read data register both sit inside the
   // delay, and the macro needs one cycle from write to read. The read
@@ -25,6 +28,7 @@ module cts_fft_delay_ram #(
   logic [SLOT_BITS-1:0] read_slot;
   logic [WIDTH-1:0]     write_data;
   logic                 read_enable;
+  logic                 write_enable;
   logic [ADDR_BITS-1:0] write_addr;
   logic [ADDR_BITS-1:0] read_addr;
   logic [63:0]          write_word;
@@ -47,32 +51,48 @@ module cts_fft_delay_ram #(
 
   // word packing
   if (PACK == 2) begin : g_pair
-    // a word is read once, at its even slot, and the macro holds it for the
-    // odd slot that follows
+    logic [WIDTH-1:0] even_data;
+
+    // The sample of an even slot waits one cycle and goes in with the odd
+    // one, so each word is written once. A word is read once, at its even
+    // slot, and the macro holds it for the odd slot that follows.
+    always_ff @(posedge clk) begin
+      if (!write_slot[0]) begin
+        even_data <= write_data;
+      end
+    end
+
     assign write_addr = write_slot[SLOT_BITS-1:1];
     assign read_addr = read_slot[SLOT_BITS-1:1];
+    assign write_enable = write_slot[0];
     assign read_enable = ~read_slot[0];
-    assign write_word = {{(32 - WIDTH){1'b0}}, write_data, {(32 - WIDTH){1'b0}}, write_data};
-    assign write_mask = write_slot[0] ? {{(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}, 32'd0}
-                                      : {32'd0, {(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}};
+    assign write_word = {{(32 - WIDTH){1'b0}}, write_data, {(32 - WIDTH){1'b0}}, even_data};
+    assign write_mask = {{(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}, {(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}};
   end else begin : g_single
     assign write_addr = write_slot;
     assign read_addr = read_slot;
+    assign write_enable = 1'b1;
     assign read_enable = 1'b1;
     assign write_word = {{(64 - WIDTH){1'b0}}, write_data};
     assign write_mask = {{(64 - WIDTH){1'b0}}, {WIDTH{1'b1}}};
   end
 
   // macro
-  if (WORDS == 128) begin : g_ram128
+  logic [MACRO_BITS-1:0] macro_write_addr;
+  logic [MACRO_BITS-1:0] macro_read_addr;
+
+  assign macro_write_addr = MACRO_BITS'(write_addr);
+  assign macro_read_addr = MACRO_BITS'(read_addr);
+
+  if (MACRO_WORDS == 128) begin : g_ram128
     cts_tp_ram_128x64 u_ram (
       .clk        (clk),
       .test_enable(test_enable),
       .rd_en      (read_enable),
-      .rd_addr    (read_addr),
+      .rd_addr    (macro_read_addr),
       .rd_data    (read_word),
-      .wr_en      (1'b1),
-      .wr_addr    (write_addr),
+      .wr_en      (write_enable),
+      .wr_addr    (macro_write_addr),
       .wr_mask    (write_mask),
       .wr_data    (write_word)
     );
@@ -81,10 +101,10 @@ module cts_fft_delay_ram #(
       .clk        (clk),
       .test_enable(test_enable),
       .rd_en      (read_enable),
-      .rd_addr    (read_addr),
+      .rd_addr    (macro_read_addr),
       .rd_data    (read_word),
-      .wr_en      (1'b1),
-      .wr_addr    (write_addr),
+      .wr_en      (write_enable),
+      .wr_addr    (macro_write_addr),
       .wr_mask    (write_mask),
       .wr_data    (write_word)
     );
