@@ -19,6 +19,31 @@ for {set index 0} {$index < $lane_count} {incr index} {
   lappend clock_root_cells [list {} rx_clk$index]
 }
 
+# The sysref registers stand in the south strip, 200 um down the centre channel
+# from every other core_clk sink. Left to the tree builder, that branch ties with
+# the rest of the tree, and where its estimate puts the branch later, the whole
+# tree hangs from the top of the channel and comes out about 150 ps longer
+# (runs/top_tree_form.rst). A buffer at the top of the channel drives them, so
+# the builder sees one sink beside the others.
+set clock_far_buffer BUFx12f_ASAP7_75t_L
+set clock_far_sinks {
+  {south_clock {u_sysref.stage2$_DFF_P_/CLK u_sysref_capture.captured$_DFF_P_/CLK} centre_channel_top}
+}
+
+proc centre_channel_top {} {
+  global lane_count
+  set west [[macro_named u_lane[expr {$lane_count / 2 - 1}]] getBBox]
+  set east [[macro_named u_lane[expr {$lane_count / 2}]] getBBox]
+  list [microns [expr {([$west xMax] + [$east xMin]) / 2}]] [microns [$west yMax]]
+}
+
+# That tree is shorter than the one of releases 1.2 and 1.3, whose mean clock
+# arrival the chip's facing registers are timed to, so core_clk is padded at its
+# functional mux input by a fixed chain of the tree's own buffers
+set clock_root_pads {
+  {core_clk u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1}
+}
+
 # timing repair after the tree and at global route
 set setup_margin 10
 set hold_margin 10

@@ -34,6 +34,16 @@ foreach entry $clock_root_cells {
     -buffer_name ${port}_port_buffer -net_name ${port}_port]
   set_cts_config -skip_nets [list $port [get_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]]]
 }
+
+# registers far from the rest of their tree, behind a buffer of their own
+if {[info exists clock_far_sinks]} {
+  foreach entry $clock_far_sinks {
+    lassign $entry name pins place
+    set buffer [insert_buffer -buffer_cell $clock_far_buffer -load_pins [get_pins $pins] -location [$place] \
+      -buffer_name ${name}_buffer -net_name $name]
+    set_dont_touch $buffer
+  }
+}
 detailed_placement
 
 # tree
@@ -44,6 +54,20 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+# fixed delay at a clock's root, beside its pin
+if {[info exists clock_root_pads]} {
+  foreach pad $clock_root_pads {
+    lassign $pad clock root_pin cell count
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $root_pin]] -location $location \
+        -buffer_name ${clock}_pad_$stage -net_name ${clock}_pad_$stage]
+      set_dont_touch $buffer
+    }
+  }
+}
 
 # a clock that must arrive with another is delayed at its root
 source flow/clock_balance.tcl
