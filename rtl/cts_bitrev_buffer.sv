@@ -16,6 +16,9 @@ module cts_bitrev_buffer #(
   // Each frame is written to the locations that the previous frame is read
   // from, so the addressing flips between k and bitrev9(k) every frame.
   // Sample address {macro, word, half} = {a[8], a[7:1], a[0]}.
+  // Where one port runs through the addresses in order, two samples share a
+  // word: a frame written at k goes in a word at a time, and a frame written
+  // at bitrev9(k) is read a word at a time, the macro holding the word.
 
   function automatic logic [8:0] bitrev9(input logic [8:0] value);
     logic [8:0] result;
@@ -75,22 +78,47 @@ module cts_bitrev_buffer #(
 
   assign read_addr = read_reversed ? read_index : bitrev9(read_index);
 
+  // word pairing
+  logic                    write_paired;
+  logic                    write_due;
+  logic                    read_due;
+  logic signed [WIDTH-1:0] even_re;
+  logic signed [WIDTH-1:0] even_im;
+
+  assign write_paired = !write_reversed;
+  assign write_due = write_running && (!write_paired || write_index[0]);
+  assign read_due = read_running && (!read_reversed || !read_index[0]);
+
+  always_ff @(posedge clk) begin
+    if (!write_index[0]) begin
+      even_re <= write_re;
+      even_im <= write_im;
+    end
+  end
+
   // macros
   logic [63:0] write_word;
   logic [63:0] write_mask;
   logic [63:0] read_word [2];
 
-  assign write_word = {{(32 - 2 * WIDTH){1'b0}}, write_im, write_re, {(32 - 2 * WIDTH){1'b0}}, write_im, write_re};
-  assign write_mask = write_addr[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
+  always_comb begin
+    if (write_paired) begin
+      write_word = {{(32 - 2 * WIDTH){1'b0}}, write_im, write_re, {(32 - 2 * WIDTH){1'b0}}, even_im, even_re};
+      write_mask = '1;
+    end else begin
+      write_word = {{(32 - 2 * WIDTH){1'b0}}, write_im, write_re, {(32 - 2 * WIDTH){1'b0}}, write_im, write_re};
+      write_mask = write_addr[0] ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff};
+    end
+  end
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_ram
     cts_tp_ram_128x64 u_ram (
       .clk        (clk),
       .test_enable(test_enable),
-      .rd_en      (read_running && read_addr[8] == 1'(macro)),
+      .rd_en      (read_due && read_addr[8] == 1'(macro)),
       .rd_addr    (read_addr[7:1]),
       .rd_data    (read_word[macro]),
-      .wr_en      (write_running && write_addr[8] == 1'(macro)),
+      .wr_en      (write_due && write_addr[8] == 1'(macro)),
       .wr_addr    (write_addr[7:1]),
       .wr_mask    (write_mask),
       .wr_data    (write_word)
