@@ -200,6 +200,10 @@ set lane_pins [get_pins -of_objects [get_cells $lanes]]
 set table [open [file join $report_dir flat.tsv] a]
 set endpoints [open [file join $report_dir flat_${mode}_$corner.endpoints] w]
 
+proc env_or {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
 proc clock_name {clock} {
   expr {[llength $clock] ? [get_name $clock] : "-"}
 }
@@ -223,10 +227,12 @@ proc summarize {label side args} {
         [clock_name [get_property $end endpoint_clock]]] \t]
     }
   }
+  # margins may be spent on power down to these floors, in ps
+  set floor [expr {$side eq "max" ? [env_or FLAT_SETUP_FLOOR_PS 15.0] : [env_or FLAT_HOLD_FLOOR_PS 5.0]}]
   set end [lindex $worst 0]
   set wns [get_property $end slack]
-  set result [expr {$wns < 0 ? "FAIL" : "pass"}]
-  if {$wns < 0} {
+  set result [expr {$wns < $floor ? "FAIL (floor $floor)" : "pass"}]
+  if {$wns < $floor} {
     incr failed
   }
   puts $table [join [list $mode $corner $label [format %.1f $wns] [format %.1f $tns] [llength $violators] \
