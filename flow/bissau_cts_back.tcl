@@ -44,9 +44,9 @@ set clock_root_pads {
   {core_clk u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1}
 }
 
-# timing repair after the tree and at global route, with margins above the
-# floors of +15 ps setup and +5 ps hold that sign-off holds each level to
-set setup_margin 15
+# timing repair after the tree and at global route, with margins 5 ps above
+# the floors of +15 ps setup and +5 ps hold that sign-off holds each level to
+set setup_margin 20
 set hold_margin 10
 
 # global route
@@ -61,7 +61,7 @@ set route_layer_adjustment 0.0
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # eco on the routed layout
-set eco_setup_margin 15
+set eco_setup_margin 20
 set eco_hold_margin 20
 
 # axi_clk has a short tree of its own, so its functional input to the test mux is

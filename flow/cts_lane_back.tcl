@@ -13,9 +13,9 @@ set clock_root_cells {
   {u_rx_clock_mux/* rx_clk}
 }
 
-# timing repair after the tree and at global route, with margins above the
-# floors of +15 ps setup and +5 ps hold that sign-off holds each level to
-set setup_margin 15
+# timing repair after the tree and at global route, with margins 5 ps above
+# the floors of +15 ps setup and +5 ps hold that sign-off holds each level to
+set setup_margin 20
 set hold_margin 10
 
 # routing
@@ -26,5 +26,5 @@ set route_slack_floor -30
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # eco on the routed layout
-set eco_setup_margin 15
+set eco_setup_margin 20
 set eco_hold_margin 5

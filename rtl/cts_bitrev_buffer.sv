@@ -90,7 +90,7 @@ module cts_bitrev_buffer #(
   assign read_due = read_running && (!read_reversed || !read_index[0]);
 
   always_ff @(posedge clk) begin
-    if (!write_index[0]) begin
+    if (write_running && !write_index[0]) begin
       even_re <= write_re;
       even_im <= write_im;
     end
