@@ -14,6 +14,10 @@ SIGNOFF_STEPS := \
   early:bissau_cts \
   ir_sources:cts_lane \
   command:bissau_cts \
+  clock_arrival:all \
+  power_window:all \
+  tree_form:cts_lane \
+  tree_form:bissau_cts \
   scan_shift:cts_lane \
   scan_shift:bissau_cts \
   timing_checks:all \
@@ -74,6 +78,12 @@ else ifeq ($(STEP),utilization)
 	$(PYTHON) scripts/utilization.py build/$(LEVEL)/final.def $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --min 50 --max 60
 else ifeq ($(STEP),spare_report)
 	$(MAKE) --no-print-directory spare_report LEVEL=$(LEVEL)
+else ifeq ($(STEP),clock_arrival)
+	SIGNOFF_DIR=build/signoff $(PYTHON) scripts/clock_arrival.py --work build/clock_arrival --check runs/clock_arrival_1_3.csv
+else ifeq ($(STEP),tree_form)
+	scripts/tree_form.sh $(LEVEL) build/$(LEVEL) build/tree_form/$(LEVEL)
+else ifeq ($(STEP),power_window)
+	BUILD_DIR=$(abspath build/power_window) scripts/power_window.sh --check signoff/cts_lane.toml signoff/bissau_cts.toml
 else
 	@echo "signoff-step: no step $(STEP)"; exit 1
 endif
