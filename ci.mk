@@ -50,7 +50,7 @@ ci-signoff:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
 
 # the unit benches of tests/unit, each with its own build folder
-UNIT_BENCHES := fft datapath link top_units delay_ram bitrev
+UNIT_BENCHES := fft datapath link top_units delay_ram bitrev mutants
 
 ci-unit:
 	@mkdir -p build/unit

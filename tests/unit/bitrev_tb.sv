@@ -188,6 +188,11 @@ module bitrev_tb;
   int same_word_errors = 0;
   int scan_cycles = 0;
   int scan_errors = 0;
+  int enable_cycles = 0;
+  int read_enable_alone = 0;
+  int read_edge_alone = 0;
+  int write_enable_alone = 0;
+  int write_edge_alone = 0;
 
   // data tallies, [pattern][in order]
   int data_checked [PATTERNS][2];
@@ -216,6 +221,8 @@ module bitrev_tb;
   int cycle = 0;
   int read_seen [2] = '{0, 0};
   int write_seen [2] = '{0, 0};
+  logic next_read_enable [2] = '{1'b0, 1'b0};
+  logic next_write_enable [2] = '{1'b0, 1'b0};
   bit last_test_enable = 1'b0;
   bit done = 1'b0;
 
@@ -245,6 +252,23 @@ module bitrev_tb;
           missing = 1'b1;
         end
       end else if (cycle > 1) begin
+        // enable pins against port clocks
+        enable_cycles++;
+        if (next_read_enable[macro] !== (read_delta != 0)) begin
+          if (read_delta != 0) begin
+            read_edge_alone++;
+          end else begin
+            read_enable_alone++;
+          end
+        end
+        if (next_write_enable[macro] !== (write_delta != 0)) begin
+          if (write_delta != 0) begin
+            write_edge_alone++;
+          end else begin
+            write_enable_alone++;
+          end
+        end
+
         frame = write_frame_of(cycle - 1);
         if (frame >= 0) begin
           frame_write_edges[frame] += write_delta;
@@ -266,6 +290,8 @@ module bitrev_tb;
 
     // macro inputs of the coming edge
     for (int macro = 0; macro < 2; macro++) begin
+      next_read_enable[macro] = read_enable[macro];
+      next_write_enable[macro] = write_enable[macro];
       if (write_enable[macro]) begin
         frame = write_frame_of(cycle);
         if (frame >= 0 && written_in_order(frame)) begin
@@ -403,6 +429,14 @@ module bitrev_tb;
     report(scan_cycles > 0 && scan_errors == 0,
            $sformatf("test_enable high: all four port clocks in %0d of %0d cycles",
                      scan_cycles - scan_errors, scan_cycles));
+    report(enable_cycles > 0 && read_enable_alone == 0 && read_edge_alone == 0,
+           $sformatf("ren_in high exactly in the cycles with a read clock edge, test_enable low: %0d of %0d macro cycles (%0d high with no edge, %0d edges with ren_in low)",
+                     enable_cycles - read_enable_alone - read_edge_alone, enable_cycles, read_enable_alone,
+                     read_edge_alone));
+    report(enable_cycles > 0 && write_enable_alone == 0 && write_edge_alone == 0,
+           $sformatf("wen_in high exactly in the cycles with a write clock edge, test_enable low: %0d of %0d macro cycles (%0d high with no edge, %0d edges with wen_in low)",
+                     enable_cycles - write_enable_alone - write_edge_alone, enable_cycles, write_enable_alone,
+                     write_edge_alone));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

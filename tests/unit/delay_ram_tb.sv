@@ -118,8 +118,9 @@ module delay_ram_tb;
     // the macro as the next clock edge finds it
     bit          next_running = 1'b0;
     bit          next_scan = 1'b0;
-    bit          next_read_enable = 1'b0;
-    bit          next_write_enable = 1'b0;
+    bit          next_checked = 1'b0;
+    logic        next_read_enable = 1'b0;
+    logic        next_write_enable = 1'b0;
     logic [6:0]  next_read_addr = '0;
     logic [6:0]  next_write_addr = '0;
     logic [63:0] next_write_mask = '0;
@@ -154,6 +155,11 @@ module delay_ram_tb;
     int mask_errors = 0;
     int scan_cycles = 0;
     int scan_errors = 0;
+    int enable_cycles = 0;
+    int read_enable_alone = 0;
+    int read_edge_alone = 0;
+    int write_enable_alone = 0;
+    int write_edge_alone = 0;
 
     initial begin
       for (int p = 0; p < PHASES; p++) begin
@@ -178,6 +184,26 @@ module delay_ram_tb;
       write_seen = write_edges;
       read_now = read_delta != 0;
       write_now = write_delta != 0;
+
+      // The macro's enable pins must follow its port clocks. An enable pin
+      // held high while its gate is shut changes no data but costs power.
+      if (next_checked) begin
+        enable_cycles++;
+        if (next_read_enable !== read_now) begin
+          if (read_now) begin
+            read_edge_alone++;
+          end else begin
+            read_enable_alone++;
+          end
+        end
+        if (next_write_enable !== write_now) begin
+          if (write_now) begin
+            write_edge_alone++;
+          end else begin
+            write_enable_alone++;
+          end
+        end
+      end
 
       // port clocks in normal running
       if (next_running) begin
@@ -280,6 +306,7 @@ module delay_ram_tb;
       history_phase[cycle % HISTORY] = phase;
 
       // inputs of the coming edge
+      next_checked = !test_enable;
       next_running = rst_n && !test_enable;
       next_scan = rst_n && test_enable;
       next_read_enable = read_enable;
@@ -324,6 +351,14 @@ module delay_ram_tb;
       report(scan_cycles > 0 && scan_errors == 0,
              $sformatf("%s, test_enable high: both port clocks in %0d of %0d cycles",
                        name, scan_cycles - scan_errors, scan_cycles));
+      report(enable_cycles > 0 && read_enable_alone == 0 && read_edge_alone == 0,
+             $sformatf("%s, ren_in high exactly in the cycles with a read clock edge, test_enable low: %0d of %0d cycles (%0d high with no edge, %0d edges with ren_in low)",
+                       name, enable_cycles - read_enable_alone - read_edge_alone, enable_cycles,
+                       read_enable_alone, read_edge_alone));
+      report(enable_cycles > 0 && write_enable_alone == 0 && write_edge_alone == 0,
+             $sformatf("%s, wen_in high exactly in the cycles with a write clock edge, test_enable low: %0d of %0d cycles (%0d high with no edge, %0d edges with wen_in low)",
+                       name, enable_cycles - write_enable_alone - write_edge_alone, enable_cycles,
+                       write_enable_alone, write_edge_alone));
 
       reported++;
     end

@@ -1,17 +1,21 @@
 #!/usr/bin/env bash
 # SIM, where set, is the simulator command (it takes -f and --top).
-# Verilator runs otherwise. BITREV_RTL replaces rtl/cts_bitrev_buffer.sv.
+# Verilator runs otherwise. BITREV_RTL, CLOCK_GATE_RTL and TP_RAM_128_RTL
+# replace rtl/cts_bitrev_buffer.sv, rtl/cts_clock_gate.sv and
+# rtl/cts_tp_ram_128x64.sv.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/bitrev}
 bitrev=${BITREV_RTL:-$root/rtl/cts_bitrev_buffer.sv}
+clock_gate=${CLOCK_GATE_RTL:-$root/rtl/cts_clock_gate.sv}
+tp_ram_128=${TP_RAM_128_RTL:-$root/rtl/cts_tp_ram_128x64.sv}
 mkdir -p "$build"
 
 {
   echo "$root/rtl/cts_pkg.sv"
-  echo "$root/rtl/cts_clock_gate.sv"
-  echo "$root/rtl/cts_tp_ram_128x64.sv"
+  echo "$clock_gate"
+  echo "$tp_ram_128"
   echo "$bitrev"
   echo "$root/tb/models/ICGx1_ASAP7_75t_R.v"
   echo "$root/tb/models/fakeregfile_128x64.v"

@@ -1,18 +1,23 @@
 #!/usr/bin/env bash
 # SIM, where set, is the simulator command (it takes -f and --top).
-# Verilator runs otherwise. DELAY_RAM_RTL replaces rtl/cts_fft_delay_ram.sv.
+# Verilator runs otherwise. DELAY_RAM_RTL, CLOCK_GATE_RTL, TP_RAM_128_RTL and
+# TP_RAM_64_RTL replace rtl/cts_fft_delay_ram.sv, rtl/cts_clock_gate.sv,
+# rtl/cts_tp_ram_128x64.sv and rtl/cts_tp_ram_64x64.sv.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/delay_ram}
 delay_ram=${DELAY_RAM_RTL:-$root/rtl/cts_fft_delay_ram.sv}
+clock_gate=${CLOCK_GATE_RTL:-$root/rtl/cts_clock_gate.sv}
+tp_ram_128=${TP_RAM_128_RTL:-$root/rtl/cts_tp_ram_128x64.sv}
+tp_ram_64=${TP_RAM_64_RTL:-$root/rtl/cts_tp_ram_64x64.sv}
 mkdir -p "$build"
 
 {
   echo "$root/rtl/cts_pkg.sv"
-  echo "$root/rtl/cts_clock_gate.sv"
-  echo "$root/rtl/cts_tp_ram_128x64.sv"
-  echo "$root/rtl/cts_tp_ram_64x64.sv"
+  echo "$clock_gate"
+  echo "$tp_ram_128"
+  echo "$tp_ram_64"
   echo "$delay_ram"
   echo "$root/tb/models/ICGx1_ASAP7_75t_R.v"
   echo "$root/tb/models/fakeregfile_128x64.v"
