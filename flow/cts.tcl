@@ -61,9 +61,12 @@ if {[info exists clock_root_pads]} {
     lassign $pad clock root_pin cell count
     set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set location [list [microns [$box xMin]] [microns [$box yMin]]]
+    set pads {}
     for {set stage 0} {$stage < $count} {incr stage} {
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $root_pin]] -location $location \
+      lappend pads [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $root_pin]] -location $location \
         -buffer_name ${clock}_pad_$stage -net_name ${clock}_pad_$stage]
+    }
+    foreach buffer $pads {
       set_dont_touch $buffer
     }
   }
