@@ -820,6 +820,218 @@ both. CI runs the deskew trials on the RTL. The mask note script and the
 spare map support of the spare report and the hand-off stay, for a later
 metal-only change. The RTL freeze moves to the fold.
 
+Measurement and baseline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged by the sign-off power check on the running part of the
+workload (``power.from_ns`` in both configurations): from the core clock
+edge at which the last lane takes its first ``bc_block`` (8,624.937 ns, all
+eight lanes on the same edge, ``scripts/power_window.sh``) to the end of the
+run (34,697.630 ns), 27,702 core cycles. Mode and corner are the check's
+defaults (``func``, typical). The first quarter of the run loads the tables
+and brings the links up, and a figure over it could be lowered by idle
+gating alone.
+
+The baseline is that check on the layouts of release 1.3, built from commit
+33edcf1 (``scripts/power_baseline.sh``, record in
+``runs/power_baseline_1_3.rst``). The goals are 10% below it, at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Running window
+     - Whole run (1.3 release)
+     - Goal, ``power_mw`` max
+   * - ``cts_lane``
+     - 46.101 mW
+     - 43.562 mW
+     - 41.49 mW
+   * - ``bissau_cts``
+     - 394.240 mW
+     - 372.86 mW
+     - 354.81 mW
+
+Breakdown
+~~~~~~~~~
+
+``scripts/power_breakdown.py`` splits a sign-off power run by group and by
+design unit from its per-instance table, the macro Liberty and the
+workload's activity (``runs/power_breakdown_cts_lane_1_3.txt`` and
+``runs/power_breakdown_bissau_cts_1_3.txt``). In the running window the lane
+draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - SRAM macros, Liberty power
+     - 19.06
+     - 41.3%
+   * - SRAM charge, six two-ports at 1.5 mW
+     - 9.00
+     - 19.5%
+   * - register clock pins (core_clk 5.41, rx_clk 0.23)
+     - 5.63
+     - 12.2%
+   * - combinational logic
+     - 4.39
+     - 9.5%
+   * - registers without their clock pins
+     - 2.82
+     - 6.1%
+   * - clock tree, gates and muxes
+     - 2.61
+     - 5.7%
+   * - buffers and inverters (repair 1.01, hold 0.26)
+     - 2.59
+     - 5.6%
+
+Each clock edge at an SRAM port costs 1.345 pJ, so a port clocked every
+cycle draws 2.858 mW. The FFT's three SRAM delay lines draw 14.72 mW of the
+19.06, leakage included (their units 4.92, 6.55 and 6.18 mW with logic): the write ports of
+the 256- and 128-sample lines are clocked on 100% of the cycles and their
+read ports on 50%, and the 64-sample line clocks both ports on 100%. The
+two bit-reversal SRAMs clock each port on 25% of the cycles (1.43 mW each)
+and the overlap SRAM its write port on 25% and its read port on 12.5%.
+
+The block draws 394.240 mW in the window: eight lanes at 46.101 mW each
+(368.81 mW), the top's ten SRAM charges (10.00 mW) and the top's cells and
+SRAM ports (15.43 mW). Cells and charges together, 25.43 mW, are 6.5% of the
+block, so the block's goal is met through the lanes: with the top
+unchanged they must fall by 10.7%, to 41.17 mW each.
+
+Recovery items
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause (breakdown figure)
+     - Change
+     - Estimated saving
+     - Cost
+     - Proved by
+   * - R1, delay-line words written once
+     - write ports of the 256- and 128-sample lines clocked on 100% of the
+       cycles (2.858 mW each), though each 64-bit word holds two samples
+       and is written twice with a half mask
+     - the sample of an even slot waits one cycle in a register and goes in
+       with the odd one, so each word is written once, at odd slots
+     - 1.429 mW a line, 2.86 mW a lane
+     - 28 flops a line (loaded every other cycle) and their clock pins,
+       about 0.04 mW; no latency change; the write data gains a register
+       stage, which shortens its path to the macro
+     - unit test ``tests/unit/delay_ram_tb.sv`` (each port clocked on half
+       of the cycles); locked bench; sign-off power
+   * - R2, 64-sample line packed two to a word
+     - both ports of the 64-sample line clocked on 100% of the cycles
+       (5.716 mW, 12.4% of the lane)
+     - the line keeps two samples to a word as the longer lines do, in 32 of
+       its 64 words, and each port is clocked every other cycle; the macro
+       and its organisation stay as they are
+     - 2.86 mW a lane
+     - 28 flops for the held sample, one for the half select, a 28-bit
+       two-way select at the output; about 0.05 mW
+     - as R1
+   * - R3, bit-reversal words paired at the ordered port
+     - the two bit-reversal SRAMs clock each port on 25% of the cycles
+       (2.85 mW for the four ports), one sample an edge, though one port of
+       every frame runs through the addresses in order
+     - a frame written in order goes in a word at a time, the even sample
+       waiting a cycle; a frame written bit-reversed is read a word at a
+       time, the macro holding the word
+     - a quarter of the edges, 0.71 mW a lane
+     - 28 flops for the held sample and a select on the write word; about
+       0.03 mW
+     - unit test ``tests/unit/bitrev_tb.sv`` (port clocks per frame); locked
+       bench; sign-off power
+   * - R4, spare tie nets on M1 to M3
+     - not a power item (``Spare pool``)
+     - tie nets routed first, limited to M3
+     - none
+     - 46 vias more in the lane
+     - spare report, ``make spare_faults``
+   * - R5, the top's tree held in its short form
+     - not a power item (``The top's clock tree`` below); the held tree has
+       133 ``core_clk`` buffers against 220
+     - a buffer for the two far sysref registers, a fixed pad at the root
+     - about 0.5 mW of tree power at the top, not counted
+     - 2 cells
+     - tree-form record, clock arrival check
+
+The three RTL items save an estimated 6.43 mW a lane less about 0.16 mW for
+their own flops, so the lane should draw about 39.8 mW in the window
+(-13.6%), and the block about 344.1 mW (-12.7%), eight lanes' saving of
+50.2 mW with the top's cells and charges (25.43 mW in the window)
+unchanged. Estimates are set beside the
+measured savings in ``runs/power_recovery.rst``.
+
+Judged and not taken, with their figures:
+
+- Register clock pins (5.41 mW at core_clk). Most of the lane's registers
+  are FFT pipeline and register delay lines that take new data every cycle
+  while the block runs. Rebuilding the 32- and 16-sample register lines as
+  rings with gated rows could save an estimated 1 to 1.5 mW, at about 1,000
+  cells of read multiplexers and 48 new clock gates. Kept in reserve.
+- The elastic buffer's sample registers, loaded one cycle in four: the
+  whole buffer draws 0.33 mW, and gating would rename the registers that
+  the deskew probe binds to.
+- The overlap SRAM's write port could take four samples at once, an
+  estimated 0.53 mW, but a word would then be written whole where a sample
+  is missing, which changes what a stopped lane leaves behind. Not taken.
+- The lane's tree (2.49 mW): its skew of 12.3 ps is far inside 60 ps, but
+  the switching is mostly the registers' own pin load, and a longer tree
+  would move the ``rx_clk`` arrival that the chip is timed to.
+- Repair and hold buffers (1.27 mW), leakage (0.80 mW): small, and tied to
+  the timing floors.
+- The inverse pass's discarded outputs: they are interleaved with the used
+  ones through the pipeline, so only the last stages (0.56 mW for stages 8
+  and 9 with logic) could be held on them.
+
+Margins and floors
+~~~~~~~~~~~~~~~~~~
+
+Margins may be spent on power only by a listed item, down to +15 ps setup
+and +5 ps hold at each level and in flat timing. Both configurations carry
+these floors as goals, the flat timing script checks them, and the final
+repair stage of each level repairs to them (setup margin 15 ps, hold margin
+5 ps in the lane and 20 ps in the top).
+
+The top's clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder switched between a short form (about 13 levels) and a long
+one (18 to 24 levels, up to about 150 ps longer) on a change as small as one
+register moved by two sites (``runs/top_tree_1_2.rst``). The cause is the
+two sysref registers in the south strip, 200 um down the centre channel from
+every other ``core_clk`` sink: their branch ties with the rest of the tree,
+and where the builder's estimate puts it later, the whole tree hangs from
+the top of the channel. A buffer at the top of the channel now drives those
+two registers, and the tree then keeps one form from ten slightly moved
+placements (``runs/top_tree_form.rst``), which ``scripts/tree_form.sh``
+checks on each level's own placement. That form is shorter than the tree of
+1.2 and 1.3, so ``core_clk`` is padded at its functional mux input by a
+fixed chain of the tree's buffers, and ``axi_clk`` stays balanced to it.
+The chain was sized on a routed trial of the 1.4 top by the clock arrival
+check: with one BUFx4f the port registers' mean arrival was 14.3 ps early
+at SS and 6.9 ps at FF (``axi_clk`` 8.5 and 2.8 ps), and one stage gives
+about 18 ps at SS and 11 ps at FF, so the chain has two. The lane's tree
+held its form with the present settings.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The chip clocks its registers that face the block late by the block's mean
+clock arrival, so each clock's mean arrival at the block's port registers
+stays within 10 ps of 1.3's at SS and at FF (``scripts/clock_arrival.py``
+against ``runs/clock_arrival_1_3.csv``: ``core_clk`` 356.8 / 212.3 ps at
+393 registers, ``axi_clk`` 347.6 / 197.7 ps at 111, ``rx_clkN`` 161.0 to
+163.2 / 96.9 to 98.0 ps at the 20 registers that take ``rx_dataN``).
+
 Clock domain crossings
 ----------------------
 
@@ -1072,6 +1284,14 @@ cells, so it scales with the tree at the fast corner. While shifting, the
 tree builder balances ``scan_clk`` through both muxes itself. The clock
 report judges the difference of the mean insertions at the slow and the fast
 corner against 30 ps.
+
+From release 1.4 the two sysref registers in the south strip, 200 um down
+the centre channel from every other ``core_clk`` sink, are driven by a
+buffer of their own at the top of the channel, placed before the tree is
+built, so the tree builder keeps one form. ``core_clk`` then has a fixed
+chain of two tree buffers at its functional input to the test mux, so that
+its mean arrival at the port registers stays that of release 1.3
+(Power recovery, The top's clock tree).
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where a small
 tree serves the receiver and the write side of the elastic buffer.

@@ -72,3 +72,18 @@ reason = "the registers and tables are 32 bits wide at word-aligned addresses, s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit where a scan chain passes from one clock tree to the next"
+
+# Release 1.4: running power at least 10% below the 394.240 mW of release 1.3 in
+# the same window (runs/power_baseline_1_3.rst), and margins spent on power
+# no further than +15 ps setup and +5 ps hold
+[[goal]]
+figure = "power_mw"
+max = 354.81
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -297,3 +297,18 @@ reason = "lockup latches hold the shifted bit where a scan chain passes from one
 top = "cts_lane_tb"
 files = ["tb/cts_tb_pkg.sv", "tb/clock_source.sv", "tb/jesd_transmitter.sv", "tb/cts_lane_tb.sv"]
 plusargs = ["+test=powers", "+test=code_errors", "+test=resync", "+test=alignment", "+test=early_release", "+test=late_start", "+test=self_relink"]
+
+# Release 1.4: running power at least 10% below the 46.101 mW of release 1.3 in
+# the same window (runs/power_baseline_1_3.rst), and margins spent on power
+# no further than +15 ps setup and +5 ps hold
+[[goal]]
+figure = "power_mw"
+max = 41.49
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
