@@ -31,7 +31,7 @@ window one cycle late (8,625.878 ns).
      - 46.101 mW
      - 43.562 mW
      - 41.49 mW
-     - 0.61% / 0.61%
+     - 0.60% / 0.61%
    * - ``bissau_cts``
      - 394.240 mW
      - 372.857 mW
