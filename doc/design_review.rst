@@ -601,6 +601,166 @@ relink (the lane's powers are marked invalid as after any link event),
 that ``ERROR`` now also reports alignment faults through the buffer bit, and
 the width of the pointers.
 
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 lowers the running power of both levels by at least 10% at the
+same clock, with the function of 1.3 and a drop-in outline. Before the work
+started, the plan's first form was read against the specification, the
+landed 1.3 project and the sign-off command's notes on the lock and on
+power. P1 to P5 were its serious findings; each was answered in the plan
+before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The netlist deskew bind reaches the elastic buffer's sample registers
+       by their mapped names (``sample_valid$_SDFF_PP0_``,
+       ``sample_re[k]$_DFFE_PP_``). Gating those registers, which load one
+       cycle in four, would map them to another flop type, and the netlist
+       deskew would no longer elaborate with the bind locked.
+     - serious
+     - The two bind files stay outside the lock and change only to follow
+       a register's name, with the same probe points. 1.4 leaves the
+       elastic buffer as it is (its whole power is 0.33 mW), so the binds
+       did not change.
+     - deskew on the lane netlist and both netlists in ``make signoff``
+   * - P2
+     - About a quarter of the workload comes before the lanes start. Idle
+       gating there could meet a whole-run goal with the running power
+       unchanged.
+     - serious
+     - Power and IR are judged from the first block start of every lane to
+       the end of the run (``power.from_ns``, 8,624.937 ns), and the
+       baseline is 1.3 in the same window.
+     - ``scripts/power_window.sh --check`` in ``make signoff`` (seen to fail
+       on a window one cycle late); baseline record
+   * - P3
+     - The chip clocks its facing registers late by the block's mean clock
+       arrival. A new tree that arrives D later fails the chip's hold by D
+       on every input with a zero minimum budget.
+     - serious
+     - Each clock's mean arrival at the block's port registers stays
+       within 10 ps of 1.3's at SS and FF, padded at the root where the
+       tree is shorter.
+     - ``scripts/clock_arrival.py --check`` in ``make signoff`` (seen to
+       fail on a reference moved by 20 ps and on missing rows)
+   * - P4
+     - Locking every file of ``tests/cases`` would lock the spare report's
+       hand-written fault cases, which the new tie-net rule needs to extend.
+     - serious
+     - Only the generated vectors and ``fft_manifest.txt`` are locked.
+     - ``tie_m4`` case of ``make spare_faults``
+   * - P5
+     - A goal set to the plan's estimate fails a good result that lands
+       slightly above it.
+     - serious
+     - The goals are 10% below the baseline; estimates stand beside the
+       measured figures in the record.
+     - ``power_mw`` goals of both configurations
+
+The recovery plan (``doc/plan.rst``, Power recovery) was then read by one
+reader with no part in it, given the specification, the plan's power and
+clocking sections, the breakdown of 1.3 in the window and the RTL and flow
+changes. Its figures were worked by hand. It found Q1 to Q3 serious and Q4
+to Q9 lesser; it found the items' causes, the savings (2.858 mW for a port
+clocked every cycle), the delay lines' and the bit-reversal buffer's
+function and the tree-form cause sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The root pad was sized on the tree step's latest-sink estimate
+       (28 ps short at SS), not on the mean arrival at the port registers
+       on the extracted layout. One BUFx4f gives about 18 ps at SS and
+       11 ps at FF, which can leave SS 10 to 13 ps short, and the estimate
+       of 1.2 read 40 ps above the routed value.
+     - serious
+     - The pad's cell and count are set from a routed trial of the 1.4 top,
+       measured by the arrival check against 1.3 at both corners.
+     - ``scripts/clock_arrival.py --check``; ``runs/power_recovery.rst``
+   * - Q2
+     - ``axi_clk`` is balanced to within half a stage (10 ps) of the
+       ``core_clk`` mean, not to its own arrival in 1.3, so it can land
+       -2.6 to +17.4 ps from 1.3's 347.6 ps even with ``core_clk`` exact.
+     - serious
+     - The routed trial is judged by the arrival check for ``axi_clk`` too,
+       and the balance is set from it.
+     - ``scripts/clock_arrival.py --check``
+   * - Q3
+     - The new enables (delay-line write enable and held sample, the
+       bit-reversal buffer's paired enables) change power and no output, so
+       their mutants survive the locked bench, and the lane's mutant check
+       had one survivor to spare.
+     - serious
+     - Each such survivor has a unit test that observes it, outside the
+       locked files: the delay-line and bit-reversal tests count every
+       port's clock edges and check that each enable pin is high exactly
+       when its clock pulses, and ``tests/unit/run_mutants.sh`` requires
+       #2, #23 and #29 of the lane's draw to fail them. The draw and the
+       design were left as they are, so the lane's check stays at 25 of 30
+       on the design's bench (pending, see Surviving mutants).
+     - ``tests/unit/run_mutants.sh`` in CI; ``signoff/pending``
+   * - Q4
+     - The block's baseline was composed from the top's own cells and the
+       lanes' figure rather than measured, and its goal rounded up.
+     - minor
+     - The top's window run is measured with each lane counted at its
+       window figure, and the goal is rounded down.
+     - ``runs/power_baseline_1_3.rst``
+   * - Q5
+     - Figures: the delay-line SRAMs draw 14.72 mW with leakage, "the top's
+       own part" named two figures, and the items' own cost is about
+       0.16 mW; the bit-reversal buffer's held sample loaded between frames.
+     - minor
+     - Figures corrected in the plan; the held sample loads only while a
+       frame is written.
+     - ``doc/plan.rst``
+   * - Q6
+     - New paths: clock gates whose enable was constant now toggle, and new
+       register-to-SRAM data bits can miss hold at FF. Repair margins equal
+       to the floors leave nothing for the difference between the flow's
+       timing and sign-off's.
+     - minor
+     - Setup is repaired 5 ps above the floor at every stage; hold margins
+       stay 10 ps (lane) and 20 ps (top's ECO stage).
+     - sign-off ``slack`` and ``gating`` items; flat timing floors
+   * - Q7
+     - The sysref buffer's slew and the fast corner's skew after routing
+       were not checked, and the plan's clock distribution did not describe
+       the buffer or the pad.
+     - minor
+     - The plan describes both; the routed tree is judged by the sign-off
+       clock checks and the project's skew check.
+     - sign-off ``clocks`` and ``electrical``; ``scripts/timing_checks.sh``
+   * - Q8
+     - The tie-net pass was judged on the lane only.
+     - minor
+     - It was also run through route, finish and the ECO stage of the 1.2
+       top (0 of 58 tie nets above M3, 0 violations).
+     - spare report of both levels
+   * - Q9
+     - No test compares 1.3 and 1.4 beyond the locked bench, and both new
+       unit tests run a regular schedule only.
+     - minor
+     - Not done: the locked design, lane and deskew benches (resets,
+       stops, restarts, slips) are the comparison. Listed as open.
+     - open
+
 Surviving mutants
 -----------------
 
@@ -767,3 +927,25 @@ the survivor being #22 as in 1.2, and the lane's survivors are those of 1.2
 mutants of the top's control draw fell in the changed logic and were
 caught by the design's bench: #91 (``eb_error`` stuck at 1 in the relink
 condition) and #101 (``!link_up`` inverted in the release term).
+
+Release 1.4 (mutants drawn on the changed RTL)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovery items add enables that change power and not function, and the
+lane's draw took two of them: #2 (the bit-reversal buffer's paired read
+enable stuck at 1 for its second macro, an extra read of the word the macro
+holds) and #29 (``wen_in`` of the 128-sample delay line's macro stuck at 1,
+while its write clock still comes through the gate from the real enable).
+#23, a survivor since 1.0 (the test enable of the 256-sample line's
+write-clock gate stuck at 1), now adds clock edges, where in 1.3 that port
+was clocked every cycle anyway. No bench can see these three through the
+lane's outputs. The check sets aside a survivor that changes only a RAM's
+pins while idle or makes reads that no output uses, but only for RAMs with
+fakeram, OpenRAM or IHP pin names, which ASAP7's fakeregfile two-ports do
+not have. The lane's check therefore gives 25 of 30 (83.3%) and 20 of 20 on
+the design's bench, with #0, #2, #15, #23 and #29 surviving, and stays on
+the pending list with a 'tool:' reason. The unit tests catch #2, #23 and
+#29 (``tests/unit/run_mutants.sh``). A ``[[mutants.keep]]`` entry for the RAM
+wrappers would have taken the three out of the draw; it was not used, since
+the draw is not changed to remove a survivor. The top's check gave 29 of 30
+and 20 of 20 with #22 surviving, as in 1.3.
