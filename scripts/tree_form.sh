@@ -15,8 +15,9 @@ fail() {
 }
 
 # Each moved placement is the level's own with one register moved by a number
-# of sites east (west if negative) and legalized. line[0][23] goes west, since
-# legalizing puts it back where it was from two sites east.
+# of sites east (west if negative) and legalized. Where legalizing puts the
+# register back where it was, it is moved the same number of sites the other
+# way.
 case $level in
   bissau_cts)
     clocks="core_clk"
@@ -32,7 +33,7 @@ case $level in
     registers=(
       "u_datapath.u_fft.g_stage[5].u_butterfly.g_reg.u_delay.line[0][24] 2"
       "u_datapath.u_fft.g_stage[5].u_butterfly.g_reg.u_delay.line[0][23] -2"
-      "u_link.u_comma_align.word_now[5] 2"
+      "u_link.u_comma_align.word_now[0] 2"
     ) ;;
   *) fail "no placements for level $level" ;;
 esac
@@ -78,6 +79,15 @@ for index in "${!registers[@]}"; do
   offsets+=("${registers[$index]##* }")
 done
 
+session() {
+  env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS -u FINAL_STAGE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS \
+    TREE_FORM_TABLE=$2/tree_form.tsv TREE_FORM_CLOCKS="$clocks" TREE_FORM_MOVE="${moves[$1]}" \
+    TREE_FORM_SITES=${offsets[$1]} TREE_FORM_PLACEMENT= \
+    timeout "$time_limit" make -s --no-print-directory -f Makefile "${overrides[@]}" BUILD_DIR="$2" \
+    TREE_FORM_LOG="$3" --eval 'tree_form_session: ; $(call run_layout,flow/tree_form.tcl,$(TREE_FORM_LOG))' \
+    tree_form_session > "$2/make.log" 2>&1
+}
+
 table=$out/tree_form.tsv
 rm -f "$table" "$out/verdict.txt"
 start=$(date +%s)
@@ -89,13 +99,14 @@ for index in "${!names[@]}"; do
   ln -s "$placed" "$folder/5_place.odb"
   log=$folder/tree_form.log
   begin=$(date +%s)
-  env -u SETTINGS -u SDC_FILE -u SHIFT_SDC_FILE -u BACK_SETTINGS -u FINAL_STAGE -u MAKEFLAGS -u MAKELEVEL -u MFLAGS \
-    TREE_FORM_TABLE=$folder/tree_form.tsv TREE_FORM_CLOCKS="$clocks" TREE_FORM_MOVE="${moves[$index]}" \
-    TREE_FORM_SITES=${offsets[$index]} TREE_FORM_PLACEMENT= \
-    timeout "$time_limit" make -s --no-print-directory -f Makefile "${overrides[@]}" BUILD_DIR="$folder" \
-    TREE_FORM_LOG="$log" --eval 'tree_form_session: ; $(call run_layout,flow/tree_form.tcl,$(TREE_FORM_LOG))' \
-    tree_form_session > "$folder/make.log" 2>&1
+  session "$index" "$folder" "$log"
   status=$?
+  # where legalizing puts the register back, it is moved the other way
+  if [ $status != 0 ] && grep -q "legalizing put .* back where it was" "$log" 2> /dev/null; then
+    offsets[$index]=$(( -${offsets[$index]} ))
+    session "$index" "$folder" "$log"
+    status=$?
+  fi
   label="as placed"
   [ $index = 0 ] || label="${moves[$index]} by ${offsets[$index]} sites"
   echo "$name: $label, session $(( $(date +%s) - begin )) s, status $status"
