@@ -340,56 +340,50 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks for both levels, the unit benches of `tests/unit`, the lane's flow
-through placement with the placement check, the equivalence check of the
-placed netlist against the RTL, the early checks on both levels (the top's
-synthesized netlist as the variant `bissau_cts-synth`), the floorplan
-check (`scripts/check_floorplan.py`), and for release 1.3 the same sign-off
-checks of both changed levels' configurations, the unit benches and the
-deskew simulation on the patched copy of the tree. `.ci/run` installs what a fresh
+checks for both levels, the unit benches of `tests/unit` (the mutant script
+among them), the deskew simulation on the RTL, the lane's flow through
+placement with the placement check, the equivalence check of the placed
+netlist against the RTL, the early checks on both levels (the top's
+synthesized netlist as the variant `bissau_cts-synth`) and the floorplan
+check (`scripts/check_floorplan.py`). `.ci/run` installs what a fresh
 machine lacks (Debian and Python packages) and runs with an empty HOME.
 
-`make signoff` builds both levels of 1.2 from a clean checkout to GDS,
-applies the self-relink change to the lane (`make eco_lane`) and times the
-1.2 top around it (`make eco_top`), and runs the sign-off command on both
-changed levels (`signoff/cts_lane_eco.toml`, `signoff/bissau_cts_eco.toml`;
+`make signoff` builds both levels from a clean checkout to GDS, runs the
+sign-off command on both (`signoff/cts_lane.toml`, `signoff/bissau_cts.toml`;
 `SIGNOFF_RUN_OPTIONS=--release` for a release, `--record` to renew
-`runs/signoff.csv`), then the project's own checks on the changed layouts
-and the patched sources: the spare map written again from the 1.2 layout,
-the top's layout and netlist equal to 1.2's, the note of the masks touched,
-the early check of the placed top and the lane's IR feed points, the scan
-shift simulation of every chain, the skew, insertion, axi_clk balance and
-flat timing checks, the Gray-pointer report, the four-state reset
-simulation, the deskew simulation on the patched RTL (20 resets) and the
-changed lane's netlist and both netlists (4 resets), the SLVT and
-utilization checks and the spare report of each level, and prints a tally.
-`make signoff-1.2` judges the 1.2 layouts with their own configurations
-and the steps of release 1.2. `make handoff` then writes each changed
-level's GDS, abstract, Liberty at three corners, netlist, SPEF, the SDC of
-each mode and the spare list (the pool left), with the lane's spare map and
-note of the masks, to `build/handoff/LEVEL` with a manifest, after reading
-each back; `doc/integration.rst` is the chip team's guide to them. Other
-targets take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
+`runs/signoff.csv`), then the project's own checks: the early check of the
+placed top, the lane's IR feed points, the clock arrival against release
+1.3 (`scripts/clock_arrival.py`), the power window against the workload
+(`scripts/power_window.sh`), the tree-form check of both levels
+(`scripts/tree_form.sh`), the scan shift simulation of every chain, the
+skew, insertion, axi_clk balance and flat timing checks with the floors of
++15 ps setup and +5 ps hold, the Gray-pointer report, the four-state reset
+simulation, the deskew simulation on the RTL (20 resets) and on the lane
+netlist and both netlists (4 resets), the SLVT and utilization checks and
+the spare report of each level, and prints a tally. `make handoff` then
+writes each level's GDS, abstract, Liberty at three corners, netlist, SPEF,
+the SDC of each mode and the spare list to `build/handoff/LEVEL` with a
+manifest, after reading each back; `doc/integration.rst` is the chip team's
+guide to them. Other targets take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist, `build/LEVEL/1_synth.v` |
 | `make floorplan`, `power_grid`, `scan`, `place` | one database and DEF per stage; placement adds the spare pool |
-| `make cts`, `route`, `finish`, `eco` | clock tree, routing, fill and extraction, ECO |
+| `make cts`, `route`, `finish`, `eco` | clock tree, routing (spare tie nets first, on M1 to M3), fill and extraction, ECO |
 | `make gds`, `views` | `build/LEVEL/final.gds`, LEF and Liberty for each corner |
-| `make spare_report` | the spare report and list, `build/LEVEL/reports/spare_report.txt` |
+| `make spare_report`, `spare_faults` | the spare report and list, `build/LEVEL/reports/spare_report.txt`; the report's failure cases |
 | `make picture`, `routed_picture`, `spare_picture` | layout pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make ir_estimate` | static drop of the grid stage (`LEVEL=bissau_cts`) |
-| `make eco_src`, `eco_synth` | the patched copy of the tree, `build/eco/src`, and its lane netlist |
-| `make eco_map`, `eco_map_check` | the spare map of the change, written or compared from the 1.2 lane |
-| `make eco_lane`, `eco_top`, `eco_picture` | the changed lane and the 1.2 top around it, and their pictures |
-| `make eco_spare_report`, `spare_faults` | the changed lane's spare report with its map; the report's failure cases |
 
 Both levels take about fifteen minutes from RTL to GDS on eight threads.
 Unit tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`,
-`run_link.sh`, `run_top_units.sh`), and the simulator command is taken from
-`SIM`, which `tools/tools.mk` sets.
+`run_link.sh`, `run_top_units.sh`, `run_delay_ram.sh`, `run_bitrev.sh`,
+`run_mutants.sh`), and the simulator command is taken from `SIM`, which
+`tools/tools.mk` sets. `scripts/power_breakdown.py` splits a sign-off power
+run by group and unit, and `scripts/power_baseline.sh` measures a build of
+release 1.3 in the running window.
 
 ## Required tools
 
