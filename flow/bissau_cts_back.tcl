@@ -41,7 +41,7 @@ proc centre_channel_top {} {
 # arrival the chip's facing registers are timed to, so core_clk is padded at its
 # functional mux input by a fixed chain of the tree's own buffers
 set clock_root_pads {
-  {core_clk u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 2}
+  {core_clk u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1}
 }
 
 # timing repair after the tree and at global route, with margins 5 ps above
