@@ -1016,11 +1016,14 @@ placements (``runs/top_tree_form.rst``), which ``scripts/tree_form.sh``
 checks on each level's own placement. That form is shorter than the tree of
 1.2 and 1.3, so ``core_clk`` is padded at its functional mux input by a
 fixed chain of the tree's buffers, and ``axi_clk`` stays balanced to it.
-The chain was sized on a routed trial of the 1.4 top by the clock arrival
-check: with one BUFx4f the port registers' mean arrival was 14.3 ps early
-at SS and 6.9 ps at FF (``axi_clk`` 8.5 and 2.8 ps), and one stage gives
-about 18 ps at SS and 11 ps at FF, so the chain has two. The lane's tree
-held its form with the present settings.
+The chain was sized on routed trials of the 1.4 top, measured by the
+clock arrival check in sign-off's extraction. With one BUFx4f the port
+registers' mean ``core_clk`` arrival is 7.6 ps early at SS and 2.1 ps at FF
+(``axi_clk`` 7.0 and 2.0 ps); with two it is 13.1 ps late at SS and 10.0 ps
+at FF, so the chain has one. The flow's own extraction, without the via
+resistances that sign-off sets, read this tree about 8 ps earlier, and the
+trials are judged in sign-off's. The lane's tree held its form with the
+present settings.
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -1288,9 +1291,9 @@ corner against 30 ps.
 From release 1.4 the two sysref registers in the south strip, 200 um down
 the centre channel from every other ``core_clk`` sink, are driven by a
 buffer of their own at the top of the channel, placed before the tree is
-built, so the tree builder keeps one form. ``core_clk`` then has a fixed
-chain of two tree buffers at its functional input to the test mux, so that
-its mean arrival at the port registers stays that of release 1.3
+built, so the tree builder keeps one form. ``core_clk`` then has one
+fixed tree buffer at its functional input to the test mux, so that its
+mean arrival at the port registers stays within 10 ps of release 1.3's
 (Power recovery, The top's clock tree).
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where a small

@@ -285,3 +285,33 @@ unchecked. The residual spread of the held form is 11.6 ps in the latest
 sink and 18.4 ps in the top flops' mean over ten placements, and top flops
 sit at 10 to 11 cells on four of them and 10 to 12 on six. The lane view
 of 1.4 was stood in for by the 1.2 view with its latency shifted.
+
+Root pad on the routed 1.4 top
+------------------------------
+
+The held form is shorter than the tree of 1.2 and 1.3, so ``core_clk`` is
+padded at its functional mux input (``clock_root_pads`` in
+``flow/bissau_cts_back.tcl``). The pad was sized on the routed 1.4 top by
+``scripts/clock_arrival.py`` in sign-off's extraction, against 1.3's port
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - ``core_clk`` SS / FF
+     - ``axi_clk`` SS / FF
+     - ``axi_clk`` balance stages
+   * - one BUFx4f
+     - -7.6 / -2.1 ps
+     - -7.0 / -2.0 ps
+     - 12
+   * - two BUFx4f
+     - +13.1 / +10.0 ps
+     - +8.5 / +7.0 ps
+     - 13
+
+One stage is kept. The flow's own extraction read the two-stage top
++5.1 / +3.9 ps for ``core_clk``, about 8 ps below sign-off's, since the flow
+extracts without the via resistances that sign-off sets; the pad is
+therefore judged in sign-off's extraction only.

@@ -18,6 +18,45 @@ The ports, registers and arithmetic are specified in `doc/interface.rst`,
 the plan with its floorplan, clocking and derived budgets is in
 `doc/plan.rst`, and the review table is in `doc/design_review.rst`.
 
+## Release 1.4
+
+Release 1.4 is a new tape-out base of both levels, built from the RTL of
+1.3, that draws less power while the block runs, at the same clock, with
+the same function and as a drop-in for the chip: the same dies, pins, port
+budgets, constraints and clock arrivals.
+
+- Fold: the self-relink patches of 1.3 are folded into `rtl/`, `tb/` and
+  `tests/unit/` (commit 8af5c4a, the RTL freeze), the bench of 1.3 is locked
+  (`signoff lock`), and the build of 1.3 left the tree.
+- Power is judged by the sign-off power check in the running part of the
+  workload, from the first block start of every lane (8,624.937 ns) to the
+  end of the run. Release 1.3 measured in that window is the baseline:
+  46.101 mW a lane and 394.240 mW for the block (`runs/power_baseline_1_3.rst`,
+  broken down by group and unit in `runs/power_breakdown_*_1_3.txt`). The
+  goals are 10% below it: 41.49 and 354.81 mW.
+- Three RTL changes, each called for by a figure of the breakdown
+  (`doc/plan.rst`, Power recovery): the FFT's 256- and 128-sample delay lines
+  write each 64-bit word once instead of twice, the 64-sample line keeps
+  two samples to a word as the longer ones do, and the bit-reversal buffer
+  pairs samples at whichever port runs through the addresses in order. The
+  SRAM ports those lines clocked on every cycle are now clocked on half.
+- The top's clock tree is held in one form: the two sysref registers in the
+  south strip get a buffer of their own, and `core_clk` is padded at its
+  root by one tree buffer, so its arrival at the port registers stays within
+  10 ps of 1.3's (`runs/top_tree_form.rst`, `scripts/tree_form.sh`).
+- Spare tie nets are routed first, on M1 to M3 alone, so that a metal-only
+  change can use any spare kind; the spare report checks it.
+- Setup is repaired 5 ps above the floors of +15 ps setup and +5 ps hold,
+  which the configurations and the flat timing check hold each level to.
+
+| Figure, running window unless named | 1.3 | 1.4 | Goal |
+|---|---|---|---|
+| lane power | 46.101 mW | 39.824 mW (-13.6%) | 41.49 mW |
+| block power | 394.240 mW | 343.97 mW (-12.7%) | 354.81 mW |
+| lane / block power, whole run | 43.562 / 372.857 mW | 37.437 / @TOPWHOLE@ mW | |
+
+@RELEASE14@
+
 ## Release 1.3
 
 Release 1.3 is the first change made on the 1.2 base in the metal layers
