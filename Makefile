@@ -138,7 +138,7 @@ doc/images/$(LEVEL)_placed.png: $(B)/5_place.odb flow/picture.tcl
 # earlier workload run. The open OpenROAD runs it, since it spreads a block's
 # current over its pins as sign-off does (tools/README.rst)
 IR_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
-IR_BLOCK_MW ?= 43.5
+IR_BLOCK_MW ?= 39.8
 
 ir_estimate: $(B)/3_power_grid.odb
 	@mkdir -p $(B)/ir_estimate

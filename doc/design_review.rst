@@ -520,7 +520,8 @@ first run of the new trials.
        branch on M2 or M3 from its own nearest wire. A net that loses a pin
        must be wired on M1 to M3 alone. The spare map's script checks both
        from the 1.2 layout, and the frozen check holds M4, M5, V3 and V4.
-     - frozen check of ``cts_lane_eco``; ``eco/self_relink/nets.csv``
+     - frozen check of ``cts_lane_eco`` and the change's list of nets, at
+       commit 33edcf1
    * - E5
      - A slip of more than 16 lost words stops ``rx_clk`` for longer than
        the 64-cycle hold of ``SYNC~``, so ``cgs_done`` and ``link_up`` keep
@@ -692,7 +693,8 @@ function and the tree-form cause sound.
      - serious
      - The pad's cell and count are set from a routed trial of the 1.4 top,
        measured by the arrival check against 1.3 at both corners.
-     - ``scripts/clock_arrival.py --check``; ``runs/power_recovery.rst``
+     - ``scripts/clock_arrival.py --check``; the tree-form record, section
+       Root pad on the routed 1.4 top
    * - Q2
      - ``axi_clk`` is balanced to within half a stage (10 ps) of the
        ``core_clk`` mean, not to its own arrival in 1.3, so it can land
@@ -789,9 +791,11 @@ design over the named runs and no output differed on any core cycle.
    * - lane #23
      - test enable stuck at 1 on the write clock gate of the 256-sample
        delay line
-     - That delay line writes every cycle (its write enable is tied high), so
-       its write clock never stops, and the SRAM models check their own port
-       enables. Compared over the five lane runs.
+     - Up to release 1.3 that delay line wrote every cycle (its write enable
+       was tied high), so its write clock never stopped, and the SRAM models
+       check their own port enables. From 1.4 the port is clocked every
+       other cycle and the mutant only adds clock edges; a unit test catches
+       it (see Release 1.4 below). Compared over the five lane runs.
    * - top #22
      - a lane's ``st_link_up`` without its reset
      - ``st_link_up`` reaches only ``LINK_STATUS``, which cannot be read during

@@ -302,8 +302,8 @@ misplaced K28.3 or K28.7 at the end of a frame also relinks a watched lane
 Elastic buffer and release
 --------------------------
 
-This section states release 1.3. Releases 1.0 to 1.2 differ only where
-noted at its end.
+This section states releases 1.3 and 1.4, whose function is the same.
+Releases 1.0 to 1.2 differ only where noted at its end.
 
 Each lane's elastic buffer holds 32 samples (one multiframe). The write
 pointer starts at entry 0 with the first sample of the lane's first data

@@ -147,9 +147,10 @@ Lane datapath
      - ``core_clk``
      - none
    * - Bit-reversal buffer
-     - one 512-sample frame, two samples a word with the half chosen by the
-       write mask. The addressing alternates between natural and bit-reversed
-       order from frame to frame, so it works in place
+     - one 512-sample frame, two samples a word. The addressing alternates
+       between natural and bit-reversed order from frame to frame, so it
+       works in place. A frame written in order goes in a word at a time,
+       and one written bit-reversed a sample at a time with a half mask
      - ``core_clk``
      - two 128x64 two-ports
    * - Power detector
@@ -715,25 +716,25 @@ The change needs no flip-flop. Four conditions change:
   relinked twice (the deskew trials "33 lost, every lane" and "random slip
   4" on the first form of the change).
 
-On the gates of the 1.2 lane these are nine spare cells
-(``eco/self_relink/change.txt``): an XOR2 of the start condition with
+On the gates of the 1.2 lane these were nine spare cells (the change's
+gate list at commit 33edcf1): an XOR2 of the start condition with
 ``decided`` (which holds the old start or'ed with ``decided``), a NAND2 and an
 AOI22 that clear ``cgs_done`` into ``sync_allowed`` on a relink, two NAND2
 that gate the release term with ``link_up``, and an AOI22, an OAI22 and two
 NAND2 that or the alignment monitor's finding into the overflow comparison.
-Every tie-low net of the pool has M4 wiring, so only spare kinds tied high
-are used: a NAND2 with one input left high inverts, and an AOI22 with two
-inputs left high is a NOR2. The patched RTL is synthesized with the settings
-of 1.2, and the sign-off equivalence check proves the changed lane equal to
-that netlist.
+Every tie-low net of the 1.2 pool had M4 wiring, so only spare kinds tied
+high were used: a NAND2 with one input left high inverts, and an AOI22 with
+two inputs left high is a NOR2 (from release 1.4 every tie net lies on M1 to
+M3). The patched RTL was synthesized with the settings of 1.2, and the
+sign-off equivalence check proved the changed lane equal to that netlist.
 
 Spares and wires
 ~~~~~~~~~~~~~~~~
 
-``scripts/eco_map.py`` places each gate on a spare of its kind in the link
-region, nearest first and then improved by swaps while the total distance to
-the cells and nets that it joins falls, and writes the spare map. It uses
-clusters 06, 07 and 12. A net that only gains a spare input is tapped: its
+The mapping script of release 1.3 placed each gate on a spare of its kind
+in the link region, nearest first and then improved by swaps while the
+total distance to the cells and nets that it joins fell, and wrote the spare
+map. It used clusters 06, 07 and 12. A net that only gains a spare input is tapped: its
 wires stay as they are and it gains a branch routed from a pin on its own
 nearest M2 or M3 wire. A net that loses a pin is routed again whole, so it
 must be wired on M1 to M3 alone, which the script checks from the 1.2 layout.
@@ -747,8 +748,8 @@ cell is added, removed, resized or moved.
 Sign-off
 ~~~~~~~~
 
-``signoff/cts_lane_eco.toml`` holds the frozen check against the 1.2 lane
-built in the same run (ports, pins, pin order, outline, placement, base
+The changed lane's configuration of release 1.3 held the frozen check
+against the 1.2 lane built in the same run (ports, pins, pin order, outline, placement, base
 layers and clock tree, with M4, M5, V3 and V4 held), so the change costs the
 masks of M1 to M3 and the vias below M3. The top keeps its 1.2 netlist and
 layout byte for byte and is timed again with the changed lane's views; its
@@ -957,9 +958,9 @@ Recovery items
      - spare report, ``make spare_faults``
    * - R5, the top's tree held in its short form
      - not a power item (``The top's clock tree`` below); the held tree has
-       133 ``core_clk`` buffers against 220
+       126 ``core_clk`` tree cells against 221
      - a buffer for the two far sysref registers, a fixed pad at the root
-     - about 0.5 mW of tree power at the top, not counted
+     - none counted; the top's tree draws 0.06 mW less
      - 2 cells
      - tree-form record, clock arrival check
 
@@ -997,9 +998,9 @@ Margins and floors
 
 Margins may be spent on power only by a listed item, down to +15 ps setup
 and +5 ps hold at each level and in flat timing. Both configurations carry
-these floors as goals, the flat timing script checks them, and the final
-repair stage of each level repairs to them (setup margin 15 ps, hold margin
-5 ps in the lane and 20 ps in the top).
+these floors as goals, the flat timing script checks them, and every repair
+stage of each level repairs setup with a margin of 20 ps, 5 ps above the
+floor, and hold with 10 ps (20 ps at the top's ECO stage).
 
 The top's clock tree
 ~~~~~~~~~~~~~~~~~~~~
@@ -1385,8 +1386,9 @@ gated by their port enables in the wrappers, so idle ports cost nothing.
      - 2.86 + 1.0 = 3.9 mW
      - 38.6 mW
 
-The workload run gives the lane 43.5 mW, of which the six SRAMs draw 27.1 mW
-on 14% of its area.
+In release 1.4 the whole workload run gives the lane 37.4 mW, of which the
+six SRAMs draw 20.9 mW on 14% of its area (39.8 and 21.7 mW while the block
+runs).
 
 Scan
 ----

@@ -276,9 +276,8 @@ Not checked
 Nothing here was routed or extracted, and no sign-off check was run. All
 insertion figures are placement estimates, which read higher than the
 routed ones (1.2: top flops 421.8 ps here, 382.0 ps routed). The root delay
-is not chosen yet. It should be set from a routed trial against 1.3's
-arrival at both corners, since the held form is shorter by different
-amounts at SS and FF. The buffer's survival through routing and the ECO
+was therefore set later from routed trials against 1.3's arrival at both
+corners (last section). The buffer's survival through routing and the ECO
 stage, the slew at the two south registers after routing, and the block
 skew at the fast corner, which grows from 22.5 to up to 35.0 ps, are
 unchecked. The residual spread of the held form is 11.6 ps in the latest
