@@ -22,7 +22,7 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level, ``build/handoff/cts_lane``
 and ``build/handoff/bissau_cts``, from the level's final database of
-release 1.3 (the changed lane, and the top of 1.2 around it).
+release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -46,9 +46,6 @@ release 1.3 (the changed lane, and the top of 1.2 around it).
    * - ``LEVEL_spares.csv``
      - every spare cell left: instance, cell, location, orientation and the
        tie net of each input (see Spare cells and metal-only changes)
-   * - ``cts_lane_spare_map.csv``, ``cts_lane_masks.txt``
-     - the spares that the change of 1.3 used, with the net on each pin, and
-       the masks that it changed against the lane of 1.2
    * - ``manifest.txt``
      - size and SHA-256 checksum of each file, the commit and the database
 
@@ -427,7 +424,7 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the layouts of commit 4f633ad. The spare flops join no chain.
+on the layouts of release 1.4. The spare flops join no chain.
 
 .. list-table::
    :header-rows: 1
@@ -436,22 +433,30 @@ on the layouts of commit 4f633ad. The spare flops join no chain.
      - Length (flops)
      - Polarity, scan in to scan out
      - Lockup latches
-   * - top chains 0 to 14
-     - 2,684
+   * - top chains 0 to 14, even
+     - 2,741
+     - inverted
+     - 3 or 4
+   * - top chains 1 to 13, odd
+     - 2,740
      - true
      - 3 or 4
    * - top chain 15
-     - 2,683
+     - 2,739
      - inverted
      - 3
-   * - lane chains 0 and 1 (inside the top chains)
-     - 2,572
+   * - lane chain 0 (inside the even top chains)
+     - 2,629
+     - inverted
+     - 2
+   * - lane chain 1 (inside the odd top chains)
+     - 2,628
      - true
      - 2
 
 The scan flops have only an inverted output, so a chain of an odd number of
 flops inverts the data from scan in to scan out. The longest chain takes
-26.8 us to load at 100 MHz.
+27.4 us to load at 100 MHz.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -477,27 +482,23 @@ two), and the tie nets ``spare_NN_low`` and ``spare_NN_high``.
    * - ``cts_lane``, each copy
      - 48 (24 over the link and elastic buffer)
      - 720
-     - 12.7 um
+     - 12.8 um
    * - ``bissau_cts``, own rows
      - 29
      - 435
-     - 36.1 um
+     - 35.7 um
 
 ``LEVEL_spares.csv`` in the hand-off gives each spare's instance, cell,
 location, orientation and the tie net of each input. It is read back
 against the hand-off netlist and the GDS before the manifest is written.
 
 A metal-only change uses the pool as follows. Release 1.3 made the first
-such change, the self-relink change of the lane (``eco/self_relink``), in
-this way: nine spare gates of clusters 06, 07 and 12 in the lane's link
-region, 26 nets with new wires on M1 to M3 and the vias below M3, and no
-cell added, moved or resized. Its spare map, ``cts_lane_spare_map.csv`` in
-the hand-off, gives each used spare's cell, cluster and the net on each pin,
-and ``cts_lane_spares.csv`` lists only the 711 spares left (by cluster and
-kind in the spare report). ``cts_lane_masks.txt`` compares the changed lane
-with that of 1.2 mask by mask: M1, V1, M2, V2 and M3 change, and V3, M4, V4,
-M5 and every cell stay as they were. The top's own layout and netlist are
-those of 1.2; its GDS changes only inside the lanes.
+such change on the 1.2 lane (nine spare gates, 26 nets with new wires on M1
+to M3, no cell added, moved or resized), with a spare map and a note of the
+masks in its hand-off. Release 1.4 is a new base with every spare unused,
+so its hand-off has neither. Every tie net of both pools is wired on M1 to
+M3 alone, so a change that holds M4 and above can cut a branch off any tie
+net and use any spare kind.
 
 1. Clear ``dont_touch`` on the spare gates that the change uses. Gates and
    tie cells carry it, so that no repair step sizes or removes them, and the
@@ -518,10 +519,8 @@ those of 1.2; its GDS changes only inside the lanes.
    sign-off with a ``[frozen]`` table that starts from the released layout.
    A net that only gains an input keeps its wires and gains a branch on the
    low layers; a net that loses a pin is routed again and must therefore lie
-   on the layers that may change. Every tie-low net of the lane's pool has
-   M4 wiring, so a change that holds M4 uses the kinds tied high (a NAND2 or
-   XOR2 with one input left high inverts, an AOI22 with two left high is a
-   NOR2).
+   on the layers that may change. The tie nets lie on M1 to M3, which the
+   spare report checks.
 
 Open items
 ----------

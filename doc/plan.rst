@@ -644,17 +644,17 @@ north), which the spare report of each final layout counts:
    * - clusters, cells
      - 48, 720
      - 29, 435
-   * - share of the level's own placed cells (at least 1%)
-     - 2.51% of 28,656
-     - 2.90% of 15,002
-   * - farthest design cell from a cluster centre
-     - 12.7 um (15 um)
-     - 36.1 um (40 um)
+   * - share of the level's own placed cells (at least 1%), 1.2 / 1.4
+     - 2.51% of 28,656 / 2.44% of 29,560
+     - 2.90% of 15,002 / 2.88% of 15,109
+   * - farthest design cell from a cluster centre, 1.2 / 1.4
+     - 12.7 / 12.8 um (15 um)
+     - 36.1 / 35.7 um (40 um)
    * - link band: flops, gates
      - 48, 264 (at least 16, about 250)
      -
-   * - core utilization with the spares
-     - 55.8%
+   * - core utilization with the spares, 1.2 / 1.4
+     - 55.8% / 56.7%
      -
 
 The lane's spares take 0.85% of its core, less than a point of utilization.
