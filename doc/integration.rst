@@ -9,13 +9,16 @@ the ports and registers is specified in the interface document (Bissau-CTS
 interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
-Both levels of release 1.3 pass their whole sign-off runs with the release
-bars at commit 33edcf1 (recorded in ``runs/signoff.csv``). Release 1.3 changes
-the lane in its metal layers alone (see Spare cells and metal-only changes),
-and every timing, power and drop figure below is that of release 1.2 (commit
-4f633ad), which the runs of 1.3 gave again. Figures that change with each
-layout stand in tables that name their source: the whole sign-off runs, and
-the hand-off built from the same layouts.
+These notes describe release 1.4, a new base of both levels with the
+function of 1.3 and less power while the block runs. Its dies, pins, port
+budgets, constraints and clock arrivals are those of 1.3, so for the chip it
+is a drop-in: nothing outside the views changes. Neither level passes its
+sign-off run with the release bars yet, because the lane's mutant check
+stays one short on the design's bench (README, Open items); every other
+check of both runs passes. Figures that change with each layout stand in
+tables that name their source: the whole sign-off runs of ``make signoff``
+with the release bars at commit 392f259, and the hand-off built from the
+same layouts.
 
 Hand-off views
 --------------
@@ -118,8 +121,11 @@ The supply is 0.63 V at the slow corner, 0.70 V at the typical and 0.77 V
 at the fast corner, as in the kit's libraries. The current below is the
 average over the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner, with the specification's SRAM power
-added to the SRAM Liberty's energy. It is an estimate, because the SRAM
-models are typical only. Peak current and dynamic drop were not analysed.
+added to the SRAM Liberty's energy, while the block runs (from the first
+block start of every lane, 8,624.937 ns, to the end of the run) and over the
+whole run, which also holds the table load and link-up. It is an estimate,
+because the SRAM models are typical only. Peak current and dynamic drop were
+not analysed.
 
 The figures of this table are refreshed from the final sign-off runs.
 
@@ -127,20 +133,20 @@ The figures of this table are refreshed from the final sign-off runs.
    :header-rows: 1
 
    * - Level
-     - Power
-     - Current at 0.70 V
+     - Power while running (whole run)
+     - Current at 0.70 V while running
      - Of it in SRAMs and lanes
-     - Source
+     - Release 1.3 while running (whole run)
    * - ``cts_lane``, each copy
-     - 43.6 mW
-     - 62 mA
-     - 27.1 mW in its six SRAMs
-     - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
+     - 39.8 mW (37.4 mW)
+     - 57 mA
+     - 21.7 mW in its six SRAMs
+     - 46.1 mW (43.6 mW)
    * - ``bissau_cts``, whole block
-     - 372.9 mW
-     - 533 mA
-     - 348.5 mW in the eight lanes
-     - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
+     - 344.0 mW (323.8 mW)
+     - 491 mA
+     - 318.6 mW in the eight lanes
+     - 394.2 mW (372.9 mW)
 
 Clocks
 ------
@@ -194,44 +200,57 @@ functional mode at each corner).
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
    * - slow
-     - +109.7 / +172.5 ps
-     - +126.5 / +120.3 ps
-     - -109.7 to +126.5 ps
+     - +153.0 / +166.4 ps
+     - +87.6 / +147.0 ps
+     - -147.0 to +87.6 ps
    * - fast
-     - +501.2 / +85.3 ps
-     - +499.0 / +24.0 ps
-     - -24.0 to +85.3 ps
+     - +519.9 / +80.5 ps
+     - +468.8 / +48.5 ps
+     - -48.5 to +80.5 ps
 
-Over both corners the block tolerates ``axi_clk`` arriving from 24.0 ps
-before to 85.3 ps after ``core_clk`` at its ports, less whatever margin the
-chip keeps for its own clock skew (the hand-off of commit 4f633ad).
+Over both corners the block tolerates ``axi_clk`` arriving from 48.5 ps
+before to 80.5 ps after ``core_clk`` at its ports, less whatever margin the
+chip keeps for its own clock skew (the hand-off of the 1.4 layouts, built in
+the development tree from layouts equal to the release run's). Release 1.3
+tolerated -24.0 to +85.3 ps.
 
 The port budgets below count from each clock as it reaches the level's own
 registers, not from the clock port. The constraints take a register at the
 mean arrival of the clock's tree as their reference, so the block's
 insertion delay is not part of any budget. The chip's registers that face
 the block must therefore be clocked late by the same insertion. The timing
-views carry it (their clock tree paths). The mean arrivals at the
-registers are refreshed from the final sign-off runs.
+views carry it (their clock tree paths). The chip times its facing
+registers against the mean arrival at the block's port registers: the
+registers on the top's port paths of each clock (393 for ``core_clk``, 111
+for ``axi_clk``) and the 20 registers of each lane that take
+``rx_dataN``. Release 1.4 keeps each within 10 ps of release 1.3 at both
+corners (``scripts/clock_arrival.py`` in ``make signoff``), so a chip timed
+to 1.3 needs no change. The sign-off command's own figure, the mean over
+every register of a level, is given beside it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Clock
-     - Mean arrival, slow corner
-     - Mean arrival, fast corner
-     - Source
-   * - ``cts_lane``
-     - ``core_clk``, ``rx_clk``
-     - 177 ps, 144 ps
-     - 108 ps, 86 ps
-     - the whole sign-off run of ``cts_lane`` recorded in ``runs/``
-   * - ``bissau_cts``
-     - ``core_clk``, ``axi_clk``
-     - 357 ps, 349 ps
-     - 212 ps, 198 ps
-     - the whole sign-off run of ``bissau_cts`` recorded in ``runs/``
+   * - Clock
+     - Port registers, slow / fast
+     - Against 1.3
+     - Every register, slow / fast (1.3)
+   * - ``core_clk``
+     - 349.2 / 210.3 ps
+     - -7.6 / -2.1 ps
+     - 347.7 / 208.8 ps (357.1 / 211.8 ps)
+   * - ``axi_clk``
+     - 340.6 / 195.7 ps
+     - -7.0 / -2.0 ps
+     - 341.9 / 195.8 ps (348.5 / 197.8 ps)
+   * - ``rx_clkN``, in the block
+     - 164.8 to 166.9 / 99.3 to 100.4 ps
+     - +3.6 to +4.0 / +2.3 to +2.5 ps
+     -
+   * - ``core_clk``, ``rx_clk`` in the lane alone
+     -
+     -
+     - 180.9, 147.1 / 110.2, 88.5 ps (176.7, 143.6 / 108.2, 86.2 ps)
 
 The top's ``axi_clk`` tree is delayed at its root to the insertion of the
 top's own ``core_clk`` registers (Bissau-CTS plan, section Clock
@@ -525,8 +544,10 @@ net and use any spare kind.
 Open items
 ----------
 
-Both levels pass sign-off. What the chip should know of the rest is the
-following, and the README lists every open item with its figure.
+Neither level passes its sign-off run with the release bars yet: the lane's
+mutant check is one short on the design's bench, and the top's levels check
+waits on the lane. What the chip should know of the rest is the following,
+and the README lists every open item with its figure.
 
 - The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeregfile_64x64``) have abstracts and typical-only timing views but no
@@ -544,5 +565,5 @@ following, and the README lists every open item with its figure.
 - Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
   and is not timed.
 - The static drop was judged with ideal supplies at every M7 pin of the top
-  (0.90% and 0.67% of the top's 2.0%), so the chip's grid down to those pins
-  comes on top.
+  (0.82% and 0.61% of the top's 2.0% while the block runs), so the chip's
+  grid down to those pins comes on top.

@@ -340,6 +340,26 @@ router has run.
      - 0 (sign-off)
      - 29,376 (9 spares used)
      - 4,593.0
+   * - layout_1_4_lane
+     - ``cts_lane``
+     - sign-off, FAIL on mutants alone (release bars)
+     - 46.2
+     - 0
+     - 9.6
+     - 0
+     - 0 (sign-off)
+     - 30,280 (720 spares)
+     - 4,692.8
+   * - layout_1_4_top
+     - ``bissau_cts``
+     - sign-off, FAIL on levels alone (release bars)
+     - 85.8
+     - 0
+     - 14.9
+     - 0
+     - 0 (sign-off)
+     - 15,560 (435 spares)
+     - 1,934.1
 
 Records
 -------
@@ -397,3 +417,15 @@ Records
   after
 - ``release_1_3.rst``: release 1.3, ``make signoff`` with the release bars,
   ``make signoff-1.2`` and ``make handoff`` from a clean checkout
+- ``deskew_eco.rst``: the deskew simulation of the 1.1 ECO on its patched
+  RTL and netlists
+- ``power_baseline_1_3.rst``: the power of release 1.3 in the running
+  window, the baseline of 1.4, with its breakdown
+  (``power_breakdown_cts_lane_1_3.txt``, ``power_breakdown_bissau_cts_1_3.txt``)
+- ``top_tree_form.rst``: why the top's clock tree switched form, the setting
+  that holds it, and the root pad sized on the routed 1.4 top
+- ``power_recovery.rst``: the recovery items of 1.4, each estimate beside
+  its measured saving, and 1.3 and 1.4 side by side
+  (``power_breakdown_cts_lane_1_4.txt``, ``power_breakdown_bissau_cts_1_4.txt``)
+- ``release_1_4.rst``: release 1.4, ``make signoff`` with the release bars
+  and ``make handoff`` from a clean checkout
