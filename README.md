@@ -52,10 +52,45 @@ budgets, constraints and clock arrivals.
 | Figure, running window unless named | 1.3 | 1.4 | Goal |
 |---|---|---|---|
 | lane power | 46.101 mW | 39.824 mW (-13.6%) | 41.49 mW |
-| block power | 394.240 mW | 343.97 mW (-12.7%) | 354.81 mW |
-| lane / block power, whole run | 43.562 / 372.857 mW | 37.437 / @TOPWHOLE@ mW | |
+| block power | 394.240 mW | 344.01 mW (-12.7%) | 354.81 mW |
+| lane / block power, whole run | 43.562 / 372.857 mW | 37.437 / 323.84 mW | |
 
-@RELEASE14@
+The plan's reading found Q1 to Q9 and the first form of the plan P1 to P5
+(`doc/design_review.rst`); the recovery record sets each item's estimate
+beside its measured saving (`runs/power_recovery.rst`).
+
+The candidate of release 1.4 is commit 392f259, with records and documents
+after it; it is not signed off. From a
+clean checkout of it, `make signoff SIGNOFF_RUN_OPTIONS=--release` builds
+both levels and runs both sign-off runs with the release bars: the lane's
+run passes 28 checks and fails only its mutant check (25 of 30 on the
+design's bench against 26; a 'tool:' row of `signoff/pending`, see Open
+items), and the top's run passes 29 and fails only its levels check, which
+needs the lane's run to pass. Neither level is therefore signed off. Both
+power goals are met in the running window, the timing floors and the clock
+arrivals hold, and each of the project's own steps that the run reached
+passes: the early check, the IR feed points, the clock arrival, the power
+window, the tree form of both levels, the scan shift of all 2 and 16 chains,
+skew, insertion, the axi_clk balance and flat timing, the Gray pointers, the
+four-state reset, and the deskew simulation on the RTL (168 of 168, 20
+resets) and on the lane netlist (136 of 136, 4 resets). The deskew on both
+netlists was still running when this stop was made (56 of 136 trials
+passed, none failed), and the SLVT, utilization and spare report steps were
+not reached; on the development build, whose layouts equal the release's
+byte for byte, they pass (SLVT 6.6% and 9.0%, utilization 56.7%, both spare
+reports with the tie nets on M1 to M3), and `make handoff` built and read
+back both packages there (`runs/release_1_4.rst`). CI (`.ci/run` from a
+fresh clone with an empty HOME) passed 9 of 9 steps at commit 5f5448e.
+
+Releases 1.0 to 1.3 are built from their own commits (a0bceb3, c0704c1,
+4f633ad, 33edcf1): `git checkout COMMIT`, an empty `build/`, then `make
+signoff SIGNOFF_RUN_OPTIONS=--release`, as each section below says. Against
+the present lock, whose bench is that of 1.3 folded, each of these commits
+fails `signoff lock` on four files of `tb/` (`bissau_cts_tb.sv`,
+`cts_lane_tb.sv`, `deskew_probe.sv`, `deskew_tb.sv`; 1.3 kept its bench
+changes as patches), so a rebuild there now ends in SIGNOFF FAIL on the
+lock check, whatever its other checks give. This was checked with `signoff
+lock` at each commit; the whole runs were not repeated.
 
 ## Release 1.3
 
@@ -79,20 +114,19 @@ at its due release, and a missed lane's errors do not relink it.
   wiring is cut (`doc/plan.rst`, Self-relink, a metal-only change). 711
   spares are left in the lane.
 - Masks: M1, V1, M2, V2 and M3 of the lane change; V3, M4, V4, M5, every
-  cell (fill included) and the whole top are as in 1.2
-  (`build/handoff/cts_lane/cts_lane_masks.txt`, `scripts/mask_note.py`).
-- The RTL, bench, deskew and unit-test changes are patches in
-  `eco/self_relink/` that `make eco_src` applies to a copy of the tree, so
-  the RTL and scripts of 1.2 are unchanged and `make signoff-1.2` still
-  builds and judges 1.2. The patched RTL is synthesized with the settings of
-  1.2, and that netlist is the reference of the changed lane's equivalence
-  check.
-- `make eco_lane` maps the gates onto spares (`scripts/eco_map.py`, which
-  writes the committed spare map and checks it against the 1.2 layout),
-  joins them on the routed 1.2 lane, routes only the new wires on M2 and M3
-  with every other wire held (a tapped net keeps its wires and gains a
-  branch), extracts and writes the views. `make eco_top` times the 1.2 top
-  with the changed lane's views and merges its GDS again.
+  cell (fill included) and the whole top are as in 1.2 (the note of the
+  masks in the hand-off of 33edcf1, `scripts/mask_note.py`).
+- At 33edcf1 the RTL, bench, deskew and unit-test changes were patches in
+  `eco/self_relink/` that `make eco_src` applied to a copy of the tree, so
+  the RTL and scripts of 1.2 stayed unchanged and `make signoff-1.2` built
+  and judged 1.2. The patched RTL was synthesized with the settings of 1.2,
+  and that netlist was the reference of the changed lane's equivalence
+  check. Release 1.4 folded the patches into the RTL.
+- `make eco_lane` (at 33edcf1) mapped the gates onto spares, joined them on
+  the routed 1.2 lane, routed only the new wires on M2 and M3 with every
+  other wire held (a tapped net kept its wires and gained a branch),
+  extracted and wrote the views. `make eco_top` timed the 1.2 top with the
+  changed lane's views and merged its GDS again.
 - The deskew simulation models a slip on the line and gained 69 trials, of
   which the 68 that slip or relink a lane each fail on the 1.2 RTL; the lane
   bench gains `+test=self_relink` and the
@@ -266,42 +300,54 @@ keeps either level from sign-off.
 
 ## Status
 
-Both levels of release 1.3 are signed off (commit 33edcf1,
-`runs/release_1_3.rst`). The figures below come from the whole sign-off runs
-of `signoff/cts_lane_eco.toml` and `signoff/bissau_cts_eco.toml` on the
-changed layouts (recorded in `runs/signoff.csv`, `runs/eco_self_relink.rst`)
-and from the project's own checks run by `make signoff` on the same layouts.
-Every timing, skew, power and drop figure equals that of 1.2 (commit
-4f633ad); the RTL of 1.2 is frozen at commit b7827c6, and the change of 1.3
-is the patch set `eco/self_relink`.
+Release 1.4 is built at commit 392f259 (`runs/release_1_4.rst`). Neither
+level is signed off: with the release bars the lane's sign-off run fails
+only its mutant check (25 of 30 on the design's bench against 26, a 'tool:'
+row of `signoff/pending`; see Open items), and the top's run fails only its
+levels check, which needs the lane's run to pass. Every other check of both
+runs passes, both power goals are met in the running window, and the
+project's own checks are listed in the release record. The figures below
+come from the whole sign-off runs of `make signoff
+SIGNOFF_RUN_OPTIONS=--release` from a clean checkout of 392f259 and from the
+project's own checks of the same run; the RTL is frozen at commit 8af5c4a
+(the fold) plus the three recovery changes.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0 | +39.7 ps (1.1: +38.5) | +77.7 ps (1.1: +48.1) |
-| hold at FF | >= 0 | +10.2 ps (1.1: +9.9) | +19.3 ps (1.1: +19.5) |
-| flat timing, both modes, SS and FF, each lane's parasitics | >= 0 | | setup +34.2 ps, hold +10.5 ps (1.1: +32.1, +10.5) |
-| core_clk skew in a lane / across the block | 80 / 100 ps | 12.3 ps (1.1: 11.4) | 53.5 ps flat, lanes included (1.1: 67.5) |
-| core_clk insertion delay | 600 ps | 197.5 ps (1.1: 200.5) | 420.7 ps flat, to the lanes' flops (1.1: 511) |
-| axi_clk against the top's core_clk registers (mean) | 30 ps | | -7.1 ps (SS), -13.2 ps (FF) |
-| rx_clk skew / insertion | 80 / 600 ps | 13.3 / 158.8 ps | |
-| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.6 / 217.1 ps, SS (1.1: 20.9 / 237.6) | |
-| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the patched RTL (1.2: 99 of 99); 136 of 136 on the changed lane's netlist and 136 of 136 on both netlists, 4 resets | |
-| SLVT share of cells | 32% | 7.3% | 5.8% |
-| static IR drop, VDD / VSS | 1.0% lane, 2.0% top | 0.60% / 0.61% | 0.90% / 0.67% |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 1.0625 GHz | >= 0, release 1.4 floor +15 ps | +46.2 ps (1.3: +39.7) | +85.8 ps (1.3: +77.7) |
+| hold at FF | >= 0, floor +5 ps | +9.6 ps (1.3: +10.2) | +14.9 ps (1.3: +19.3) |
+| flat timing, both modes, SS and FF, each lane's parasitics | floors +15 / +5 ps | | setup +37.2 ps, hold +10.2 ps (1.3: +34.2, +10.5) |
+| core_clk skew in a lane / across the block | 80 / 100 ps | 11.2 ps (1.3: 12.3) | 68.4 ps flat, lanes included (1.3: 53.5) |
+| core_clk insertion delay | 600 ps | 201.2 ps (1.3: 197.5) | 422.6 ps flat, to the lanes' flops (1.3: 420.7) |
+| axi_clk against the top's core_clk registers (mean) | 30 ps | | -3.5 ps (SS), -11.1 ps (FF) |
+| mean clock arrival at the port registers against 1.3 (SS / FF) | 10 ps | rx_clkN +3.6 to +4.0 / +2.4 to +2.6 ps | core_clk -7.6 / -2.1 ps, axi_clk -7.0 / -2.0 ps |
+| rx_clk skew / insertion | 80 / 600 ps | 14.3 / 161.5 ps | |
+| Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.3 / 212.1 ps, SS (1.3: 21.6 / 217.1) | |
+| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL; 136 of 136 on the lane netlist, 4 resets; both netlists 56 of 136 passed, none failed, when the run was stopped | |
+| SLVT share of cells | 32% | 6.6% (1.3: 7.3%) | 9.0% (1.3: 5.8%) |
+| static IR drop in the running window, VDD / VSS | 1.0% lane, 2.0% top | 0.40% / 0.38% (1.3: 0.60% / 0.61%) | 0.82% / 0.61% (1.3: 0.95% / 0.71%) |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
 | core cycles per 256-channel block | 1024 | 1024 (testbench workload) | |
 | coverage, lines / branches | 90% | 99.7% / 99.4% | 99.8% / 99.4% |
-| mutants caught, all / control | 85% / 70% | 90.0% / 100%, all by the design's bench (1.2: the same) | 96.7% / 100% (1.2: the same; the scrambled pass of `+test=buffer` catches #0) |
-| power in the workload | | 43.6 mW | 372.9 mW, lanes included |
-| placed cells (specification: about 245,000 in all) | | 28,656 own and 720 spares, 9 of them used | 15,002 own and 435 spares; 244,250 own and 6,195 spares with the eight lanes, 72 of them used |
+| mutants caught, all / control | 85% / 70% | 83.3% / 100% on the design's bench (pending, 'tool:'); the unit tests catch the three power-only survivors | 96.7% / 100% (#22 survives, as in 1.3) |
+| power in the running window (goal) | 10% below 1.3 | 39.824 mW (41.49; 1.3: 46.101) | 344.01 mW, lanes included (354.81; 1.3: 394.240) |
+| power over the whole workload | | 37.437 mW (1.3: 43.562) | 323.84 mW (1.3: 372.857) |
+| placed cells (specification: about 245,000 in all) | | 29,560 own and 720 spares | 15,125 own and 435 spares; 251,605 own and 6,195 spares with the eight lanes |
 
 Skew, insertion and the axi_clk balance come from
 `scripts/timing_checks.sh clock flat`, the Gray-pointer figures from
 `scripts/gray_report.sh`, the release figures from
-`scripts/run_deskew.sh all`, the spare figures from `make spare_report`,
-and the rest from the sign-off command. Own cells are the sign-off figure
-`placed_cells` of each level less its spares (8 x 28,656 + 15,002 =
-244,250).
+`scripts/run_deskew.sh`, the arrivals from `scripts/clock_arrival.py`, the
+spare figures from `make spare_report`, and the rest from the sign-off
+command. Own cells are the sign-off figure `placed_cells` of each level
+less its spares (8 x 29,560 + 15,125 = 251,605).
+
+Closed in 1.4: both levels draw at least 10% less while the block runs
+(-13.6% and -12.7%); the top's clock tree keeps one form on small changes of
+placement, and the block's clock arrivals stay within 10 ps of 1.3's at the
+port registers; every spare tie net lies on M1 to M3, so a metal-only change
+can use any spare kind; the self-relink change is the design's own RTL and
+its bench is locked.
 
 Closed in 1.3: a running lane that slips on its line relinks by itself and
 rejoins at equal latency (review L5, E1 to E5); the first metal-only change
@@ -331,16 +377,28 @@ Open items and known weaknesses:
   position now relinks the lane for about 800 cycles, where 1.2 flagged a
   code error alone (review H2); JESD204B's rule of two successive
   characters needs a flop.
-- The top's configuration holds its netlist of 1.2, not its layout, since
-  the frozen check refuses a start equal to the final layout; `make signoff`
-  compares the top's DEF and netlist with those of 1.2 byte for byte
-  (`eco_top_held`), which stands in for it.
-- On the patched RTL the plain pass of the design bench's buffer run loses
-  every lane to the alignment monitor, so the overflow entry is judged only
-  in its scrambled pass (5 of 8 lanes).
-- The top's clock tree can come out up to about 180 ps longer on a new
-  layout of the top: the tree builder switches between a short and a long
-  form on very small changes of placement (`runs/top_tree_1_2.rst`).
+- The lane's mutant check gives 25 of 30 on the design's bench, one short
+  of the bar, so with the release bars neither level is signed off (the
+  top's levels check needs the lane's run to pass). Two survivors, #2 and
+  #29, change only an SRAM's pins while its port is idle or make reads that
+  no output uses; the check sets such survivors aside for RAMs with
+  fakeram, OpenRAM or IHP pin names but not for ASAP7's fakeregfile, so the
+  item is a 'tool:' row of `signoff/pending`. The unit tests catch #2, #29
+  and #23 (`tests/unit/run_mutants.sh`), which stands in. The draw and the
+  design were not changed to remove them.
+- The mean ``core_clk`` arrival over every register of the top is 9.9 ps
+  early at SS against 1.3 (347.7 against 357.1 ps); at the port registers,
+  which the drop-in rule judges, it is 7.6 ps early. The root pad comes in
+  steps of about 20 ps at SS.
+- The flow extracts without the via resistances that sign-off sets, which
+  read the top's ``core_clk`` tree about 8 ps early; the root pad was
+  therefore sized in sign-off's extraction.
+- On the RTL of 1.3 and 1.4 the plain pass of the design bench's buffer run
+  loses every lane to the alignment monitor, so the overflow entry is judged
+  only in its scrambled pass (5 of 8 lanes).
+- No test compares 1.3 and 1.4 cycle by cycle beyond the locked benches,
+  and the unit tests of the changed SRAM lines run a regular schedule only
+  (review Q9).
 - The converters' multiframe boundary must not fall in the few cycles after
   `SYNC~` deasserts, or converters can start a multiframe apart, which no
   lane can tell from skew (review L1). The interface document gives the
@@ -351,8 +409,9 @@ Open items and known weaknesses:
   entry written. The read side sees the write pointer three core cycles
   late, so from one unread entry a lane underflows after losing one or two
   samples, by its `rx_clk` phase; the document does not say so.
-- Mutant survivors: lane #0, #15 and #23 and top #22 of the default draws,
-  and the seed-7 survivors listed in the review, each with its reason.
+- Mutant survivors: lane #0, #2, #15, #23 and #29 and top #22 of the
+  default draws, and the seed-7 survivors listed in the review, each with
+  its reason.
 - The scrambler's initial state (the seven most recent bits 0, the eight
   before them 1) is taken from the scrambling clause of JESD204B as the
   bench's transmitter and the receiver both use it; the standard's text was
@@ -363,8 +422,8 @@ Open items and known weaknesses:
 - The port budgets' reference register is taken per corner, but on the
   top's worst input path the flow's slow reference still arrives 3.4 ps
   before sign-off's, since the two pick different registers near the mean
-  (`runs/layout_1_2.rst`). The top's setup margin of 77.7 ps covers it.
-- The top's farthest design cell lies 36.1 um from a cluster centre, 3.9 um
+  (`runs/layout_1_2.rst`). The top's setup margin of 85.8 ps covers it.
+- The top's farthest design cell lies 35.7 um from a cluster centre, 4.3 um
   inside the reach.
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
