@@ -1,19 +1,19 @@
 name,figure,value
 bissau_cts,bench_cycles_per_block,1024
-bissau_cts,cell_area_um2,1912.53
+bissau_cts,cell_area_um2,1934.05
 bissau_cts,core_area_um2,163233
 bissau_cts,die_area_um2,165091
 bissau_cts,die_aspect,2.00038
 bissau_cts,excepted_endpoints,104
 bissau_cts,exceptions,16
-bissau_cts,hold_slack_ns,0.009786
+bissau_cts,hold_slack_ns,0.014921
 bissau_cts,max_delays_ns,0.7
 bissau_cts,period_ns,0.941176
-bissau_cts,power_mw,343.972
-bissau_cts,setup_slack_ns,0.070466
+bissau_cts,power_mw,344.007
+bissau_cts,setup_slack_ns,0.085805
 bissau_cts,synth_cells,8064
 bissau_cts,timed_endpoints,10546
-bissau_cts,wire_length_um,361121
+bissau_cts,wire_length_um,360763
 cts_lane,bench_cycles_per_block,1024
 cts_lane,cell_area_um2,4692.82
 cts_lane,core_area_um2,11091
