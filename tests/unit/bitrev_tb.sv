@@ -68,16 +68,62 @@ module bitrev_tb;
     return result;
   endfunction
 
-  function automatic int write_start_cycle(input int frame);
-    // the test_enable frames follow a gap of one period
-    if (frame < NORMAL_FRAMES) begin
-      return FIRST_START + PERIOD * frame;
+  // The lane control raises read_start 515 cycles after a restart of its
+  // block count and write_start 27 cycles after that. A rejoin during a
+  // block therefore brings a frame's read 515 to 997 cycles after its
+  // write_start, and a lane stopped after a write reads that frame in the
+  // first block after it resumes, any time later. With +irregular each
+  // normal frame gets such a read delay at random, and the next write_start
+  // follows its read_start by 27 cycles as in the lane.
+  localparam int SHORTEST_READ_DELAY = 515;
+  localparam int LONGEST_STOP = 3000;
+  localparam int WRITE_LAG = PERIOD - READ_DELAY;
+
+  bit irregular = 1'b0;
+  int write_starts [FRAMES];
+  int read_starts [FRAMES];
+
+  initial begin
+    int seed;
+    int at;
+    irregular = $test$plusargs("irregular");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (irregular) begin
+      void'($urandom(seed));
     end
-    return FIRST_START + PERIOD * (frame + 1);
+    at = FIRST_START;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      // the test_enable frames follow a gap of one period
+      if (frame == NORMAL_FRAMES) begin
+        at += PERIOD;
+      end
+      write_starts[frame] = at;
+      read_starts[frame] = at + READ_DELAY;
+      if (irregular && frame < NORMAL_FRAMES) begin
+        case ($urandom_range(2, 0))
+          0: read_starts[frame] = at + $urandom_range(READ_DELAY - 1, SHORTEST_READ_DELAY);
+          1: read_starts[frame] = at + READ_DELAY + $urandom_range(LONGEST_STOP, 1);
+          default: begin
+          end
+        endcase
+      end
+      at = read_starts[frame] + WRITE_LAG;
+    end
+    if (irregular) begin
+      for (int frame = 0; frame < NORMAL_FRAMES; frame++) begin
+        $display("irregular schedule, seed %0d: frame %0d write_start at %0d, read_start %0d later", seed, frame,
+                 write_starts[frame], read_starts[frame] - write_starts[frame]);
+      end
+    end
+  end
+
+  function automatic int write_start_cycle(input int frame);
+    return write_starts[frame];
   endfunction
 
   function automatic int read_start_cycle(input int frame);
-    return write_start_cycle(frame) + READ_DELAY;
+    return read_starts[frame];
   endfunction
 
   function automatic bit written_in_order(input int frame);
@@ -215,9 +261,6 @@ module bitrev_tb;
   // The bench samples and drives on the falling edge, so it never races
   // the gated port clocks, which rise with clk. Cycle n runs from the
   // falling edge that drives its inputs to the rising edge that takes them.
-  localparam int SCAN_FROM = write_start_cycle(NORMAL_FRAMES) - SCAN_LEAD;
-  localparam int FINISH = read_start_cycle(FRAMES - 1) + READ_LATENCY + POINTS + 4;
-
   int cycle = 0;
   int read_seen [2] = '{0, 0};
   int write_seen [2] = '{0, 0};
@@ -330,7 +373,7 @@ module bitrev_tb;
 
     // next inputs
     rst_n = cycle >= RESET_CYCLES;
-    test_enable = cycle >= SCAN_FROM;
+    test_enable = cycle >= write_start_cycle(NORMAL_FRAMES) - SCAN_LEAD;
     last_test_enable = test_enable;
     write_start = 1'b0;
     read_start = 1'b0;
@@ -364,7 +407,7 @@ module bitrev_tb;
     write_re = value_re;
     write_im = value_im;
 
-    if (cycle == FINISH) begin
+    if (cycle == read_start_cycle(FRAMES - 1) + READ_LATENCY + POINTS + 4) begin
       done = 1'b1;
     end
     cycle++;

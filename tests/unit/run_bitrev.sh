@@ -2,7 +2,8 @@
 # SIM, where set, is the simulator command (it takes -f and --top).
 # Verilator runs otherwise. BITREV_RTL, CLOCK_GATE_RTL and TP_RAM_128_RTL
 # replace rtl/cts_bitrev_buffer.sv, rtl/cts_clock_gate.sv and
-# rtl/cts_tp_ram_128x64.sv.
+# rtl/cts_tp_ram_128x64.sv. SEED (default 1) sets the irregular run's
+# schedule.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -22,10 +23,13 @@ mkdir -p "$build"
   echo "$root/tests/unit/bitrev_tb.sv"
 } > "$build/files.f"
 
+# regular schedule, then one with random read delays
 cd "$build"
 if [ -n "${SIM:-}" ]; then
   $SIM -f files.f --top bitrev_tb "$@"
+  $SIM -f files.f --top bitrev_tb +irregular +seed="${SEED:-1}" "$@"
 else
   verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top bitrev_tb
   obj_dir/Vbitrev_tb "$@"
+  obj_dir/Vbitrev_tb +irregular +seed="${SEED:-1}" "$@"
 fi
