@@ -759,9 +759,16 @@ function and the tree-form cause sound.
      - No test compares 1.3 and 1.4 beyond the locked bench, and both new
        unit tests run a regular schedule only.
      - minor
-     - Not done: the locked design, lane and deskew benches (resets,
-       stops, restarts, slips) are the comparison. Listed as open.
-     - open
+     - Both RTL versions were run through the design bench's 12 runs and
+       the lane bench's 7 with every output port traced at each
+       ``core_clk`` edge. The top's outputs agree on every edge. A lane's
+       ``pw_data`` differs in the 5 runs that reset or stop running lanes,
+       only while ``pw_valid`` is 0: a frame cut off in the bit-reversal
+       buffer leaves other stale words there (R3). The bit-reversal unit
+       test gained a run with irregular read delays. The delay line takes a
+       sample every cycle, so it has no other schedule.
+     - ``tests/compare/run_compare.sh`` (``runs/compare_1_3_1_4.rst``),
+       ``tests/unit/run_bitrev.sh``
 
 Surviving mutants
 -----------------
@@ -953,3 +960,11 @@ the pending list with a 'tool:' reason. The unit tests catch #2, #23 and
 wrappers would have taken the three out of the draw; it was not used, since
 the draw is not changed to remove a survivor. The top's check gave 29 of 30
 and 20 of 20 with #22 surviving, as in 1.3.
+
+Two more tries at the set-aside were made with the check alone, each in a
+copy of the lane's configuration, and neither was kept. With ``patience =
+4`` the proof that would set #2 aside still stopped at its limit of 12 s of
+processor time, undecided at frame 125, so the setting does not reach it.
+Holding every ICG's ``SE`` pin at 0 under ``[[inserted]]``, beside
+``scan_en = 0``, did not set #23 aside either. Both runs gave 25 of 30 with
+the same five survivors.
