@@ -1,13 +1,16 @@
 release_1_4: make signoff with the release bars from a clean checkout
 =====================================================================
 
-A fresh clone of commit 392f259, with an empty build folder, ran ``make
+A fresh clone of commit 3d2b76a, with an empty build folder, ran ``make
 signoff SIGNOFF_RUN_OPTIONS=--release SIGNOFF_JOBS=10 THREADS=8`` and then
-``make handoff THREADS=8``. It built both levels from the RTL, whose final
-DEF and netlist equal those of the development build byte for byte, and
-judged them with the sign-off command's release bars (no open item allowed,
-only the design's own bench counting for mutants, the figures within 2% of
-``runs/signoff.csv``) and with the project's own checks.
+``make handoff THREADS=8`` (26 to 27 December, started 23:42 UTC). It built
+both levels from the RTL, whose final DEF and netlist equal those of the
+development build byte for byte, and judged them with the sign-off
+command's release bars (no open item allowed, only the design's own bench
+counting for mutants, the figures within 2% of ``runs/signoff.csv``) and
+with the project's own checks. 3d2b76a differs from the earlier candidate
+392f259 only in records, documents and the wording of the pending list;
+the layouts and figures are the same.
 
 .. code-block:: text
 
@@ -42,21 +45,24 @@ only the design's own bench counting for mutants, the figures within 2% of
    == tree_form:bissau_cts             PASS (3 of 3 comparisons)
    == scan_shift:cts_lane              2 passed, 0 failed
    == scan_shift:bissau_cts            16 passed, 0 failed
-   == timing_checks:all                timing checks pass (floors +15 / +5 ps)
+   == timing_checks:all                timing checks pass (floors +15 / +5 ps; flat setup +37.2, hold +10.2 ps)
    == gray_report:cts_lane             PASS (28 rows)
    == reset_check:all                  39 passed, 0 failed
-   == deskew:all                       168 passed (RTL, 20 resets), 136 passed (lane netlist, 4 resets),
-                                       both netlists: 56 of 136 passed, none failed, when the run was stopped
+   == deskew:all                       168 passed (RTL, 20 resets), 136 passed (lane netlist, 4 resets, 87 min),
+                                       125 of 136 passed, none failed, when this was written (both netlists, 4 resets)
+   == slvt:cts_lane                    not reached when this was written
+   == slvt:bissau_cts                  not reached when this was written
+   == utilization:cts_lane             not reached when this was written
+   == spare_report:cts_lane            SPARES PASS (96 of 96 tie nets on M1 to M3)
+   == spare_report:bissau_cts          SPARES PASS (58 of 58 tie nets on M1 to M3)
+   (the run was still in its deskew step)
 
-The run was stopped with the session, in the deskew simulation on both
-netlists, so its tally was not printed, and the SLVT, utilization and spare
-report steps were not reached. On the development build, whose final DEF and
-netlist of both levels equal the release run's byte for byte, those steps
-pass: SLVT 6.6% (lane) and 9.0% (top), utilization 56.7%, the spare report
-of both levels (tie nets on M1 to M3: 96 of 96 and 58 of 58). ``make
-handoff`` was run there too and built and read back every view, the spare
-lists and the GDS of both levels; ``make handoff`` was not run in the
-release clone.
+``make handoff`` then built both packages in the same clone and read back
+every view, the SDC of each mode, the spare lists (against the netlist and
+the GDS) and the GDS (exit 0, 1.5 minutes). It was first started while the
+deskew step still ran, with the two spare reports run ahead of it, since
+the spare lists come from them; the chain's own ``make handoff`` after the
+tally had not run when this was written.
 
 The lane's run fails only its mutant check: the draw on the changed RTL
 takes two enables that change power and not function (#2, #29), which the
@@ -64,10 +70,14 @@ check would set aside for a RAM with fakeram, OpenRAM or IHP pin names but
 not for ASAP7's fakeregfile, so 25 of 30 are caught on the design's bench
 against the bar of 26. The item is a 'tool:' row of ``signoff/pending``,
 which a run with the release bars does not accept, and the unit tests
-catch the three power-only survivors (``tests/unit/run_mutants.sh``). The
-top's run fails only its levels check, which needs the lane's run to pass.
-Every other check of both runs passes. Without the release bars the lane's
-run is SIGNOFF OPEN on that row, and the top's with it.
+catch the three power-only survivors (``tests/unit/run_mutants.sh``). Two
+more tries with the check alone, in copies of the configuration, changed
+nothing: ``patience = 4`` left the proof that would set #2 aside at its
+limit of 12 s (undecided), and holding every ICG's ``SE`` at 0 under
+``[[inserted]]`` set #23 aside no more than ``scan_en = 0`` does. The top's
+run fails only its levels check, which needs the lane's run to pass. Every
+other check of both runs passes. Without the release bars the lane's run is
+SIGNOFF OPEN on that row, and the top's with it.
 
 Figures of the two sign-off runs (1.3 in the same window beside them; the
 whole comparison is in ``power_recovery.rst``):
@@ -91,9 +101,9 @@ whole comparison is in ``power_recovery.rst``):
      - rx_clkN +3.6 to +4.0 / +2.3 to +2.5 ps
      - core_clk -7.6 / -2.1 ps, axi_clk -7.0 / -2.0 ps
 
-``runs/signoff.csv`` holds the lane's figures of this layout and the top's
-of a development layout with a two-stage root pad, renewed before the pad
-became one stage; the release run's record check found every top figure
-within 2% of them (17 of 17). The top's sign-off figures of the release
-layout are setup +85.8 ps, hold +14.9 ps and 344.007 mW, against the
-recorded +70.5 ps, +9.8 ps and 343.972 mW.
+``runs/signoff.csv`` holds both levels' figures of this layout: the top's
+rows were renewed by ``--record`` runs of the sign-off command with
+``--only`` on the development build (same DEF), after they had come from a
+development layout with a two-stage root pad. The release run's record
+checks, against the rows at 3d2b76a before that renewal, found every figure
+within 2% (16 of 16 and 17 of 17).

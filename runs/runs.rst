@@ -429,3 +429,6 @@ Records
   (``power_breakdown_cts_lane_1_4.txt``, ``power_breakdown_bissau_cts_1_4.txt``)
 - ``release_1_4.rst``: release 1.4, ``make signoff`` with the release bars
   and ``make handoff`` from a clean checkout
+- ``compare_1_3_1_4.rst``: the RTL of 1.3 and 1.4 run side by side through
+  the design and lane benches, every output compared at each ``core_clk``
+  edge

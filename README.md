@@ -59,28 +59,27 @@ The plan's reading found Q1 to Q9 and the first form of the plan P1 to P5
 (`doc/design_review.rst`); the recovery record sets each item's estimate
 beside its measured saving (`runs/power_recovery.rst`).
 
-The candidate of release 1.4 is commit 392f259, with records and documents
-after it; it is not signed off. From a
-clean checkout of it, `make signoff SIGNOFF_RUN_OPTIONS=--release` builds
-both levels and runs both sign-off runs with the release bars: the lane's
-run passes 28 checks and fails only its mutant check (25 of 30 on the
-design's bench against 26; a 'tool:' row of `signoff/pending`, see Open
-items), and the top's run passes 29 and fails only its levels check, which
-needs the lane's run to pass. Neither level is therefore signed off. Both
-power goals are met in the running window, the timing floors and the clock
-arrivals hold, and each of the project's own steps that the run reached
-passes: the early check, the IR feed points, the clock arrival, the power
-window, the tree form of both levels, the scan shift of all 2 and 16 chains,
-skew, insertion, the axi_clk balance and flat timing, the Gray pointers, the
-four-state reset, and the deskew simulation on the RTL (168 of 168, 20
-resets) and on the lane netlist (136 of 136, 4 resets). The deskew on both
-netlists was still running when this stop was made (56 of 136 trials
-passed, none failed), and the SLVT, utilization and spare report steps were
-not reached; on the development build, whose layouts equal the release's
-byte for byte, they pass (SLVT 6.6% and 9.0%, utilization 56.7%, both spare
-reports with the tie nets on M1 to M3), and `make handoff` built and read
-back both packages there (`runs/release_1_4.rst`). CI (`.ci/run` from a
-fresh clone with an empty HOME) passed 9 of 9 steps at commit 5f5448e.
+Release 1.4 is commit 3d2b76a (the same layouts as the earlier candidate
+392f259; later commits add records, documents, a comparison test and a
+unit-test schedule). It is not signed off. From a clean checkout of it,
+`make signoff SIGNOFF_RUN_OPTIONS=--release` builds both levels and runs
+both sign-off runs with the release bars: the lane's run passes 28 checks
+and fails only its mutant check (25 of 30 on the design's bench against 26;
+a 'tool:' row of `signoff/pending`, see Open items), and the top's run
+passes 29 and fails only its levels check, which needs the lane's run to
+pass. Neither level is therefore signed off. Both power goals are met in
+the running window, the timing floors and the clock arrivals hold, and
+each of the project's own steps that has run passes: the early check, the IR feed
+points, the clock arrival, the power window, the tree form of both levels,
+the scan shift of all 2 and 16 chains, skew, insertion, the axi_clk balance
+and flat timing, the Gray pointers, the four-state reset, the deskew
+simulation on the RTL (168 of 168, 20 resets), on the lane netlist (136 of
+136, 4 resets) and on both netlists (125 of 136 passed, none failed, when this was written), and both spare reports (tie nets on M1 to
+M3, run ahead of the hand-off); the SLVT and utilization steps had not run yet (they pass on the
+development build, 6.6% and 9.0%, 56.7%), and `make handoff` built and read
+back both packages in the same clone
+(`runs/release_1_4.rst`). CI (`.ci/run` from a fresh clone with an empty
+HOME) passed 9 of 9 steps at commit 2d0e491.
 
 Releases 1.0 to 1.3 are built from their own commits (a0bceb3, c0704c1,
 4f633ad, 33edcf1): `git checkout COMMIT`, an empty `build/`, then `make
@@ -300,7 +299,7 @@ keeps either level from sign-off.
 
 ## Status
 
-Release 1.4 is built at commit 392f259 (`runs/release_1_4.rst`). Neither
+Release 1.4 is built at commit 3d2b76a (`runs/release_1_4.rst`). Neither
 level is signed off: with the release bars the lane's sign-off run fails
 only its mutant check (25 of 30 on the design's bench against 26, a 'tool:'
 row of `signoff/pending`; see Open items), and the top's run fails only its
@@ -308,7 +307,7 @@ levels check, which needs the lane's run to pass. Every other check of both
 runs passes, both power goals are met in the running window, and the
 project's own checks are listed in the release record. The figures below
 come from the whole sign-off runs of `make signoff
-SIGNOFF_RUN_OPTIONS=--release` from a clean checkout of 392f259 and from the
+SIGNOFF_RUN_OPTIONS=--release` from a clean checkout of 3d2b76a and from the
 project's own checks of the same run; the RTL is frozen at commit 8af5c4a
 (the fold) plus the three recovery changes.
 
@@ -323,7 +322,7 @@ project's own checks of the same run; the RTL is frozen at commit 8af5c4a
 | mean clock arrival at the port registers against 1.3 (SS / FF) | 10 ps | rx_clkN +3.6 to +4.0 / +2.4 to +2.6 ps | core_clk -7.6 / -2.1 ps, axi_clk -7.0 / -2.0 ps |
 | rx_clk skew / insertion | 80 / 600 ps | 14.3 / 161.5 ps | |
 | Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.3 / 212.1 ps, SS (1.3: 21.6 / 217.1) | |
-| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL; 136 of 136 on the lane netlist, 4 resets; both netlists 56 of 136 passed, none failed, when the run was stopped | |
+| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL; 136 of 136 on the lane netlist, 4 resets; both netlists 125 of 136 passed, none failed, when this was written | |
 | SLVT share of cells | 32% | 6.6% (1.3: 7.3%) | 9.0% (1.3: 5.8%) |
 | static IR drop in the running window, VDD / VSS | 1.0% lane, 2.0% top | 0.40% / 0.38% (1.3: 0.60% / 0.61%) | 0.82% / 0.61% (1.3: 0.95% / 0.71%) |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
@@ -347,7 +346,8 @@ Closed in 1.4: both levels draw at least 10% less while the block runs
 placement, and the block's clock arrivals stay within 10 ps of 1.3's at the
 port registers; every spare tie net lies on M1 to M3, so a metal-only change
 can use any spare kind; the self-relink change is the design's own RTL and
-its bench is locked.
+its bench is locked; the top's outputs of 1.4 equal 1.3's on every
+`core_clk` edge of the design bench's runs (review Q9).
 
 Closed in 1.3: a running lane that slips on its line relinks by itself and
 rejoins at equal latency (review L5, E1 to E5); the first metal-only change
@@ -385,7 +385,12 @@ Open items and known weaknesses:
   fakeram, OpenRAM or IHP pin names but not for ASAP7's fakeregfile, so the
   item is a 'tool:' row of `signoff/pending`. The unit tests catch #2, #29
   and #23 (`tests/unit/run_mutants.sh`), which stands in. The draw and the
-  design were not changed to remove them.
+  design were not changed to remove them. Two further tries with the check
+  alone changed nothing and were not kept: `patience = 4` does not lift the
+  12 s limit of the proof that would set #2 aside, and holding every ICG's
+  `SE` at 0 under `[[inserted]]` does not set #23 aside. The locked bench
+  cannot be given a better test, and an extra bench does not count at a
+  release, so the item waits on the check.
 - The mean ``core_clk`` arrival over every register of the top is 9.9 ps
   early at SS against 1.3 (347.7 against 357.1 ps); at the port registers,
   which the drop-in rule judges, it is 7.6 ps early. The root pad comes in
@@ -396,9 +401,13 @@ Open items and known weaknesses:
 - On the RTL of 1.3 and 1.4 the plain pass of the design bench's buffer run
   loses every lane to the alignment monitor, so the overflow entry is judged
   only in its scrambled pass (5 of 8 lanes).
-- No test compares 1.3 and 1.4 cycle by cycle beyond the locked benches,
-  and the unit tests of the changed SRAM lines run a regular schedule only
-  (review Q9).
+- Release 1.4's RTL gives the outputs of 1.3's on every `core_clk` edge at
+  the top's ports in all 12 runs of the design bench, but a lane's
+  `pw_data` differs in the 5 runs that reset or stop running lanes, only
+  while `pw_valid` is 0 (stale words of a frame cut off in the bit-reversal
+  buffer; `runs/compare_1_3_1_4.rst`, review Q9). A lane-level comparison
+  with 1.3 must leave `pw_data` unread while `pw_valid` is 0. Netlists were
+  not compared this way.
 - The converters' multiframe boundary must not fall in the few cycles after
   `SYNC~` deasserts, or converters can start a multiframe apart, which no
   lane can tell from skew (review L1). The interface document gives the
@@ -481,7 +490,10 @@ Unit tests are in `tests/unit/` (`run_fft.sh`, `run_datapath.sh`,
 `run_mutants.sh`), and the simulator command is taken from `SIM`, which
 `tools/tools.mk` sets. `scripts/power_breakdown.py` splits a sign-off power
 run by group and unit, and `scripts/power_baseline.sh` measures a build of
-release 1.3 in the running window.
+release 1.3 in the running window. `tests/compare/run_compare.sh` runs the design and lane
+benches on the RTL of 1.3 (commit 8af5c4a) and of the working tree and
+compares every output port at each `core_clk` edge (about 26 minutes on
+four threads, `runs/compare_1_3_1_4.rst`); it is not part of CI.
 
 ## Required tools
 
