@@ -49,20 +49,20 @@ the layouts and figures are the same.
    == gray_report:cts_lane             PASS (28 rows)
    == reset_check:all                  39 passed, 0 failed
    == deskew:all                       168 passed (RTL, 20 resets), 136 passed (lane netlist, 4 resets, 87 min),
-                                       125 of 136 passed, none failed, when this was written (both netlists, 4 resets)
-   == slvt:cts_lane                    not reached when this was written
-   == slvt:bissau_cts                  not reached when this was written
-   == utilization:cts_lane             not reached when this was written
+                                       136 passed (both netlists, 4 resets, about 2 hours)
+   == slvt:cts_lane                    PASS (6.6%)
+   == slvt:bissau_cts                  PASS (9.0%)
+   == utilization:cts_lane             PASS (56.7%)
    == spare_report:cts_lane            SPARES PASS (96 of 96 tie nets on M1 to M3)
    == spare_report:bissau_cts          SPARES PASS (58 of 58 tie nets on M1 to M3)
-   (the run was still in its deskew step)
+   19 passed, 2 failed                 (the two sign-off runs; 297 minutes in all)
 
 ``make handoff`` then built both packages in the same clone and read back
 every view, the SDC of each mode, the spare lists (against the netlist and
 the GDS) and the GDS (exit 0, 1.5 minutes). It was first started while the
 deskew step still ran, with the two spare reports run ahead of it, since
 the spare lists come from them; the chain's own ``make handoff`` after the
-tally had not run when this was written.
+tally built and read back both again (exit 0).
 
 The lane's run fails only its mutant check: the draw on the changed RTL
 takes two enables that change power and not function (#2, #29), which the

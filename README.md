@@ -69,15 +69,14 @@ a 'tool:' row of `signoff/pending`, see Open items), and the top's run
 passes 29 and fails only its levels check, which needs the lane's run to
 pass. Neither level is therefore signed off. Both power goals are met in
 the running window, the timing floors and the clock arrivals hold, and
-each of the project's own steps that has run passes: the early check, the IR feed
+each of the project's own steps passes: the early check, the IR feed
 points, the clock arrival, the power window, the tree form of both levels,
 the scan shift of all 2 and 16 chains, skew, insertion, the axi_clk balance
 and flat timing, the Gray pointers, the four-state reset, the deskew
 simulation on the RTL (168 of 168, 20 resets), on the lane netlist (136 of
-136, 4 resets) and on both netlists (125 of 136 passed, none failed, when this was written), and both spare reports (tie nets on M1 to
-M3, run ahead of the hand-off); the SLVT and utilization steps had not run yet (they pass on the
-development build, 6.6% and 9.0%, 56.7%), and `make handoff` built and read
-back both packages in the same clone
+136, 4 resets) and on both netlists (136 of 136, 4 resets), the SLVT share (6.6% and
+9.0%), the utilization (56.7%) and both spare reports (tie nets on M1 to
+M3), and `make handoff` built and read back both packages in the same clone
 (`runs/release_1_4.rst`). CI (`.ci/run` from a fresh clone with an empty
 HOME) passed 9 of 9 steps at commit 2d0e491.
 
@@ -322,7 +321,7 @@ project's own checks of the same run; the RTL is frozen at commit 8af5c4a
 | mean clock arrival at the port registers against 1.3 (SS / FF) | 10 ps | rx_clkN +3.6 to +4.0 / +2.4 to +2.6 ps | core_clk -7.6 / -2.1 ps, axi_clk -7.0 / -2.0 ps |
 | rx_clk skew / insertion | 80 / 600 ps | 14.3 / 161.5 ps | |
 | Gray pointer spread / launch to first synchronizer | 120 / 700 ps | 21.3 / 212.1 ps, SS (1.3: 21.6 / 217.1) | |
-| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL; 136 of 136 on the lane netlist, 4 resets; both netlists 125 of 136 passed, none failed, when this was written | |
+| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL; 136 of 136 on the lane netlist, 4 resets; both netlists 136 of 136, 4 resets | |
 | SLVT share of cells | 32% | 6.6% (1.3: 7.3%) | 9.0% (1.3: 5.8%) |
 | static IR drop in the running window, VDD / VSS | 1.0% lane, 2.0% top | 0.40% / 0.38% (1.3: 0.60% / 0.61%) | 0.82% / 0.61% (1.3: 0.95% / 0.71%) |
 | outline (goals) | lane 59.30 x 196.40 um, 11,650 um²; top 166,000 um², ratio 1.99 to 2.01 | 59.292 x 196.29 um, 11,638 um² | 574.668 x 287.28 um, 165,091 um², 2.0004 |
