@@ -1,5 +1,8 @@
 LEVEL ?= cts_lane
 THREADS ?= 8
+# the layout is built to the fast grade's constraints and judged at both
+# (constraints/grades.tcl)
+GRADE ?= fast
 RTL_DIR ?= rtl
 SETTINGS ?= flow/$(LEVEL).tcl
 SDC_FILE ?= constraints/$(LEVEL)_func.sdc
@@ -43,7 +46,7 @@ PICTURE_HEIGHT ?= $($(LEVEL)_PICTURE_HEIGHT)
 
 include tools/tools.mk
 
-export LEVEL THREADS SETTINGS SDC_FILE PORT_DRIVERS_SDC PLATFORM_DIR BUILD_DIR
+export GRADE LEVEL THREADS SETTINGS SDC_FILE PORT_DRIVERS_SDC PLATFORM_DIR BUILD_DIR
 export DESIGN_TOP := $(LEVEL)
 export TECH_LEF CELL_LEFS LIB_FILES MACRO_LEFS MACRO_LIBS DONT_USE_CELLS BLACK_BOXES KEEP_MODULES SYNTH_EFFORT
 export SDC_HELPER_DIR := /opt/signoff
@@ -76,7 +79,7 @@ define record_sum
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-LAYOUT_SCRIPTS := flow/platform.tcl flow/query.tcl flow/timing.tcl flow/port_budgets.tcl $(SETTINGS) $(SDC_FILE) $(PORT_DRIVERS_SDC)
+LAYOUT_SCRIPTS := flow/platform.tcl flow/query.tcl flow/timing.tcl flow/port_budgets.tcl $(SETTINGS) $(SDC_FILE) $(PORT_DRIVERS_SDC) constraints/grades.tcl
 
 $(B)/rtl.f: FORCE
 	@mkdir -p $(@D)
@@ -84,8 +87,8 @@ $(B)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(B)/1_synth.sum: $(B)/rtl.f $(BLOCK_LIBS) FORCE
-	$(call record_sum,$$(cat $(B)/rtl.f) $(B)/rtl.f tools/synth.tcl $(SDC_FILE) $(PORT_DRIVERS_SDC) $(BLOCK_LIBS), \
-	  $(LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(KEEP_MODULES) $(SYNTH_EFFORT))
+	$(call record_sum,$$(cat $(B)/rtl.f) $(B)/rtl.f tools/synth.tcl $(SDC_FILE) $(PORT_DRIVERS_SDC) constraints/grades.tcl $(BLOCK_LIBS), \
+	  grade $(GRADE) $(LIB_FILES) $(MACRO_LIBS) $(DONT_USE_CELLS) $(KEEP_MODULES) $(SYNTH_EFFORT))
 
 $(B)/1_synth.v: $(B)/1_synth.sum
 	$(call run_synth,$(B)/logs/1_synth.log)

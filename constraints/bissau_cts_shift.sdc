@@ -1,15 +1,22 @@
-create_clock -name core_clk -period 941.176 -waveform {0 470.588} [get_ports core_clk]
-create_clock -name axi_clk -period 1882.353 -waveform {0 941.176} [get_ports axi_clk]
-foreach lane {0 1 2 3 4 5 6 7} {
-  create_clock -name rx_clk$lane -period 3764.706 -waveform {0 1882.353} [get_ports rx_clk$lane]
-}
-create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
+# periods, uncertainties and budgets of the grade (mission or fast)
+source constraints/grades.tcl
+set core_period [grade_value core_period]
+set axi_period [grade_value axi_period]
+set rx_period [grade_value rx_period]
+set scan_period [grade_value scan_period]
 
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
-set_clock_uncertainty -setup 56 [get_clocks axi_clk]
-set_clock_uncertainty -setup 113 [get_clocks rx_clk*]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [all_clocks]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2.0}]] [get_ports axi_clk]
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name rx_clk$lane -period $rx_period -waveform [list 0 [expr {$rx_period / 2.0}]] [get_ports rx_clk$lane]
+}
+create_clock -name scan_clk -period $scan_period -waveform [list 0 [expr {$scan_period / 2.0}]] [get_ports scan_clk]
+
+set_clock_uncertainty -setup [grade_value core_setup_unc] [get_clocks core_clk]
+set_clock_uncertainty -setup [grade_value axi_setup_unc] [get_clocks axi_clk]
+set_clock_uncertainty -setup [grade_value rx_setup_unc] [get_clocks rx_clk*]
+set_clock_uncertainty -setup [grade_value scan_setup_unc] [get_clocks scan_clk]
+set_clock_uncertainty -hold [grade_value hold_unc] [all_clocks]
 
 # scan shift, in which the test clock muxes put every register on scan_clk
 set_case_analysis 1 [get_ports test_mode]

@@ -2,30 +2,39 @@
 #
 # every core_clk port of the lane is registered at the lane boundary, and the
 # top drives and reads it from one register stage in the north strip, above
-# the lane. the top's share of such a path is 420 ps, 45% of the period:
+# the lane. the top's share of such a path keeps the mission's share of the
+# period, 45% (constraints/grades.tcl: 420 ps at the mission's grade, 357 ps at
+# the fast one):
 #
-#   top register, clock to output                  60 ps
-#   two buffers and up to 80 um of wire           120 ps
-#   skew between top and lane registers           100 ps
-#   margin                                        140 ps
+#                                                  mission   fast
+#   top register, clock to output                  60 ps     60 ps
+#   two buffers and up to 80 um of wire           120 ps    120 ps
+#   skew between top and lane registers           100 ps    100 ps
+#   margin                                        140 ps     77 ps
 #
-# the lane keeps 941 - 420 - 28 = 493 ps for its own buffer, wire and
-# register, both into and out of the lane.
+# the lane keeps the rest of the period less the setup uncertainty for its own
+# buffer, wire and register, both into and out of the lane: 941 - 420 - 28 =
+# 493 ps at the mission's grade and 800 - 357 - 24 = 419 ps at the fast one.
 #
 # each rx_data bit passes one buffer in the top's south strip and at most
 # 30 um of wire (60 ps), and rx_clk its own buffer and wire (at most 50 ps).
-# against rx_clk at the lane pin the top's 1320 ps max and 200 ps min become
-# 1320 + 60 = 1380 ps and 200 - 50 = 150 ps. the rx_data capture registers
-# must therefore keep their clock latency below about 140 ps.
+# against rx_clk at the lane pin the top's max and 200 ps min become the top's
+# max + 60 ps and 200 - 50 = 150 ps. the rx_data capture registers must
+# therefore keep their clock latency below about 140 ps.
 
-create_clock -name core_clk -period 941.176 -waveform {0 470.588} [get_ports core_clk]
-create_clock -name rx_clk -period 3764.706 -waveform {0 1882.353} [get_ports rx_clk]
-create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports scan_clk]
+# periods, uncertainties and budgets of the grade (mission or fast)
+source constraints/grades.tcl
+set core_period [grade_value core_period]
+set rx_period [grade_value rx_period]
 
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
-set_clock_uncertainty -setup 113 [get_clocks rx_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks {core_clk rx_clk scan_clk}]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name rx_clk -period $rx_period -waveform [list 0 [expr {$rx_period / 2.0}]] [get_ports rx_clk]
+create_clock -name scan_clk -period [grade_value scan_period] -waveform [list 0 [expr {[grade_value scan_period] / 2.0}]] [get_ports scan_clk]
+
+set_clock_uncertainty -setup [grade_value core_setup_unc] [get_clocks core_clk]
+set_clock_uncertainty -setup [grade_value rx_setup_unc] [get_clocks rx_clk]
+set_clock_uncertainty -setup [grade_value scan_setup_unc] [get_clocks scan_clk]
+set_clock_uncertainty -hold [grade_value hold_unc] [get_clocks {core_clk rx_clk scan_clk}]
 
 # functional mode, in which the test clock mux passes rx_clk and the scan chains are closed
 set_case_analysis 0 [get_ports test_mode]
@@ -49,17 +58,17 @@ set core [at_mean_arrival core_clk]
 
 # broadcast, configuration and reset
 set core_inputs [get_ports {core_rst_n bc_* cfg_*}]
-set_input_delay {*}$core -max 420 $core_inputs
+set_input_delay {*}$core -max [grade_value lane_core_port_max] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
 # powers, status and SYNC~
 set core_outputs [get_ports {rx_sync_n pw_* st_*}]
-set_output_delay {*}$core -max 420 $core_outputs
+set_output_delay {*}$core -max [grade_value lane_core_port_max] $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # link
-set_input_delay -clock rx_clk -max 1380 [get_ports rx_data*]
-set_input_delay -clock rx_clk -min 150 [get_ports rx_data*]
+set_input_delay -clock rx_clk -max [grade_value lane_rx_data_max] [get_ports rx_data*]
+set_input_delay -clock rx_clk -min [grade_value lane_rx_data_min] [get_ports rx_data*]
 
 # the link reset is asynchronous and only reaches the reset synchronizer on rx_clk
 set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
