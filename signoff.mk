@@ -58,7 +58,7 @@ else ifeq ($(STEP),command)
 else ifeq ($(STEP),early)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early build/bissau_cts/5_place.def --out build/signoff/$(LEVEL).early_place
 else ifeq ($(STEP),ir_sources)
-	$(PYTHON) scripts/lane_ir_sources.py --check build/bissau_cts/3_power_grid.def build/cts_lane/3_power_grid.def signoff/cts_lane.toml
+	$(PYTHON) scripts/lane_ir_sources.py --check build/bissau_cts/3_power_grid.def build/cts_lane/3_power_grid.def signoff/cts_lane_common.toml
 else ifeq ($(STEP),scan_shift)
 	BUILD_DIR=build/$(LEVEL) scripts/scan_shift.sh build/$(LEVEL)/final.v \
 	  $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v)
