@@ -10,7 +10,7 @@ set mode [setting MODE func]
 set corner [setting CORNER slow]
 
 # targets, in ps
-set lane_skew_limit [setting LANE_SKEW_LIMIT_PS 80]
+set lane_skew_limit [setting LANE_SKEW_LIMIT_PS 60]
 set block_skew_limit [setting BLOCK_SKEW_LIMIT_PS 100]
 set rx_skew_limit [setting RX_SKEW_LIMIT_PS 80]
 set insertion_limit [setting INSERTION_LIMIT_PS 600]

@@ -28,7 +28,8 @@ proc sdc_commands {sdc} {
 }
 
 # The lane's exceptions are carried into every lane instance, its boundary
-# (clocks, port delays, loads, global derates) is the top's to describe, and a
+# (clocks, port delays, loads, global derates) is the top's to describe, the
+# grade's values and the checks on them run again in the lane's scope, and a
 # line of any other kind stops the run.
 proc lane_commands {sdc} {
   set commands {}
@@ -39,6 +40,10 @@ proc lane_commands {sdc} {
       set kind exception
     } elseif {[regexp {^set \w+ \[get_(cells|pins|nets|ports|lib_cells|clocks)\s} $command]} {
       set kind query
+    } elseif {[regexp {^set \w+ \[grade_value \w+\]$} $command]} {
+      set kind value
+    } elseif {[regexp {^if \{[^\n]*\} \{\s*error [^\n]*\s*\}$} $command]} {
+      set kind guard
     } elseif {$name in $lane_scope::boundary || [regexp {^set \w+ \[at_mean_arrival\s} $command]} {
       set kind boundary
     } else {

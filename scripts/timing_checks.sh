@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/timing_checks.sh [--no-spef] [clock] [flat]
+# usage: GRADE=mission|fast scripts/timing_checks.sh [--no-spef] [clock] [flat] [window] [paths]
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -9,13 +9,27 @@ checks=()
 for arg in "$@"; do
   case $arg in
     --no-spef) estimate=1 ;;
-    clock|flat) checks+=("$arg") ;;
-    *) echo "usage: $0 [--no-spef] [clock] [flat]" >&2; exit 2 ;;
+    clock|flat|window|paths) checks+=("$arg") ;;
+    *) echo "usage: GRADE=mission|fast $0 [--no-spef] [clock] [flat] [window] [paths]" >&2; exit 2 ;;
   esac
 done
 [ ${#checks[@]} -gt 0 ] || checks=(clock flat)
 levels=${LEVELS:-cts_lane bissau_cts}
 wants() { [[ " ${checks[*]} " == *" $1 "* ]]; }
+
+# the SDCs take periods and budgets from constraints/grades.tcl by GRADE
+grade=${GRADE:-}
+case $grade in
+  mission) setup_floor=15 ;;
+  fast) setup_floor=10 ;;
+  *)
+    echo "timing_checks: GRADE must be mission or fast, not '${grade}'; the SDCs read their clocks and budgets by it" >&2
+    exit 2
+    ;;
+esac
+hold_floor=5
+window_margin=20
+export GRADE=$grade FLAT_SETUP_FLOOR_PS=$setup_floor FLAT_HOLD_FLOOR_PS=$hold_floor WINDOW_MARGIN_PS=$window_margin
 
 # the layout tool named in tools/ takes OpenROAD's commands and times a flat
 # hierarchy far faster than sta, which stands in where it is missing
@@ -23,7 +37,7 @@ timer=${TIMER:-$(sed -n 's/^LAYOUT_TOOL *:= *//p' tools/tools.mk)}
 timer=${timer:-sta}
 threads=${THREADS:-2}
 time_limit=${TIMING_TIMEOUT:-1800}
-work=${TIMING_WORK:-build/timing}
+work=${TIMING_WORK:-build/timing/$grade}
 kit=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 build=${BUILD:-build}
 signoff_dir=${SIGNOFF_DIR:-}
@@ -256,7 +270,7 @@ EOF
   fi
 
   sessions=$((sessions + 1))
-  LEVEL=$level MODE=$mode CORNER=$corner REPORT_DIR=$reports \
+  LEVEL=$level FORM=$form MODE=$mode CORNER=$corner REPORT_DIR=$reports \
     LANE_SDC=$root/constraints/cts_lane_$mode.sdc TOP_SDC=$root/constraints/bissau_cts_$mode.sdc \
     timeout -k 60 "$time_limit" "$timer" -no_init -no_splash -threads "$threads" -exit "$script" > "$work/$name.log" 2>&1
   local status=$?
@@ -272,24 +286,41 @@ EOF
 
 sessions=0
 printf 'level\tmode\tcorner\tclock\tscope\tsinks\tmin_ps\tmax_ps\tskew_ps\tskew_limit\tinsertion_limit\tresult\n' > "$reports/clock.tsv"
-printf 'mode\tcorner\tcheck\twns_ps\ttns_ps\tviolations\tworst_endpoint\tresult\n' > "$reports/flat.tsv"
+printf 'mode\tcorner\tcheck\twns_ps\ttns_ps\tviolations\tfloor_ps\tworst_endpoint\tresult\n' > "$reports/flat.tsv"
 printf 'mode\tcorner\tline\tcommand\toption\tkind\tlane\tflat\tlanes_equal\tresult\n' > "$reports/flat_exceptions.tsv"
 printf 'mode\tcorner\tscan_enables\theld\tpins_exempt\tpin\tpins_timed\tresult\n' > "$reports/flat_scan.tsv"
 printf 'mode\tcorner\tclock\ttop_reference\tflat_reference\tdelays_given\tresult\n' > "$reports/flat_references.tsv"
+printf 'mode\tcorner\tfrom\tto\tside\tpaths\tworst_ps\tunder_margin\tworst_startpoint\tworst_endpoint\tresult\n' > "$reports/window.tsv"
+printf 'level\tmode\tcorner\tside\tfloor_ps\tendpoints\tworst_ps\tworst_endpoint\tresult\n' > "$reports/paths.tsv"
 
+echo "grade $grade: floors +$setup_floor ps setup, +$hold_floor ps hold; core_clk and axi_clk keep $window_margin ps"
+[ -n "${WINDOW_AXI_OFFSET_PS:-}" ] && wants window && echo "TEST: axi_clk offset by $WINDOW_AXI_OFFSET_PS ps in the window sessions"
+
+# The flat sessions need the lane's exceptions, recorded by a session of the
+# lane alone, and the top's port references, found against the lane's views.
+# The window check goes last, because its test offset moves axi_clk.
+flat_modes=()
 for corner in slow fast; do
   for mode in func shift; do
     lane_checks=()
+    views_checks=()
     top_checks=()
     wants clock && lane_checks+=(clock_report) && top_checks+=(clock_report)
     wants flat && top_checks+=(flat_timing)
+    wants paths && lane_checks+=(speed_paths) && views_checks+=(speed_paths) && top_checks+=(speed_paths)
+    wants window && [ $mode = func ] && top_checks+=(clock_window)
+    flat=0
+    for check in "${top_checks[@]}"; do
+      [ "$check" != clock_report ] && flat=1
+    done
     if [ ${#lane_checks[@]} -gt 0 ] && [[ " $levels " == *" cts_lane "* ]]; then
       session cts_lane $mode $corner "${lane_checks[@]}"
     fi
     if [ ${#top_checks[@]} -gt 0 ] && [[ " $levels " == *" bissau_cts "* ]]; then
-      if wants flat; then
+      if [ $flat = 1 ]; then
         [ $corner = slow ] && session cts_lane:exceptions $mode $corner flat_lane
-        session bissau_cts:views $mode $corner flat_top
+        session bissau_cts:views $mode $corner flat_top "${views_checks[@]}"
+        flat_modes+=("$mode $corner")
       fi
       session bissau_cts $mode $corner "${top_checks[@]}"
     fi
@@ -299,16 +330,16 @@ done
 tables() {
   case $1 in
     flat) echo flat_exceptions flat_scan flat_references flat ;;
+    window) echo flat_exceptions flat_scan flat_references window ;;
+    paths) echo paths ;;
     *) echo "$1" ;;
   esac
 }
+wanted_tables=$(for check in clock flat window paths; do wants $check && tables $check; done | tr ' ' '\n' | awk '!seen[$0]++')
 
-for check in clock flat; do
-  wants $check || continue
-  for table in $(tables $check); do
-    echo
-    column -t -s $'\t' "$reports/$table.tsv"
-  done
+for table in $wanted_tables; do
+  echo
+  column -t -s $'\t' "$reports/$table.tsv"
 done
 echo
 [ $estimate = 1 ] && echo "ESTIMATE: figures above come from placement estimates."
@@ -322,40 +353,110 @@ if [ -f "$reports/sessions_failed" ]; then
   echo "did not complete: $(tr '\n' ' ' < "$reports/sessions_failed")"
   failed=1
 fi
-for check in clock flat; do
-  wants $check || continue
-  for table in $(tables $check); do
-    misses=$(grep -c FAIL "$reports/$table.tsv")
-    if [ "$misses" -gt 0 ]; then
-      echo "$table: $misses rows miss their target"
-      failed=1
-    fi
-    if [ "$(wc -l < "$reports/$table.tsv")" -lt 2 ]; then
-      echo "$table: no figures"
-      failed=1
-    fi
-    unread=$(awk -F'\t' 'NR == 1 { width = NF; next } NF != width || $NF !~ /^(pass|listed|FAIL)/' "$reports/$table.tsv" | wc -l)
-    if [ "$unread" -gt 0 ]; then
-      echo "$table: $unread rows that can't be read"
-      failed=1
-    fi
-  done
+for table in $wanted_tables; do
+  misses=$(grep -c FAIL "$reports/$table.tsv")
+  if [ "$misses" -gt 0 ]; then
+    echo "$table: $misses rows miss their target"
+    failed=1
+  fi
+  if [ "$(wc -l < "$reports/$table.tsv")" -lt 2 ]; then
+    echo "$table: no figures"
+    failed=1
+  fi
+  unread=$(awk -F'\t' 'NR == 1 { width = NF; next } NF != width || $NF !~ /^(pass|listed|FAIL)/' "$reports/$table.tsv" | wc -l)
+  if [ "$unread" -gt 0 ]; then
+    echo "$table: $unread rows that can't be read"
+    failed=1
+  fi
 done
 
-# every flat session gives its four rows, its scan row and the carried exceptions
+# rows of one mode and corner in a table
+rows() {
+  awk -F'\t' -v mode=$2 -v corner=$3 -v level="${4:-}" \
+    '(level == "" && $1 == mode && $2 == corner) || (level != "" && $1 == level && $2 == mode && $3 == corner)' \
+    "$reports/$1.tsv" | wc -l
+}
+
+# every flat session gives its scan row, its references and the carried exceptions
+for entry in "${flat_modes[@]}"; do
+  set -- $entry
+  if [ "$(rows flat_scan "$@")" != 1 ] || [ "$(rows flat_exceptions "$@")" = 0 ] || [ "$(rows flat_references "$@")" = 0 ]; then
+    echo "flat design: $1 $2 is incomplete ($(rows flat_scan "$@") scan rows, $(rows flat_exceptions "$@") exception rows, $(rows flat_references "$@") reference rows)"
+    failed=1
+  fi
+done
+
 if wants flat; then
   for corner in slow fast; do
     for mode in func shift; do
-      rows=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat.tsv" | wc -l)
-      scan=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_scan.tsv" | wc -l)
-      carried=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_exceptions.tsv" | wc -l)
-      given=$(awk -F'\t' -v mode=$mode -v corner=$corner '$1 == mode && $2 == corner' "$reports/flat_references.tsv" | wc -l)
-      if [ "$rows" != 4 ] || [ "$scan" != 1 ] || [ "$carried" = 0 ] || [ "$given" = 0 ]; then
-        echo "flat: $mode $corner is incomplete ($rows timing rows, $scan scan rows, $carried exception rows, $given reference rows)"
+      if [ "$(rows flat $mode $corner)" != 4 ]; then
+        echo "flat: $mode $corner is incomplete ($(rows flat $mode $corner) timing rows)"
         failed=1
       fi
     done
   done
 fi
+
+if wants window; then
+  for corner in slow fast; do
+    if [ "$(rows window func $corner)" != 4 ]; then
+      echo "window: func $corner is incomplete ($(rows window func $corner) rows)"
+      failed=1
+    fi
+  done
+
+  # Offset of the axi_clk port against core_clk at the chip, positive when
+  # axi_clk arrives late. A late axi_clk moves the capture of core to axi
+  # paths and the launch of axi to core paths later by the offset d: core to
+  # axi setup slack gains d and its hold slack loses d, axi to core setup
+  # slack loses d and its hold slack gains d. So d may run from
+  # -min(core to axi setup, axi to core hold) to +min(axi to core setup,
+  # core to axi hold), and the margin is taken off both ends. Each slack is
+  # the worst of both corners.
+  awk -F'\t' -v margin=$window_margin -v grade=$grade '
+    NR > 1 && $1 == "func" && $7 != "-" {
+      key = $3 " " $4 " " $5
+      if (!(key in worst) || $7 + 0 < worst[key]) worst[key] = $7 + 0
+    }
+    END {
+      split("core_clk axi_clk setup|axi_clk core_clk hold|axi_clk core_clk setup|core_clk axi_clk hold", keys, "|")
+      for (i = 1; i <= 4; i++) {
+        if (!(keys[i] in worst)) { print "window offset: no figure for " keys[i]; exit 1 }
+      }
+      early = worst[keys[1]] < worst[keys[2]] ? worst[keys[1]] : worst[keys[2]]
+      late = worst[keys[3]] < worst[keys[4]] ? worst[keys[3]] : worst[keys[4]]
+      printf "axi_clk offset against core_clk at the chip (%s grade, positive when axi_clk is late), worst of both corners\n", grade
+      range("to zero slack", -early, late)
+      range("keeping " margin " ps", -(early - margin), late - margin)
+    }
+    function range(label, low, high) {
+      if (low <= high)
+        printf "  %-16s %+.1f to %+.1f ps\n", label, low, high
+      else
+        printf "  %-16s none (would need %+.1f to %+.1f ps)\n", label, low, high
+    }' "$reports/window.tsv" | tee "$reports/window_offset.txt"
+  [ "${PIPESTATUS[0]}" = 0 ] || failed=1
+fi
+
+if wants paths; then
+  for level in $levels; do
+    for corner in slow fast; do
+      for mode in func shift; do
+        for scope in $( [ $level = cts_lane ] && echo lane || echo top flat); do
+          if [ "$(rows paths $mode $corner $scope)" != 1 ] || [ ! -f "$reports/paths_${scope}_${mode}_$corner.tsv" ]; then
+            echo "paths: $scope $mode $corner is incomplete"
+            failed=1
+          fi
+        done
+      done
+    done
+  done
+  echo
+  if ! "${PYTHON:-python3}" scripts/speed_classes.py --out "$reports/speed_classes.tsv" "$reports"/paths_*_*_*.tsv; then
+    echo "paths: the classes can't be made"
+    failed=1
+  fi
+fi
+
 [ $failed = 0 ] && echo "timing checks pass" || echo "timing checks FAIL"
 exit $failed
