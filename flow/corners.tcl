@@ -14,3 +14,22 @@ foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
     dict lappend corner_libraries $corner $path
   }
 }
+
+# The technology LEF gives the cut layers no resistance, and extraction then
+# takes every via as a short. Sign-off sets each cut to the kit's extraction
+# value (setRC.tcl, in kohm), so the flow does the same before it extracts.
+proc set_cut_resistances {} {
+  set tech [ord::get_db_tech]
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set count 0
+  while {[gets $rc_file line] >= 0} {
+    if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohm]} {
+      [$tech findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+      incr count
+    }
+  }
+  close $rc_file
+  if {$count == 0} {
+    error "no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  }
+}

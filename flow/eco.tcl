@@ -106,6 +106,7 @@ write_db $::env(BUILD_DIR)/9_eco.odb
 write_def $::env(BUILD_DIR)/9_eco.def
 write_verilog $::env(BUILD_DIR)/9_eco.v
 
+set_cut_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner $corners {
   write_spef $::env(BUILD_DIR)/9_eco_$corner.spef

@@ -31,6 +31,7 @@ write_def $::env(BUILD_DIR)/8_finish.def
 write_verilog $::env(BUILD_DIR)/8_finish.v
 
 # the kit has one set of extraction rules, so the corners' SPEF files differ only in name
+set_cut_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner $corners {
   write_spef $::env(BUILD_DIR)/8_finish_$corner.spef
