@@ -3,7 +3,8 @@
 # lane_netlist puts the lane's netlist into the top's RTL, and top_netlist runs the
 # top's netlist with it. LANE_NETLIST and TOP_NETLIST name them (build/LEVEL/final.v
 # by default). SIM holds the simulator command, which is given -f, --top and
-# plusargs, and Verilator is used where it is unset.
+# plusargs, and Verilator is used where it is unset. GRADE (mission or fast)
+# picks the design file, whose core period is given to the bench as +period_ns.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +12,15 @@ build=${BUILD_DIR:-$root/build/deskew}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 lane_netlist=$(realpath -m -s "${LANE_NETLIST:-$root/build/cts_lane/final.v}")
 top_netlist=$(realpath -m -s "${TOP_NETLIST:-$root/build/bissau_cts/final.v}")
+
+case ${GRADE-} in
+  mission) design=${DESIGN:-$root/designs/bissau_cts.json} ;;
+  fast) design=${DESIGN:-$root/designs/bissau_cts_1250.json} ;;
+  "") echo "deskew: GRADE is not set (mission or fast)" >&2; exit 2 ;;
+  *) echo "deskew: unknown grade '$GRADE' (mission or fast)" >&2; exit 2 ;;
+esac
+period_ns=$(python3 -c 'import json, sys; clock = json.load(open(sys.argv[1]))["clocks"][0]; assert clock["port"] == "core_clk"; print(clock["period_ns"])' "$design") ||
+  { echo "deskew: no core_clk period in $design" >&2; exit 2; }
 
 view=rtl
 case "${1:-}" in
@@ -89,11 +99,11 @@ fi
   case $view in
     rtl)
       python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' \
-        "$root" "${DESIGN:-$root/designs/bissau_cts.json}"
+        "$root" "$design"
       ;;
     lane_netlist)
       python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"] if f != "rtl/cts_lane.sv"))' \
-        "$root" "${DESIGN:-$root/designs/bissau_cts.json}"
+        "$root" "$design"
       echo "$lane_netlist"
       ;;
     top_netlist)
@@ -113,6 +123,7 @@ fi
 {
   echo "deskew: scripts/run_deskew.sh $view${*:+ $*}"
   echo "deskew: timing: $timing"
+  echo "deskew: GRADE $GRADE, core period $period_ns ns from $(describe "$design")"
   for netlist in "${netlists[@]}"; do
     echo "deskew: netlist $(describe "$netlist")"
   done
@@ -121,13 +132,14 @@ fi
 cd "$root"
 options=()
 [ "$view" != rtl ] && options=(+nospecify)
+options+=(+period_ns="$period_ns")
 status=0
 if [ -n "${SIM:-}" ]; then
   $SIM -f "$work/files.f" --top deskew_tb "${options[@]}" "$@" | tee -a "$log" || status=1
 else
   verilator --binary --timing -Wno-fatal -j "${THREADS:-2}" -Mdir "$work/obj_dir" -f "$work/files.f" \
     --top deskew_tb > "$work/build.log" 2>&1 || fail "no Verilator build, see $work/build.log"
-  "$work/obj_dir/Vdeskew_tb" "$@" | tee -a "$log" || status=1
+  "$work/obj_dir/Vdeskew_tb" +period_ns="$period_ns" "$@" | tee -a "$log" || status=1
 fi
 
 # the bench prints its own tally, so only a run that ended without one adds a failure

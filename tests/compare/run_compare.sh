@@ -10,7 +10,8 @@
 # --mutate flips bit 0 of read_re in the new copy of cts_bitrev_buffer, which
 # must be reported as a difference. --only keeps the runs whose name matches
 # REGEX. BUILD_DIR (default build/compare) and THREADS (default 4) are taken
-# from the environment.
+# from the environment, and GRADE (mission or fast) picks the design files and
+# the configuration whose core period and lane bench run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -29,6 +30,12 @@ while [ $# -gt 0 ]; do
     *) echo "usage: $0 [--ref REF] [--new REF] [--mutate] [--valid-powers] [--only REGEX]"; exit 2 ;;
   esac
 done
+case ${GRADE-} in
+  mission) suffix="" ;;
+  fast) suffix=_1250 ;;
+  "") echo "compare: GRADE is not set (mission or fast)"; exit 2 ;;
+  *) echo "compare: unknown grade '$GRADE' (mission or fast)"; exit 2 ;;
+esac
 build=${BUILD_DIR:-$root/build/compare}
 threads=${THREADS:-4}
 python=${PYTHON:-python3}
@@ -56,9 +63,9 @@ if [ "$mutate" = 1 ]; then
 fi
 
 # file lists and runs
-"$python" - "$root" "$build" "$probe" "$only" <<'PY'
+"$python" - "$root" "$build" "$probe" "$only" "$suffix" <<'PY'
 import json, os, re, sys, tomllib
-root, build, probe, only = sys.argv[1:]
+root, build, probe, only, suffix = sys.argv[1:]
 models = sorted(os.path.join(root, "tb/models", f) for f in os.listdir(os.path.join(root, "tb/models")))
 
 def place(path, side):
@@ -66,11 +73,22 @@ def place(path, side):
         return os.path.join(build, side, path)
     return os.path.join(root, path)
 
-design = json.load(open(os.path.join(root, "designs/bissau_cts.json")))
-lane = json.load(open(os.path.join(root, "designs/cts_lane.json")))
-extra = [b for b in tomllib.load(open(os.path.join(root, "signoff/cts_lane.toml"), "rb")).get("extra_bench", []) if b["top"] == "cts_lane_tb"]
+# the configuration's benches, with those of the files it includes
+def extra_benches(path):
+    config = tomllib.load(open(os.path.join(root, path), "rb"))
+    benches = config.get("extra_bench", [])
+    for included in config.get("include", []):
+        benches = benches + extra_benches(included)
+    return benches
+
+design = json.load(open(os.path.join(root, "designs/bissau_cts%s.json" % suffix)))
+lane = json.load(open(os.path.join(root, "designs/cts_lane%s.json" % suffix)))
+config = "signoff/cts_lane%s.toml" % suffix
+extra = [b for b in extra_benches(config) if b["top"] == "cts_lane_tb"]
 if len(extra) != 1:
-    sys.exit("compare: signoff/cts_lane.toml has %d benches with top cts_lane_tb" % len(extra))
+    sys.exit("compare: %s has %d benches with top cts_lane_tb" % (config, len(extra)))
+print("compare: core period %s ns (designs/bissau_cts%s.json), %s ns (designs/cts_lane%s.json)"
+      % (design["clocks"][0]["period_ns"], suffix, lane["clocks"][0]["period_ns"], suffix))
 benches = [
     ("design", design["bench"]["top"], design["files"] + design["bench"]["files"], design["bench"]["plusargs"], design["clocks"][0]["period_ns"]),
     ("lane", extra[0]["top"], lane["files"] + extra[0]["files"], extra[0]["plusargs"], lane["clocks"][0]["period_ns"]),

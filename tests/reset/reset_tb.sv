@@ -2,9 +2,8 @@
 
 module reset_tb;
 
-  localparam realtime CORE_PERIOD = 941.176;
-  localparam realtime RX_PERIOD = 3764.706;
-  localparam realtime RX_PHASE [8] = '{113.0, 587.3, 1049.8, 1512.1, 2001.4, 2468.9, 2950.2, 3411.7};
+  // first rx_clk edge of each lane, in rx periods
+  localparam real RX_PHASE [8] = '{0.0300, 0.1560, 0.2789, 0.4017, 0.5316, 0.6558, 0.7836, 0.9062};
 
   localparam int CORE_RESET_CYCLES = 32;
   localparam int AXI_RESET_CYCLES = 16;
@@ -74,24 +73,47 @@ module reset_tb;
   logic [127:0] cd_out_data;
   logic         cd_out_valid;
 
-  // clocks
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // clocks, in ps from +period_ns
+  realtime core_period;
+  realtime rx_period;
+  bit      clocks_on = 1'b0;
+
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "reset_tb: no +period_ns");
+    end
+    core_period = 1000.0 * period_ns;
+    rx_period = 4.0 * core_period;
+    $display("core period %0.3f ps, axi %0.3f ps, rx %0.3f ps", core_period, 2.0 * core_period, rx_period);
+    clocks_on = 1'b1;
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
 
   // axi_clk rises with every second core_clk rising edge
   initial begin
-    #(CORE_PERIOD / 2.0);
+    wait (clocks_on);
+    #(core_period / 2.0);
     forever begin
       axi_clk = ~axi_clk;
-      #(CORE_PERIOD);
+      #(core_period);
     end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_rx
     initial begin
-      #(RX_PHASE[lane]);
+      wait (clocks_on);
+      #(RX_PHASE[lane] * rx_period);
       forever begin
         rx_clk[lane] = ~rx_clk[lane];
-        #(RX_PERIOD / 2.0);
+        #(rx_period / 2.0);
       end
     end
 

@@ -4,7 +4,6 @@ module scan_shift_tb;
 
   `include "scan_config.svh"
 
-  localparam int HALF_PERIOD = 5;
   localparam int PRBS_BITS = 192;
   localparam int RUN_BITS = 32;
   localparam int PATTERN_BITS = 1 + PRBS_BITS + 2 * RUN_BITS;
@@ -37,6 +36,10 @@ module scan_shift_tb;
   string status [CHAINS];
   int shifts = 0;
 
+  // scan_clk at +scan_period_ns, scan_out strobed a tenth of a period before the rising edge
+  real half_period;
+  real strobe_lead;
+
   // a marker bit, a pseudo-random stretch from a seed of its own, then runs of 0s and 1s
   function automatic void make_patterns();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -68,10 +71,10 @@ module scan_shift_tb;
     for (int word = 0; word < DATA_WIDTH; word += 32) begin
       data = {data, 32'($urandom)};
     end
-    #(HALF_PERIOD - 1);
+    #(half_period - strobe_lead);
     seen = scan_out;
-    #1 scan_clk = 1'b1;
-    #HALF_PERIOD scan_clk = 1'b0;
+    #(strobe_lead) scan_clk = 1'b1;
+    #(half_period) scan_clk = 1'b0;
     shifts++;
   endtask
 
@@ -80,9 +83,16 @@ module scan_shift_tb;
     logic [CHAINS-1:0] seen;
     int done;
     int last_shift;
+    real scan_period_ns;
 
+    if (!$value$plusargs("scan_period_ns=%f", scan_period_ns)) begin
+      $fatal(1, "scan_shift_tb: no +scan_period_ns");
+    end
+    half_period = scan_period_ns / 2.0;
+    strobe_lead = scan_period_ns / 10.0;
+    $display("scan period %0.3f ns", scan_period_ns);
     make_patterns();
-    #(4 * HALF_PERIOD);
+    #(4.0 * half_period);
 
     // flush
     for (int shift_index = 0; shift_index < LENGTH_LIMIT; shift_index++) begin

@@ -47,7 +47,22 @@ module datapath_tb;
     .pw_data     (pw_data)
   );
 
-  always #1 clk = !clk;
+  // clock at +period_ns
+  real period_ns;
+
+  initial begin
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "datapath_tb: no +period_ns");
+    end
+    $display("core period %0.6f ns", period_ns);
+    next_edge = 0.0;
+    forever begin
+      next_edge += period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
 
   // vectors
   logic [31:0] chirp [FFT_POINTS];

@@ -30,7 +30,22 @@ module delay_ram_tb;
   int failed = 0;
   int reported = 0;
 
-  always #5 clk = ~clk;
+  // clock at +period_ns
+  real period_ns;
+
+  initial begin
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "delay_ram_tb: no +period_ns");
+    end
+    $display("core period %0.6f ns", period_ns);
+    next_edge = 0.0;
+    forever begin
+      next_edge += period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
 
   function automatic string phase_name(input int which);
     case (which)

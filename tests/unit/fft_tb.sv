@@ -17,7 +17,22 @@ module fft_tb;
   logic signed [WIDTH-1:0] out_re;
   logic signed [WIDTH-1:0] out_im;
 
-  always #5 clk = ~clk;
+  // clock at +period_ns
+  real period_ns;
+
+  initial begin
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "fft_tb: no +period_ns");
+    end
+    $display("core period %0.6f ns", period_ns);
+    next_edge = 0.0;
+    forever begin
+      next_edge += period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
 
   cts_fft #(
     .WIDTH(WIDTH)

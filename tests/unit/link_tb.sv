@@ -1,9 +1,5 @@
 module link_tb;
 
-  localparam int CORE_PERIOD = 941;
-  localparam int RX_PERIOD = 3764;
-  localparam int FAST_PERIOD = 2823;
-  localparam int WANDER_STEP = 6;
   localparam int MULTIFRAME = 128;
   localparam int RELEASE_PHASE = 64;
   localparam int LATENCY = cts_pkg::LINK_READ_LATENCY;
@@ -81,18 +77,38 @@ module link_tb;
   );
 
   // clocks
-  // rx_clk keeps the mean period of four core cycles, with its phase
-  // wandering within +-500 ps. It can be paused or sped up for a while.
-  int rx_pause = 0;
-  int rx_fast = 0;
-  int rx_wander = 0;
+  // Periods in ps follow +period_ns, the core period. rx_clk keeps the mean
+  // period of four core cycles, with its phase wandering in steps of 1/157 of
+  // a core period within 17/32 of one either way (6 ps and 500 ps at the
+  // mission's 941 ps). It can be paused, or sped up to three core cycles for a
+  // while.
+  real core_period;
+  real rx_period;
+  real fast_period;
+  real wander_step;
+  real wander_limit;
+  int  rx_pause = 0;
+  int  rx_fast = 0;
+  real rx_wander = 0.0;
 
   initial begin
+    real period_ns;
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "link_tb: no +period_ns");
+    end
+    core_period = 1000.0 * period_ns;
+    rx_period = 4.0 * core_period;
+    fast_period = 0.75 * rx_period;
+    wander_step = core_period / 157.0;
+    wander_limit = core_period * 17.0 / 32.0;
+    $display("core period %0.3f ps, rx %0.3f ps, fast rx %0.3f ps, wander step %0.3f ps within +-%0.3f ps",
+             core_period, rx_period, fast_period, wander_step, wander_limit);
+    next_edge = 0.0;
     forever begin
-      #(CORE_PERIOD / 2);
-      core_clk = 1'b1;
-      #(CORE_PERIOD - CORE_PERIOD / 2);
-      core_clk = 1'b0;
+      next_edge += core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
     end
   end
 
@@ -101,31 +117,25 @@ module link_tb;
     #1000;
     forever begin
       if (rx_pause > 0) begin
-        repeat (rx_pause) #(RX_PERIOD);
+        repeat (rx_pause) #(rx_period);
         rx_pause = 0;
       end
       if (rx_fast > 0) begin
         rx_fast--;
         rx_clk = 1'b1;
-        #(FAST_PERIOD / 2);
+        #(fast_period / 2.0);
         rx_clk = 1'b0;
-        #(FAST_PERIOD - FAST_PERIOD / 2);
+        #(fast_period / 2.0);
       end else begin
         step = int'($urandom_range(0, 2)) - 1;
-        if (rx_wander + step * WANDER_STEP > 500 || rx_wander + step * WANDER_STEP < -500) begin
+        if (rx_wander + step * wander_step > wander_limit || rx_wander + step * wander_step < -wander_limit) begin
           step = -step;
         end
-        rx_wander += step * WANDER_STEP;
+        rx_wander += step * wander_step;
         rx_clk = 1'b1;
-        #(RX_PERIOD / 2);
+        #(rx_period / 2.0);
         rx_clk = 1'b0;
-        if (step < 0) begin
-          #(RX_PERIOD / 2 - WANDER_STEP);
-        end else if (step > 0) begin
-          #(RX_PERIOD / 2 + WANDER_STEP);
-        end else begin
-          #(RX_PERIOD / 2);
-        end
+        #(rx_period / 2.0 + step * wander_step);
       end
     end
   end
@@ -291,7 +301,7 @@ module link_tb;
     code_before = code_errors;
     slip = 5'($urandom_range(0, 19));
     rx_rst_n = 1'b0;
-    #(10 * RX_PERIOD + 123);
+    #(10.0 * rx_period + 123.0);
     rx_rst_n = 1'b1;
     core_cycles(20);
     check(link_up === 1'b0, {mode, ": rx reset takes the link down"});
@@ -491,7 +501,7 @@ module link_tb;
     check(eb_errors > eb_before && running_drops > drops, "overflow gives eb_error and stops the lane");
     check(sync_fall_cycle > cycle - 4 * MULTIFRAME, "overflow relinks");
     rx_rst_n = 1'b0;
-    #(10 * RX_PERIOD + 123);
+    #(10.0 * rx_period + 123.0);
     rx_rst_n = 1'b1;
     wait_for(RUNNING, 1'b1, 40 * MULTIFRAME, seen);
     check(seen, "lane restarts after overflow");

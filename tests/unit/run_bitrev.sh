@@ -3,7 +3,7 @@
 # Verilator runs otherwise. BITREV_RTL, CLOCK_GATE_RTL and TP_RAM_128_RTL
 # replace rtl/cts_bitrev_buffer.sv, rtl/cts_clock_gate.sv and
 # rtl/cts_tp_ram_128x64.sv. SEED (default 1) sets the irregular run's
-# schedule.
+# schedule, and GRADE (mission or fast) the clock period.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,9 +11,12 @@ build=${BUILD_DIR:-$root/build/unit/bitrev}
 bitrev=${BITREV_RTL:-$root/rtl/cts_bitrev_buffer.sv}
 clock_gate=${CLOCK_GATE_RTL:-$root/rtl/cts_clock_gate.sv}
 tp_ram_128=${TP_RAM_128_RTL:-$root/rtl/cts_tp_ram_128x64.sv}
+. "$root/tests/unit/grade.sh"
+period_ns=$(grade_period cts_lane)
 mkdir -p "$build"
 
 {
+  echo "--timescale 1ns/1ps"
   echo "$root/rtl/cts_pkg.sv"
   echo "$clock_gate"
   echo "$tp_ram_128"
@@ -26,10 +29,10 @@ mkdir -p "$build"
 # regular schedule, then one with random read delays
 cd "$build"
 if [ -n "${SIM:-}" ]; then
-  $SIM -f files.f --top bitrev_tb "$@"
-  $SIM -f files.f --top bitrev_tb +irregular +seed="${SEED:-1}" "$@"
+  $SIM -f files.f --top bitrev_tb +period_ns="$period_ns" "$@"
+  $SIM -f files.f --top bitrev_tb +period_ns="$period_ns" +irregular +seed="${SEED:-1}" "$@"
 else
-  verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top bitrev_tb
-  obj_dir/Vbitrev_tb "$@"
-  obj_dir/Vbitrev_tb +irregular +seed="${SEED:-1}" "$@"
+  verilator --binary --timing -Wno-LATCH -Wno-ZERODLY -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top bitrev_tb
+  obj_dir/Vbitrev_tb +period_ns="$period_ns" "$@"
+  obj_dir/Vbitrev_tb +period_ns="$period_ns" +irregular +seed="${SEED:-1}" "$@"
 fi

@@ -4,6 +4,8 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/datapath}
 blocks=${BLOCKS:-40}
+. "$root/tests/unit/grade.sh"
+period_ns=$(grade_period cts_lane)
 mkdir -p "$build"
 
 # vectors
@@ -12,6 +14,7 @@ python3 "$root/tests/unit/gen_datapath_vectors.py" --out "$build" --blocks "$blo
 
 # sources
 {
+  echo "--timescale 1ns/1ps"
   echo "$root/rtl/cts_pkg.sv"
   ls "$root"/tb/models/*.v
   echo "$root/rtl/cts_clock_gate.sv"
@@ -29,12 +32,13 @@ python3 "$root/tests/unit/gen_datapath_vectors.py" --out "$build" --blocks "$blo
 } > "$build/files.f"
 
 # SIM is the simulator command from the tool settings, taking -f, --top and
-# plusargs. Without it the testbench runs in Verilator.
+# plusargs. Without it the testbench runs in Verilator. GRADE (mission or fast)
+# sets the clock period.
 if [ -n "${SIM:-}" ]; then
-  $SIM -f "$build/files.f" --top datapath_tb "+vectors=$build" "+blocks=$blocks"
+  $SIM -f "$build/files.f" --top datapath_tb "+vectors=$build" "+blocks=$blocks" "+period_ns=$period_ns"
 else
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module datapath_tb \
     -j 2 --threads 1 -Mdir "$build/verilator" -o datapath_tb -f "$build/files.f" > "$build/verilator.log" 2>&1 ||
     { tail -40 "$build/verilator.log"; exit 1; }
-  "$build/verilator/datapath_tb" "+vectors=$build" "+blocks=$blocks"
+  "$build/verilator/datapath_tb" "+vectors=$build" "+blocks=$blocks" "+period_ns=$period_ns"
 fi

@@ -2,7 +2,8 @@
 # SIM, where set, is the simulator command (it takes -f and --top).
 # Verilator runs otherwise. DELAY_RAM_RTL, CLOCK_GATE_RTL, TP_RAM_128_RTL and
 # TP_RAM_64_RTL replace rtl/cts_fft_delay_ram.sv, rtl/cts_clock_gate.sv,
-# rtl/cts_tp_ram_128x64.sv and rtl/cts_tp_ram_64x64.sv.
+# rtl/cts_tp_ram_128x64.sv and rtl/cts_tp_ram_64x64.sv. GRADE (mission or
+# fast) sets the clock period.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,9 +12,12 @@ delay_ram=${DELAY_RAM_RTL:-$root/rtl/cts_fft_delay_ram.sv}
 clock_gate=${CLOCK_GATE_RTL:-$root/rtl/cts_clock_gate.sv}
 tp_ram_128=${TP_RAM_128_RTL:-$root/rtl/cts_tp_ram_128x64.sv}
 tp_ram_64=${TP_RAM_64_RTL:-$root/rtl/cts_tp_ram_64x64.sv}
+. "$root/tests/unit/grade.sh"
+period_ns=$(grade_period cts_lane)
 mkdir -p "$build"
 
 {
+  echo "--timescale 1ns/1ps"
   echo "$root/rtl/cts_pkg.sv"
   echo "$clock_gate"
   echo "$tp_ram_128"
@@ -27,8 +31,8 @@ mkdir -p "$build"
 
 cd "$build"
 if [ -n "${SIM:-}" ]; then
-  $SIM -f files.f --top delay_ram_tb "$@"
+  $SIM -f files.f --top delay_ram_tb +period_ns="$period_ns" "$@"
 else
-  verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top delay_ram_tb
-  obj_dir/Vdelay_ram_tb "$@"
+  verilator --binary --timing -Wno-LATCH -Wno-ZERODLY -j "${THREADS:-2}" -Mdir obj_dir -f files.f --top delay_ram_tb
+  obj_dir/Vdelay_ram_tb +period_ns="$period_ns" "$@"
 fi

@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# SIM and THREADS pass through to the run scripts. Mutated copies of the RTL
-# are written under BUILD_DIR, never into rtl/.
+# SIM, THREADS and GRADE pass through to the run scripts. Mutated copies of
+# the RTL are written under BUILD_DIR, never into rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/mutants}
 rtl=$root/rtl
+. "$root/tests/unit/grade.sh"
+period_ns=$(grade_period cts_lane)
+echo "GRADE $GRADE, core period $period_ns ns"
 mkdir -p "$build"
 
 problems=0

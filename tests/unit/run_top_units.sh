@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # Unit tests of the top level, run with lane stand-ins. The simulator command
 # comes from SIM (it is given -f and --top), and Verilator is used where
-# it is unset. Arguments name benches to run, all of them by default.
+# it is unset. Arguments name benches to run, all of them by default. GRADE
+# (mission or fast) sets the clock periods.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/top}
+. "$root/tests/unit/grade.sh"
+period_ns=$(grade_period bissau_cts) || exit 2
 mkdir -p "$build"
 
 benches=("$@")
@@ -48,10 +51,10 @@ for bench in "${benches[@]}"; do
 
   echo "== $bench"
   if [ -n "${SIM:-}" ]; then
-    (cd "$build" && $SIM -f "$bench.f" --top "$bench")
+    (cd "$build" && $SIM -f "$bench.f" --top "$bench" +period_ns="$period_ns")
   else
-    (cd "$build" && verilator --binary --timing -Wno-LATCH -j "${THREADS:-2}" -Mdir "obj_$bench" -f "$bench.f" --top "$bench" > "$bench.build.log" 2>&1 \
-      && "obj_$bench/V$bench") || { [ -f "$build/obj_$bench/V$bench" ] || tail -20 "$build/$bench.build.log"; false; }
+    (cd "$build" && verilator --binary --timing -Wno-LATCH -Wno-ZERODLY -j "${THREADS:-2}" -Mdir "obj_$bench" -f "$bench.f" --top "$bench" > "$bench.build.log" 2>&1 \
+      && "obj_$bench/V$bench" +period_ns="$period_ns") || { [ -f "$build/obj_$bench/V$bench" ] || tail -20 "$build/$bench.build.log"; false; }
   fi
   status=$?
   if [ $status -ne 0 ]; then

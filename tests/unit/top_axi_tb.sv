@@ -47,16 +47,23 @@ module top_axi_tb;
   logic [31:0] last_wr_data;
   logic [3:0]  last_wr_strobe;
 
-  // core clock at twice the AXI clock, rising edges together
-  always #0.5 core_clk = ~core_clk;
+  // core_clk at +period_ns and axi_clk at twice its period, rising edges together
+  real period_ns;
 
   initial begin
-    #0.5;
+    real next_edge;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "top_axi_tb: no +period_ns");
+    end
+    $display("core period %0.6f ns, axi period %0.6f ns", period_ns, 2.0 * period_ns);
+    next_edge = 0.0;
     forever begin
-      axi_clk = 1'b1;
-      #1;
-      axi_clk = 1'b0;
-      #1;
+      next_edge += period_ns / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      if (core_clk) begin
+        axi_clk = ~axi_clk;
+      end
     end
   end
 
