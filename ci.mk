@@ -1,6 +1,10 @@
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+# the fast grade's configurations judge the same RTL with the same bench at
+# 800 ps, so CI runs only their lock, design and bench checks
+ci_checks_cts_lane_1250 := lock,design,bench
+ci_checks_bissau_cts_1250 := lock,design,bench
 LEVEL ?= cts_lane
 CI_FILES ?= -f Makefile
 CI_MAKE := $(MAKE) --no-print-directory $(CI_FILES)
@@ -14,17 +18,21 @@ early_options_bissau_cts := -D variant=-synth
 
 # step, level and time limit in minutes, in the order they run
 CI_STEPS := \
+  ci-grades:all:2 \
   ci-signoff:cts_lane:30 \
   ci-signoff:bissau_cts:30 \
-  ci-unit:all:20 \
-  ci-deskew:all:20 \
+  ci-signoff:cts_lane_1250:15 \
+  ci-signoff:bissau_cts_1250:15 \
+  ci-unit:fast:20 \
+  ci-deskew:fast:10 \
+  ci-deskew:mission:10 \
   ci-place:cts_lane:60 \
   ci-equiv:cts_lane:30 \
   ci-early:cts_lane:20 \
   ci-floorplan:cts_lane:5 \
   ci-early:bissau_cts:40
 
-.PHONY: ci ci-signoff ci-unit ci-deskew ci-early ci-floorplan ci-top-netlist
+.PHONY: ci ci-grades ci-signoff ci-unit ci-deskew ci-early ci-floorplan ci-top-netlist
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
@@ -47,23 +55,30 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff:
-	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(or $(ci_checks_$(LEVEL)),$(CI_CHECKS))
 
-# the unit benches of tests/unit, each with its own build folder
+# the fast grade's design files and the configurations' budgets against constraints/grades.tcl
+ci-grades:
+	$(PYTHON) scripts/grade_files.py --check
+
+# the unit benches of tests/unit, each with its own build folder; the step's
+# level names the speed grade (mission or fast) whose core period they run at.
+# CI runs them at the fast grade; make signoff runs them at both
 UNIT_BENCHES := fft datapath link top_units delay_ram bitrev mutants
 
 ci-unit:
-	@mkdir -p build/unit
+	@mkdir -p build/unit/$(LEVEL)
 	@for bench in $(UNIT_BENCHES); do \
-	  echo "-- tests/unit/run_$$bench.sh"; \
-	  BUILD_DIR=$(abspath build/unit/$$bench) tests/unit/run_$$bench.sh > build/unit/$$bench.log 2>&1 \
-	    || { tail -n 20 build/unit/$$bench.log; echo "ci-unit: $$bench failed"; exit 1; }; \
-	  tail -n 1 build/unit/$$bench.log; \
+	  echo "-- GRADE=$(LEVEL) tests/unit/run_$$bench.sh"; \
+	  GRADE=$(LEVEL) BUILD_DIR=$(abspath build/unit/$(LEVEL)/$$bench) tests/unit/run_$$bench.sh \
+	    > build/unit/$(LEVEL)/$$bench.log 2>&1 \
+	    || { tail -n 20 build/unit/$(LEVEL)/$$bench.log; echo "ci-unit: $$bench failed"; exit 1; }; \
+	  tail -n 1 build/unit/$(LEVEL)/$$bench.log; \
 	done
 
-# the deskew trials on the RTL, 20 resets each
+# the deskew trials on the RTL, 20 resets each, at the grade the level names
 ci-deskew:
-	BUILD_DIR=$(abspath build/deskew) scripts/run_deskew.sh rtl
+	GRADE=$(LEVEL) BUILD_DIR=$(abspath build/deskew/$(LEVEL)) scripts/run_deskew.sh rtl
 
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
 	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }

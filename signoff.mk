@@ -2,27 +2,44 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 # --release for the release build, --record for the run that writes runs/signoff.csv
 SIGNOFF_RUN_OPTIONS ?=
+# the netlist forms of the deskew simulation take hours, so they run beside
+# the sign-off runs and the deskew step waits for them
+DESKEW_NETLISTS := $(abspath build/deskew_netlists)
+DESKEW_WAIT_MINUTES ?= 300
+# at the mission's grade the top's own cells and SRAMs take at most this
+# much of the block's 354.81 mW (requirements, "Faster speed grade")
+TOP_OWN_MW := 26.0
 
 # make signoff builds both levels from a clean checkout and judges their
-# layouts by the sign-off command and by the project's own checks. Every step
-# runs and the tally decides. Releases 1.0 to 1.3 are built from their own
-# commits (README).
+# layouts by the sign-off command at both speed grades and by the project's own
+# checks, those that depend on the period at both grades. Every step runs and
+# the tally decides. Releases 1.0 to 1.4 are built from their own commits
+# (README).
 SIGNOFF_STEPS := \
+  grades:all \
   layout:cts_lane \
-  command:cts_lane \
   layout:bissau_cts \
+  deskew_start:all \
+  command:cts_lane \
+  command:cts_lane_1250 \
   early:bissau_cts \
   ir_sources:cts_lane \
   command:bissau_cts \
+  command:bissau_cts_1250 \
+  power_breakdown:bissau_cts \
   clock_arrival:all \
   power_window:all \
   tree_form:cts_lane \
   tree_form:bissau_cts \
   scan_shift:cts_lane \
   scan_shift:bissau_cts \
-  timing_checks:all \
+  unit:mission \
+  unit:fast \
+  timing_checks:mission \
+  timing_checks:fast \
   gray_report:cts_lane \
-  reset_check:all \
+  reset_check:mission \
+  reset_check:fast \
   deskew:all \
   slvt:cts_lane \
   slvt:bissau_cts \
@@ -60,18 +77,44 @@ else ifeq ($(STEP),early)
 else ifeq ($(STEP),ir_sources)
 	$(PYTHON) scripts/lane_ir_sources.py --check build/bissau_cts/3_power_grid.def build/cts_lane/3_power_grid.def signoff/cts_lane_common.toml
 else ifeq ($(STEP),scan_shift)
-	BUILD_DIR=build/$(LEVEL) scripts/scan_shift.sh build/$(LEVEL)/final.v \
-	  $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v)
+	for grade in mission fast; do \
+	  GRADE=$$grade scripts/scan_shift.sh -w build/$(LEVEL)/scan_shift_$$grade \
+	    -o build/$(LEVEL)/reports/scan_shift_$$grade.txt build/$(LEVEL)/final.v \
+	    $(foreach block,$($(LEVEL)_BLACK_BOXES),build/$(block)/final.v) || exit 1; \
+	done
+else ifeq ($(STEP),unit)
+	$(MAKE) --no-print-directory ci-unit LEVEL=$(LEVEL)
 else ifeq ($(STEP),timing_checks)
-	scripts/timing_checks.sh clock flat
+	GRADE=$(LEVEL) scripts/timing_checks.sh $(if $(filter mission,$(LEVEL)),clock) flat window
 else ifeq ($(STEP),gray_report)
 	scripts/gray_report.sh build/$(LEVEL)
 else ifeq ($(STEP),reset_check)
-	BUILD_DIR=build/reset scripts/reset_check.sh
+	GRADE=$(LEVEL) BUILD_DIR=build/reset/$(LEVEL) scripts/reset_check.sh
+else ifeq ($(STEP),grades)
+	$(PYTHON) scripts/grade_files.py --check
+else ifeq ($(STEP),deskew_start)
+	@rm -rf $(DESKEW_NETLISTS) && mkdir -p $(DESKEW_NETLISTS)
+	@for view in lane_netlist top_netlist; do \
+	  setsid sh -c 'GRADE=fast BUILD_DIR=$(DESKEW_NETLISTS) scripts/run_deskew.sh '$$view' +trials=4 \
+	    > $(DESKEW_NETLISTS)/'$$view'.log 2>&1; echo $$? > $(DESKEW_NETLISTS)/'$$view'.rc' < /dev/null & \
+	  echo "deskew: $$view started in the background, $(DESKEW_NETLISTS)/$$view.log"; \
+	done
 else ifeq ($(STEP),deskew)
-	BUILD_DIR=$(abspath build/deskew) scripts/run_deskew.sh rtl
-	BUILD_DIR=$(abspath build/deskew) scripts/run_deskew.sh lane_netlist +trials=4
-	BUILD_DIR=$(abspath build/deskew) scripts/run_deskew.sh top_netlist +trials=4
+	GRADE=mission BUILD_DIR=$(abspath build/deskew_mission) scripts/run_deskew.sh rtl
+	GRADE=fast BUILD_DIR=$(abspath build/deskew_fast) scripts/run_deskew.sh rtl
+	@waited=0; for view in lane_netlist top_netlist; do \
+	  while [ ! -f $(DESKEW_NETLISTS)/$$view.rc ] && [ $$waited -lt $(DESKEW_WAIT_MINUTES) ]; do \
+	    sleep 60; waited=$$((waited + 1)); \
+	  done; \
+	done; \
+	status=0; for view in lane_netlist top_netlist; do \
+	  if [ ! -f $(DESKEW_NETLISTS)/$$view.rc ]; then \
+	    echo "deskew: $$view gave no result within $(DESKEW_WAIT_MINUTES) minutes"; status=1; \
+	  else \
+	    tail -n 1 $(DESKEW_NETLISTS)/$$view.log; \
+	    [ "$$(cat $(DESKEW_NETLISTS)/$$view.rc)" = 0 ] || { echo "deskew: $$view failed"; status=1; }; \
+	  fi; \
+	done; exit $$status
 else ifeq ($(STEP),slvt)
 	$(PYTHON) scripts/slvt_share.py build/$(LEVEL)/final.v
 else ifeq ($(STEP),utilization)
@@ -83,7 +126,12 @@ else ifeq ($(STEP),clock_arrival)
 else ifeq ($(STEP),tree_form)
 	scripts/tree_form.sh $(LEVEL) build/$(LEVEL) build/tree_form/$(LEVEL)
 else ifeq ($(STEP),power_window)
-	BUILD_DIR=$(abspath build/power_window) scripts/power_window.sh --check signoff/cts_lane.toml signoff/bissau_cts.toml
+	GRADE=mission BUILD_DIR=$(abspath build/power_window_mission) scripts/power_window.sh --check signoff/cts_lane.toml signoff/bissau_cts.toml
+	GRADE=fast BUILD_DIR=$(abspath build/power_window_fast) scripts/power_window.sh --check signoff/cts_lane_1250.toml signoff/bissau_cts_1250.toml
+else ifeq ($(STEP),power_breakdown)
+	@mkdir -p build/power_breakdown
+	$(PYTHON) scripts/power_breakdown.py build/signoff/bissau_cts --config signoff/bissau_cts.toml \
+	  --out build/power_breakdown/bissau_cts --own-max $(TOP_OWN_MW)
 else
 	@echo "signoff-step: no step $(STEP)"; exit 1
 endif

@@ -1155,12 +1155,23 @@ def main():
     parser.add_argument("--source", help="what the run folder holds, written into both outputs")
     parser.add_argument("--clock-slew-ps", type=float, default=CLOCK_SLEW_PS,
                         help="slew at which register clock pins are read from Liberty")
+    parser.add_argument("--own-max", type=float,
+                        help="fail if the level's own cells and SRAMs, hardened blocks left out, exceed this many mW")
     args = parser.parse_args()
     try:
-        write_outputs(args, analyse(args))
+        result = analyse(args)
+        write_outputs(args, result)
     except (BreakdownError, OSError, EOFError, StopIteration, gzip.BadGzipFile) as error:
         print("power_breakdown: error: %s" % (error or type(error).__name__), file=sys.stderr)
         return 1
+    if args.own_max is not None:
+        blocks = result["block"]["each"] * len(result["blocks"])
+        own = result["total"] - blocks
+        verdict = "PASS" if own <= args.own_max else "FAIL"
+        print("power_breakdown: %s own cells and SRAMs %.3f mW (%.3f mW less %d hardened blocks of %.3f mW), "
+              "at most %.2f mW" % (verdict, own, result["total"], len(result["blocks"]), result["block"]["each"],
+                                   args.own_max))
+        return 0 if verdict == "PASS" else 1
     return 0
 
 
