@@ -3,6 +3,10 @@ HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
 HANDOFF_LEVELS := cts_lane bissau_cts
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
+# one set of views serves both speed grades, each with its own constraints
+HANDOFF_GRADES := mission fast
+grade_config_mission :=
+grade_config_fast := _1250
 PYTHON ?= python3
 KLAYOUT ?= klayout
 
@@ -36,10 +40,11 @@ handoff_map = $(if $(HANDOFF_SPARE_MAP_$(1)),$(HANDOFF_DIR)/$(1)/$(1)_spare_map.
 
 handoff_files = $(1).gds $(1).lef $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_spares.csv $(notdir $(call handoff_map,$(1)) $(call handoff_masks,$(1)))
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(1)_$(grade)_$(mode).sdc)) $(1)_spares.csv $(notdir $(call handoff_map,$(1)) $(call handoff_masks,$(1)))
 handoff_checks = $(addprefix $(HANDOFF_DIR)/readback/$(1)_,views.txt gds.txt spares_netlist.txt spares_gds.txt \
-  $(foreach mode,$(HANDOFF_MODES),constraints_$(mode).txt) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),timing_$(corner)_$(mode).txt)))
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),constraints_$(grade)_$(mode).txt)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES), \
+    timing_$(corner)_$(grade)_$(mode).txt))))
 
 # macros inside a level: the kit's, and the hand-off views of its blocks, by their slow names
 handoff_macro_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -98,10 +103,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc): $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: \
-    signoff/$(1).toml scripts/handoff_sdc.py $(wildcard constraints/*.sdc)
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(grade)_$(mode).sdc)): \
+    signoff/$(1).toml signoff/$(1)_1250.toml scripts/handoff_sdc.py constraints/grades.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff_sdc.py signoff/$(1).toml $$* $$@
+	$(PYTHON) scripts/handoff_sdc.py signoff/$(1)$$(grade_config_$$(word 1,$$(subst _, ,$$(patsubst $(HANDOFF_DIR)/$(1)/$(1)_%.sdc,%,$$@)))).toml \
+	  $$(word 2,$$(subst _, ,$$(patsubst $(HANDOFF_DIR)/$(1)/$(1)_%.sdc,%,$$@))) $$@
 
 # views, each corner in a session of its own and the abstract with the slow one
 $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1)_slow.lib &: $(call handoff_input,$(1),$(call handoff_stage,$(1)).odb) \
@@ -147,11 +153,11 @@ $(HANDOFF_DIR)/readback/$(1)_spares_gds.txt: $(HANDOFF_DIR)/$(1)/$(1)_spares.csv
 	  -rd cell_lefs="$(CELL_LEFS)" -rd report=$$@ $(if $(call handoff_map,$(1)),-rd map_path=$(call handoff_map,$(1))) \
 	  > $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/logs/$(1)_readback_spares_gds.log; exit 1; }
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback/$(1)_constraints_$(mode).txt): \
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/readback/$(1)_constraints_$(grade)_$(mode).txt)): \
     $(HANDOFF_DIR)/readback/$(1)_constraints_%.txt: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_%.sdc \
     $(call handoff_block_views,$(1),.lef) $(call handoff_block_views,$(1),_slow.lib) flow/handoff_readback.tcl
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	$$(call handoff_read,$(1),constraints,readback_constraints_$$*,HANDOFF_MODE=$$*)
+	$$(call handoff_read,$(1),constraints,readback_constraints_$$*,HANDOFF_CONSTRAINTS=$$*)
 
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_files,$(1))) \
     $(call handoff_checks,$(1)) scripts/handoff_manifest.py
@@ -166,9 +172,9 @@ $(HANDOFF_DIR)/readback/$(1)_timing_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).v $(
     $(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc $(call handoff_block_views,$(1),.lef) $(call handoff_block_views,$(1),_$(2).lib) \
     flow/handoff_readback.tcl
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	$$(call handoff_read,$(1),timing,readback_timing_$(2)_$(3),HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3))
+	$$(call handoff_read,$(1),timing,readback_timing_$(2)_$(3),HANDOFF_CORNER=$(2) HANDOFF_CONSTRAINTS=$(3))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
-  $(eval $(call handoff_timing,$(level),$(corner),$(mode))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach grade,$(HANDOFF_GRADES), \
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing,$(level),$(corner),$(grade)_$(mode)))))))

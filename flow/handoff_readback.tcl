@@ -228,8 +228,10 @@ if {$check eq "views"} {
   note "abstract and timing views agree, u_block placed in a [format %.1f $width] x [format %.1f $height] um design"
 } elseif {$check in {constraints timing}} {
   set corner [expr {$check eq "timing" ? $::env(HANDOFF_CORNER) : "slow"}]
-  set mode $::env(HANDOFF_MODE)
-  set sdc $folder/${level}_$mode.sdc
+  # constraints are named by grade and mode, such as fast_func
+  set constraints $::env(HANDOFF_CONSTRAINTS)
+  set mode [lindex [split $constraints _] end]
+  set sdc $folder/${level}_$constraints.sdc
   foreach lef $::env(HANDOFF_MACRO_LEFS) {
     read_lef $lef
   }
@@ -619,12 +621,12 @@ if {$check eq "constraints"} {
   foreach side {max min} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack]
     if {[llength $paths] == 0} {
-      fail "no constrained $side path in $mode mode"
+      fail "no constrained $side path in $constraints (grade and mode)"
     }
     dict set worst $side [get_property [lindex $paths 0] slack]
   }
-  note [format "%s mode at the %s corner: %d clocks, worst setup slack %.1f ps, worst hold slack %.1f ps" \
-    $mode $corner [llength [all_clocks]] [dict get $worst max] [dict get $worst min]]
+  note [format "%s at the %s corner: %d clocks, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $constraints $corner [llength [all_clocks]] [dict get $worst max] [dict get $worst min]]
 
   # worst slack between each pair of clocks, which bounds their phase offset at the ports
   set pairs {}
