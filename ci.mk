@@ -24,6 +24,7 @@ CI_STEPS := \
   ci-signoff:cts_lane_1250:15 \
   ci-signoff:bissau_cts_1250:15 \
   ci-unit:fast:20 \
+  ci-unit:mission:20 \
   ci-deskew:fast:10 \
   ci-deskew:mission:10 \
   ci-place:cts_lane:60 \
@@ -62,8 +63,7 @@ ci-grades:
 	$(PYTHON) scripts/grade_files.py --check
 
 # the unit benches of tests/unit, each with its own build folder; the step's
-# level names the speed grade (mission or fast) whose core period they run at.
-# CI runs them at the fast grade; make signoff runs them at both
+# level names the speed grade (mission or fast) whose core period they run at
 UNIT_BENCHES := fft datapath link top_units delay_ram bitrev mutants
 
 ci-unit:

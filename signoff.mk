@@ -7,7 +7,7 @@ SIGNOFF_RUN_OPTIONS ?=
 DESKEW_NETLISTS := $(abspath build/deskew_netlists)
 DESKEW_WAIT_MINUTES ?= 300
 # at the mission's grade the top's own cells and SRAMs take at most this
-# much of the block's 354.81 mW (requirements, "Faster speed grade")
+# much of the block's 354.81 mW (architecture, "Faster speed grade (release 1.5)")
 TOP_OWN_MW := 26.0
 
 # make signoff builds both levels from a clean checkout and judges their

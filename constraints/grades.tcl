@@ -9,9 +9,9 @@
 # at 1.0625 GHz) or 'fast' (1.25 GHz). An SDC read with neither set stops.
 #
 # Times in ps. Maximum (setup) port budgets keep the mission's share of their
-# clock's period, rounded up (requirements, "Faster speed grade"); minimum
-# budgets, the scan tester's 4 ns and the 700 ps bounds of crossings do not
-# move with the period.
+# clock's period, rounded up (architecture, "Faster speed grade (release
+# 1.5)"); minimum budgets, the scan tester's 4 ns and the 700 ps bounds of
+# crossings do not move with the period.
 #
 # key                 mission     fast      what
 set grade_table {

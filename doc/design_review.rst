@@ -770,6 +770,205 @@ function and the tree-form cause sound.
      - ``tests/compare/run_compare.sh`` (``runs/compare_1_3_1_4.rst``),
        ``tests/unit/run_bitrev.sh``
 
+Faster speed grade (release 1.5)
+--------------------------------
+
+Release 1.5 adds a second speed grade, ``core_clk`` at 1.25 GHz, on the same
+layout as the mission's grade. The first form of the grade's plan was read
+against the specification, the landed 1.4 project and the sign-off command's
+notes on timing, levels and the bench. G1 to G5 were its serious findings;
+each was answered in the plan before the first script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Paths between ``core_clk`` and ``axi_clk`` are timed on the nearest
+       edges, one core period apart. At 800 ps the 1.4 hand-off's axi to
+       core setup (+87.6 ps) becomes about -50 ps, and repaired only to the
+       +10 ps floor the chip could offset the two clock ports by no more
+       than a few picoseconds in the fast bin.
+     - serious
+     - The paths between the two clocks are a class of the speed plan and
+       keep at least 20 ps of setup and hold slack at both grades and
+       corners. The integration notes give each grade's tolerated offset.
+     - ``scripts/timing_checks.sh window`` at both grades in ``make
+       signoff`` (seen to fail with a test offset); sign-off slack of both
+       top runs
+   * - G2
+     - Eight lanes at the lane's 1.4 goal (41.49 mW) and the top's own
+       25.415 mW make 357.3 mW, over the block's 354.81 mW, so a lane that
+       meets its own goal can break the block's.
+     - serious
+     - At the mission's grade each lane has at most 41.10 mW and the top's
+       own cells and SRAMs at most 26.0 mW.
+     - power goals of the mission-grade configurations;
+       ``scripts/power_breakdown.py --own-max 26.0`` in ``make signoff``
+   * - G3
+     - A fast configuration that pointed at the mission's design file
+       would run the bench and the power workload at 941 ps and pass.
+     - serious
+     - Design files ``designs/cts_lane_1250.json`` and
+       ``designs/bissau_cts_1250.json`` at 0.8, 1.6 and 3.2 ns, written
+       from the same table as the SDCs; the bench log shows the period.
+     - ``scripts/grade_files.py --check`` in CI and ``make signoff``; bench
+       and power checks of the fast configurations
+   * - G4
+     - With the release bars the lane's 'tool:' mutant row is not
+       accepted at either grade, and both tops then fail their levels
+       check, so the release run can sign off neither grade.
+     - serious
+     - The plan and the README say so: while the row stands every run
+       ends SIGNOFF FAIL on it (and on levels at the top), and the release
+       is judged by every other check. A change of the draw renews the row.
+     - release record and README
+   * - G5
+     - With ``scan_clk`` at 10 ns against an 800 ps ``core_clk`` in the
+       lane's shift constraints, the timer pairs edges 200 ps apart and a
+       lockup latch loses most of its half cycle.
+     - serious
+     - The lane's shift constraints take ``scan_clk`` as ten core periods
+       at each grade (8.0 ns at the fast one), checked inside the SDC.
+     - shift-mode slack of both lane runs; scan shift simulation
+
+The speed plan (``doc/plan.rst``, Faster speed grade) was then read by one
+reader with no part in it, given the specification, the plan's timing and
+clocking sections and the baseline of the 1.4 layouts at the fast grade. Its
+figures were worked by hand. It found T1 to T7 serious and T8 to T14 lesser,
+and found sound the periods, uncertainties and port budgets, the lane's
+share of 357 ps, the power window starts, the power split, the window
+figures of the baseline, the baseline's counts and the lane closing without
+an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan did not say that the fast grade moves the links to
+       6.25 Gb/s. With links left at 5.3125 Gb/s and ``core_clk`` at
+       1.25 GHz an elastic buffer drains in about 680 ns, inside the first
+       block.
+     - serious
+     - The plan states the grade's lane and sample rates and the deskew
+       range in time (51.2 ns); the integration notes make the lane rate a
+       requirement of the fast grade on the ADCs and PHYs.
+     - deskew trials and benches at 800 ps with ``rx_clk`` at 3.2 ns;
+       integration notes
+   * - T2
+     - The fast grade's budgets, uncertainties, floor and SRAM charges
+       appeared to be the plan's own, with no source.
+     - serious
+     - They are the architecture's (section Faster speed grade) and the
+       fast grade's locked limits; the plan cites them and derives only the
+       lane's own budgets.
+     - ``signoff lock``; ``scripts/grade_files.py --check``
+   * - T3
+     - S1 rebuilt the top without naming what happens to the causes read
+       from the top's paths (hold buffers on zero-minimum paths, weak gates
+       into SRAM pins, the readout OR chain).
+     - serious
+     - The plan says that hold buffers return, since hold does not move
+       with the period, and that the gates into SRAM pins are sized at
+       800 ps. The trial top's worst path is the readout input with three
+       such buffers (+12.9 ps in the flow's timing). The speed record gives
+       every top class after S1.
+     - sign-off slack of both top runs; ``runs/speed_record_1_5.rst``
+   * - T4
+     - The top's SRAM paths rest on typical views with a 10% derate; a
+       slow-corner SRAM 10% slower would take about 29 ps.
+     - serious
+     - The plan, the records and the README state the SRAM classes as
+       estimates, and the plan names the RTL change held in reserve (a
+       register on the integrators' read data with forwarding). No measured
+       figure called for it.
+     - ``runs/speed_record_1_5.rst``; README
+   * - T5
+     - Nothing aimed the paths between ``core_clk`` and ``axi_clk`` above
+       20 ps, so a path repaired to +20 ps could read under 20 ps in
+       sign-off.
+     - serious
+     - The window is measured on the trial before the release build (+34.7
+       to +40.3 ps at the fast grade in the flow's extraction) and judged in
+       sign-off's extraction by the window check at both grades.
+     - ``scripts/timing_checks.sh window`` in ``make signoff``
+   * - T6
+     - S4 moved only ``core_clk``'s pad, which would shift it by a whole
+       stage against ``axi_clk``, had no item for ``axi_clk`` and
+       ``rx_clkN``, and compared the trial's flow latency with 1.4's mean.
+     - serious
+     - Every clock's arrival at the port registers is measured against
+       1.3; ``core_clk`` and ``axi_clk`` are padded together if either
+       moves. The trial needed no change (all within 10 ps).
+     - ``scripts/clock_arrival.py --check`` and the window check
+   * - T7
+     - S5's fallback took back SLVT, which saves only leakage, which the
+       typical-corner power check barely sees.
+     - serious
+     - The fallback lowers switching power instead: upsized gates on paths
+       with more than 40 ps of slack go back to their synthesized size.
+     - power goals of the mission-grade runs
+   * - T8
+     - S3 read the lockup latch paths as a matter of the clock trees, but
+       their slack moves with the period.
+     - lesser
+     - The cause is the constraint: half a core period less the 300 ps
+       ``scan_clk`` uncertainty, 100 ps at the fast grade. The constraint is
+       the architecture's (G5) and is kept; the lane's latches take the
+       SLVT form.
+     - shift-mode slack of both lane runs
+   * - T9
+     - The fast floor of +10 ps had no stated source and sat beside the
+       plan's +15 ps rule of release 1.4.
+     - lesser
+     - The plan states both grades' floors, their source and the repair
+       margins (20 ps setup, 10 ps above the fast floor).
+     - configurations' goals; flat timing floors
+   * - T10
+     - The plan did not say what the zero minimum budgets count from.
+     - lesser
+     - Both budgets count from the block's mean clock arrival at its port
+       registers, as in 1.4, as the plan now says.
+     - sign-off slack
+   * - T11
+     - The expected mission-grade slack took the full 137 ps gain on port
+       paths, whose budgets shrink with the period.
+     - lesser
+     - The plan gives the gain by path kind (74 ps on lane ports, 61 to
+       74 ps on top ``core_clk`` ports, 120 ps on AXI).
+     - ``runs/compare_1_4_1_5.rst``
+   * - T12
+     - Costs were given for the lane's S1 only, and the block's fast power
+       estimate was low (about 414 mW, not 410 mW).
+     - lesser
+     - The estimate is corrected; the speed record gives every item's
+       measured cost in power at both grades, cells, area and hold.
+     - ``runs/speed_record_1_5.rst``
+   * - T13
+     - The baseline's own timing read the lane 3.1 ps below its sign-off
+       run, with the cause not found, and the plan dropped that caveat.
+     - lesser
+     - The plan carries it, and the records compare like with like.
+     - ``runs/flow_correlation.rst``
+   * - T14
+     - No hand-off constraints were defined per grade; an SDC that needs
+       ``GRADE`` cannot be handed over as it is.
+     - lesser
+     - ``make handoff`` writes a self-contained SDC for each grade and mode
+       beside the one set of views, and reads each back.
+     - ``make handoff`` read-back
+
 Surviving mutants
 -----------------
 

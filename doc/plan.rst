@@ -1036,6 +1036,376 @@ against ``runs/clock_arrival_1_3.csv``: ``core_clk`` 356.8 / 212.3 ps at
 393 registers, ``axi_clk`` 347.6 / 197.7 ps at 111, ``rx_clkN`` 161.0 to
 163.2 / 96.9 to 98.0 ps at the 20 registers that take ``rx_dataN``).
 
+Faster speed grade (release 1.5)
+--------------------------------
+
+Release 1.5 adds a second speed grade, ``core_clk`` at 1.25 GHz, with the
+function of 1.4 on the same dies and pins: one layout of each level, built to
+the fast grade's constraints and judged at both grades, as one die sorted into
+two bins. The start is the RTL and the layouts of release 1.4 (commit
+3d2b76a). The grade's clocks, budgets, floors and SRAM charges are those of
+the Bissau-CTS architecture, section Faster speed grade (release 1.5), and of
+the fast grade's locked limits; this section derives only the lane's own
+budgets and the speed items.
+
+The whole block runs faster at the fast grade, the links included. The
+pixel ADCs deliver 312.5 MS/s over 6.25 Gb/s lanes, so ``rx_clkN`` is
+312.5 MHz, a quarter of ``core_clk`` as at the mission's grade, and the
+lanes keep their rate balance with the core. A chip that ran its links at
+5.3125 Gb/s with ``core_clk`` at 1.25 GHz would drain every elastic buffer
+(32 entries empty in about 680 ns), so the lane rate is a requirement of the
+grade on the ADCs and PHYs (integration notes). The deskew range stays 16
+``rx_clk`` cycles, which is 51.2 ns at the fast grade against 60.2 ns.
+
+Grades
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mission: period, setup uncertainty
+     - Fast: period, setup uncertainty
+   * - ``core_clk``
+     - 941.176 ps, 28 ps
+     - 800 ps, 24 ps
+   * - ``axi_clk``
+     - 1,882.353 ps, 56 ps
+     - 1,600 ps, 48 ps
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 3,764.706 ps, 113 ps
+     - 3,200 ps, 96 ps
+   * - ``scan_clk`` at the top
+     - 10 ns, 300 ps
+     - 10 ns, 300 ps
+   * - ``scan_clk`` in the lane's shift mode
+     - 9,411.765 ps (ten core periods)
+     - 8,000 ps (ten core periods)
+
+Hold uncertainty is 8 ps at both grades. The floors are +10 ps setup and
++5 ps hold at the fast grade and +15 and +5 ps at the mission's, at each
+level and in flat timing; the repair margins stay 20 ps setup and 10 ps hold
+(20 ps at the top's ECO stage), so that at the fast grade the setup repair
+aims 10 ps above its floor. Each interface keeps the mission's
+share of its clock's period as its maximum (setup) budget, rounded up: lanes
+1,122 ps against ``rx_clkN`` at the pin, SYSREF 400 ps, AXI4-Lite 876 ps in
+and out, sequencer strobes 357 ps, readout 400 ps, pass-through 434 ps.
+Minimum budgets (200 ps on the lanes, 0 elsewhere), the scan tester's 4 ns
+and the 700 ps bound of the Gray-pointer crossings do not move with the
+period. Both the maximum and the minimum budgets count from the block's mean
+clock arrival at its port registers, as in 1.4, since the chip clocks its
+facing registers that late (section Clock arrival).
+
+One table, ``constraints/grades.tcl``, holds every period, uncertainty and
+budget of both grades. All four SDC files source it and take the grade from
+``GRADE`` (a mode variable of the sign-off configuration, or the make
+variable of the flow, ``fast`` by default); an SDC read without a grade
+stops. ``scripts/grade_files.py --write`` writes the clocks of the four
+design files from the same table, and ``--check`` (CI and ``make
+signoff``) compares the design files and the configurations' port budgets
+with it. The mission's SDC written back by the timer equals that of 1.4.
+
+The sign-off configurations are ``cts_lane`` and ``bissau_cts`` for the
+mission's grade and ``cts_lane_1250`` and ``bissau_cts_1250`` for the fast
+one. Each pair shares one file of what does not depend on the grade
+(``signoff/cts_lane_common.toml``, ``signoff/bissau_cts_common.toml``); the
+grade files hold the locked limits, the mode variables, the port budgets,
+the running window and the goals. The top's fast configuration reads the
+fast lane run for its levels check. The SRAM charges of the specification
+are power at the mission's clock, and the fast limits take them in
+proportion to the clock.
+
+Lane port budgets at the fast grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's share of a lane ``core_clk`` path keeps its four parts from the
+top's floorplan (section Lane port budgets): the top register's clock to
+output (60 ps), two buffers and up to 80 um of wire from the north strip
+(120 ps) and the skew between the top's and the lane's registers (100 ps)
+do not depend on the period, so only the margin shrinks, from 140 to 77 ps.
+The total is 357 ps, 45% of 800 ps as at the mission's grade. The lane keeps
+800 - 357 - 24 = 419 ps for its own buffer, wire and register (493 ps at the
+mission's grade). The ``rx_data`` budgets move with the top's: 1,122 +
+60 = 1,182 ps maximum and 200 - 50 = 150 ps minimum against ``rx_clk`` at
+the lane pin.
+
+Flow extraction
+~~~~~~~~~~~~~~~
+
+The technology LEF gives the cut layers no resistance, so the flow's
+extraction took every via as a short, while sign-off sets each cut to the
+kit's value. The flow now sets the same values before it extracts
+(``set_cut_resistances`` in ``flow/corners.tcl``). ``scripts/flow_correlation.sh``
+times a routed level with the flow's and with sign-off's SPEF under the same
+constraints and compares the slacks of sign-off's 50 worst setup and hold
+endpoints. On 1.4, without the via resistances, the flow read the lane's
+setup 6.0 ps worse than sign-off on average (4.2 to 9.1 ps) and the top's
+4.1 ps worse (12.2 ps worse to 6.2 ps better), and hold within 1 ps on
+average; the top's tree read about 8 ps early. The record
+``runs/flow_correlation.rst`` gives the figures of the 1.5 layouts.
+
+Baseline
+~~~~~~~~
+
+``runs/speed_baseline_1_4.rst`` times the 1.4 layouts against the fast
+grade's constraints (sign-off's netlists and extraction of the 1.4 release
+run) and groups every endpoint under the floor by class. At 800 ps:
+
+- Lane, func, SS: 899 endpoints under +10 ps, worst -94.1 ps: FFT
+  butterflies and twiddle multipliers 641 (-94.1 ps, median depth 18),
+  spectrum multiplier 135 (-85.1 ps, 21), premultiplier 79 (-80.6 ps, 20),
+  power detector 44 (-76.9 ps, 23). Shift mode: the same four classes and
+  two scan shift paths through the lockup latches (-19.0 and -0.2 ps).
+- Top, func, SS: 338 endpoints, worst -45.0 ps: integrators'
+  read-modify-write 222 (-45.0 ps), SRAM setup 33 (-38.6 ps), ``axi_clk`` to
+  ``core_clk`` 8 (-34.9 ps), ports 37 (-32.5 ps), SRAM clock-to-output 33
+  (-29.6 ps), other 5 (-27.4 ps).
+- Flat: 7,530 endpoints, eight lanes' worth and the top's, worst -94.1 ps.
+  No lane boundary, broadcast or reset fan-out endpoint is under the floor
+  (worst lane boundary +29.5 ps).
+- Hold: no endpoint under +5 ps at either grade (lane +9.6, top +15.4, flat
+  +9.6 ps).
+- ``core_clk`` and ``axi_clk`` (flat): setup core to axi +29.0 ps, axi to
+  core -34.9 ps at SS; hold +79.4 and +42.8 ps at FF. No offset between the
+  clock ports keeps 20 ps both ways.
+
+The mission's grade has no endpoint under its floors on 1.4.
+
+Causes
+~~~~~~
+
+In the lane the time goes into arithmetic: the worst FFT path has 11 full
+adders and majority cells for 428.8 ps and 10 other cells for 305.0 ps; the
+adders are FAx1 ripple stages in the regular and low Vt. The 1.4 netlist was
+synthesized and repaired for 941 ps, with the power recovery's preference
+for small and slow cells, so it holds no more speed than 941 ps asked for.
+The logic depth of the deepest class (median 18, at most 26 arcs) is not
+what limits it: a synthesis of the same RTL at 800 ps meets the period in
+the synthesizer's own timing, with the adders rebuilt and sized.
+
+In the top the time goes largely into hold buffers that the mission's flow
+put at the SRAM pins and on AXI paths with a zero minimum budget (2 to 10
+buffers for 76 to 330 ps on the worst paths), into weak gates driving the
+SRAM pins (an AO21x1 and a slew buffer take 221.5 ps into a table address
+pin), and into the SRAMs' own 239.8 ps clock to output and 50 ps setup.
+The SRAM views are the kit's typical ones with a 10% derate, so the margin
+of every SRAM path is an estimate.
+
+The two scan shift paths of the lane run from a lockup latch on the
+``core_clk`` tree into the SI pin of the first flop on the ``scan_clk`` tree.
+The lane's shift constraints keep ``core_clk`` at its functional period and
+take ``scan_clk`` as ten of its periods (G5), so the timer launches the path
+at the ``core_clk`` fall half a core period before the ``scan_clk`` rise and
+takes the 300 ps ``scan_clk`` uncertainty from it: 100 ps at the fast grade
+against 170.6 ps at the mission's. The latch's clock to output (69.2 ps in
+the regular Vt), the setup time and the skew between the trees take the rest
+(the trial's path into ``u_link.u_descramble_sync/stage1``: +11.3 ps in the
+flow's timing). In the block the lane's ``core_clk`` pin carries the
+tester's ``scan_clk`` while shifting, and flat shift timing reads +634.6 ps,
+so the lane's figure is the constraint's bound, which the architecture sets
+and the plan keeps.
+
+Speed items
+~~~~~~~~~~~
+
+Each item names the baseline figure that calls for it. No item changes the
+RTL: the deepest class closes by sizing and threshold alone (S1), so no
+baseline figure calls for a pipeline change, and the RTL freeze of 1.4
+stands. The register on the integrators' SRAM read data, with forwarding for
+back-to-back updates of one address, is the RTL change held in reserve for
+the top's SRAM classes; no measured figure has called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 25 15 20 15
+
+   * - ID
+     - Classes (baseline)
+     - Change
+     - Estimated gain
+     - Cost
+     - Proven by
+   * - S1
+     - every datapath class of the lane (-94.1 ps), the top's
+       read-modify-write, SRAM, port and other classes (-45.0 ps), axi to
+       core (-34.9 ps)
+     - synthesize both levels at 800 ps (the make default ``GRADE=fast``)
+       and lay them out to the fast constraints with the same repair
+       margins, the same Vt set and the same SLVT limit of 32% in
+       placement. The mission's netlists are not carried over, so the
+       synthesizer rebuilds the adders for 800 ps and the repair sizes the
+       gates that drive SRAM pins against the fast constraints. Hold
+       buffers on paths with a zero minimum budget come back, since hold
+       does not move with the period
+     - lane from -94 to at least +20 ps (the repair margin); top from -45
+       to at least +10 ps, its SRAM classes on typical views only
+     - lane: about 10% more cells, 4 to 5% more cell area, SLVT share up to
+       about 15%, mission-grade power up by about 1 mW and fast-grade power
+       about 48 mW; top: a few hundred cells, power within its 0.585 mW of
+       headroom at the mission's grade; hold repaired to the same margins
+     - sign-off slack of all four runs; flat timing at both grades
+   * - S2
+     - ``axi_clk`` to ``core_clk`` setup (-34.9 ps), core to axi (+29.0 ps)
+     - the paths into the table SRAM addresses lose their weak driver (an
+       AO21x1 and a slew buffer took 221.5 ps) to S1's sizing at 800 ps; no
+       change of its own. The window check (``scripts/timing_checks.sh
+       window``) holds each of the four figures (setup and hold, both
+       directions) to at least 20 ps at both grades, at SS and FF, flat, in
+       sign-off's extraction
+     - axi to core from -34.9 to at least +20 ps; hold unchanged (+42.8 and
+       +79.4 ps)
+     - a few gates upsized in the top
+     - window check at both grades in ``make signoff``
+   * - S3
+     - scan shift through the lockup latches (-19.0 ps)
+     - the lane's lockup latches take the SLVT form of the same latch
+       (``lockup_latch`` in ``flow/cts_lane.tcl``); the top keeps the
+       regular one
+     - about 15 ps of the latch's 69.2 ps clock to output
+     - four latches in SLVT; no cell or area
+     - shift-mode slack of both lane runs; scan shift simulation of every
+       chain
+   * - S4
+     - clock arrivals (within 10 ps of 1.3 at SS and FF, every clock)
+     - the rebuilt trees are measured by ``scripts/clock_arrival.py`` at
+       the port registers, in sign-off's extraction, against 1.3 for
+       ``core_clk``, ``axi_clk`` and every ``rx_clkN``. ``core_clk`` and
+       ``axi_clk`` are padded together if either moves: the root pad (one
+       BUFx4f, about 20 ps at SS and 12 ps at FF) goes to a finer cell
+       only if the new tree needs one, and ``axi_clk`` stays balanced to
+       ``core_clk`` so that the window keeps its figures
+     - arrival within 10 ps
+     - one or two cells, or none
+     - clock arrival check and window check in ``make signoff``
+   * - S5
+     - mission-grade power (lane at most 41.10 mW, top's own part at most
+       26.0 mW)
+     - measured on S1's layouts in both windows. If a level is over its
+       goal, the fallback lowers switching power: the repair's upsized
+       gates on paths with more than 40 ps of slack at the fast grade go
+       back to their synthesized size, since the power check runs at the
+       typical corner and taking back SLVT would save only leakage
+     - none expected; the fallback about 0.2 to 0.5 mW a lane
+     - none, or some of S1's setup margin
+     - power goals of the mission-grade runs; ``power_breakdown.py
+       --own-max 26.0``
+
+A trial build of S1 (development build of 27 December, commit c3c5986 with
+the flow's via resistances, before this plan was read) gave the lane
+32,750 cells (1.4: 30,280 with spares), 4,897.7 um² of cells (+4.4%),
+57.0% utilization and 15.4% SLVT at placement; sign-off at the fast grade
+read setup +58.1 ps (func, SS), +10.0 ps (shift, SS, the lockup latch into
+``u_link.u_descramble_sync/stage1``), hold +9.6 ps, 47.954 mW in the fast
+running window and a ``core_clk`` skew of 9.1 ps; at the mission's grade
+the lane drew 40.886 mW (goal 41.10 mW). The same build, repeated here with
+the plan's reading, gave the top +12.9 ps of setup (the readout input
+``ro_ready``, through three hold buffers that its zero minimum budget needs)
+and +20.4 ps of hold in the flow's own timing, and the ``core_clk`` and
+``axi_clk`` window +34.7 ps (axi to core setup, SS) to +40.3 ps (hold, FF)
+at the fast grade in the flow's extraction. Its port registers' mean
+arrivals lay within 10 ps of 1.3's at SS and FF for every clock
+(``core_clk`` +1.6 / +2.8 ps, ``axi_clk`` +7.4 / +6.1 ps, ``rx_clkN`` +6.8 to
++7.0 / +4.0 ps), so S4 needs no pad change on these layouts. These figures
+are estimates for the plan; the speed record gives the measured ones of the
+release layouts.
+
+Expected worst slack
+~~~~~~~~~~~~~~~~~~~~
+
+The mission's grade gains 137 ps on a ``core_clk`` path inside a level (141
+ps of period less 4 ps of uncertainty) but less on a port path, whose
+budget shrinks with the period: 74 ps on the lane's ``core_clk`` ports, 61
+to 74 ps on the top's ``core_clk`` ports and 120 ps on the AXI ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fast: setup SS / hold FF
+     - Mission: setup SS / hold FF
+   * - lane, func
+     - +40 to +60 / +5 to +10 ps
+     - ports about +74 ps more, internal paths 137 ps more; hold the same
+   * - lane, shift
+     - +20 to +30 ps (S3)
+     - about 70 ps more (half the period difference)
+   * - top
+     - +10 to +25 / +15 to +20 ps, set by a port path
+     - at least +70 ps, set by a port path; hold the same
+   * - flat
+     - the lowest of lane and top, +10 to +25 ps
+     - at least +70 ps
+   * - ``core_clk`` / ``axi_clk`` window
+     - at least +20 ps in each of the four figures
+     - at least +20 ps in each of the four figures
+
+Every SRAM path's figure is an estimate on typical views with a 10% derate.
+A slow-corner SRAM 10% slower than that view would take about 29 ps from
+the read-modify-write paths, and the README and the records state the SRAM
+classes as estimates. The baseline's own timing read the lane 3.1 ps below
+its sign-off run at the mission's grade, with the cause not found, so the
+records compare sign-off figures with sign-off figures and the flow's with
+the flow's (``runs/flow_correlation.rst``).
+
+Power at both grades
+~~~~~~~~~~~~~~~~~~~~
+
+Power is judged in the running window at each grade (from the first block
+start of every lane: 8,624.937 ns at the mission's grade and 7,331.200 ns at
+the fast one, 9,164 core cycles after the start in both), with the whole
+run beside it. At the mission's grade the goals split the block's
+354.81 mW so that the parts add up: each lane at most 41.10 mW (1.4:
+39.824 mW) and the top's own cells and SRAMs at most 26.0 mW (1.4:
+25.415 mW). The lane's goal stands in both lane configurations' goals at the
+mission's grade, the block's in the top's, and the top's own part is checked
+by ``scripts/power_breakdown.py --own-max 26.0`` on the mission run. The
+fast grade has no power goal; its figure is set beside 1.3's 394.24 mW. At
+the fast grade dynamic power scales with the clock, so the estimate is
+1.4's power times 1.176 plus S1's cost: about 48 mW a lane and about
+414 mW for the block (8 x 47.954 + 25.415 x 1.176 with the trial lanes). IR drop is judged at the fast grade's power, the
+higher one (estimate 0.45% lane, 0.93% top, against 1.0% and 2.0%).
+The power check runs at the typical corner, where the cells' leakage is a
+few hundredths of a milliwatt, so the goals do not bound the leakage of
+faster cells; the SLVT share (at most 32% at each level) does.
+
+What holds and how it is checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Function: the locked bench at both grades in the four sign-off runs
+  (the fast configurations run it at 800 ps through their design files),
+  the lane bench, the deskew trials on the RTL at both periods (20 resets)
+  and on the lane netlist and both netlists at 800 ps (4 resets), the unit
+  tests and the four-state reset at both periods, and the scan shift of
+  every chain. No RTL change, so no comparison with 1.4 and no new mutant
+  draw; the lane's mutant 'tool:' row of 1.4 stands for both lane
+  configurations while its reason holds.
+- Sizes, dies, pins, pin order, the spare pool and its tie nets on M1 to
+  M3: unchanged inputs of the rebuilt layouts; the spare report, the
+  outline goal and the hand-off read-back check them.
+- Clock: lane tree skew at most 60 ps, block 100 ps, insertion as 1.4's
+  targets (``scripts/timing_checks.sh clock``); arrivals within 10 ps of
+  1.3 (``scripts/clock_arrival.py``); the top's tree form
+  (``scripts/tree_form.sh`` on both levels).
+- Floors: at the fast grade +10 ps setup and +5 ps hold, at the mission's
+  +15 and +5, at each level (the configurations' goals) and in flat timing
+  (``scripts/timing_checks.sh flat`` at each grade); the ``core_clk`` and
+  ``axi_clk`` window at 20 ps (``scripts/timing_checks.sh window``, seen
+  to fail on a test offset). SLVT at most 32% (``scripts/slvt_share.py``).
+- Records: ``runs/speed_baseline_1_4.rst`` (baseline),
+  ``runs/speed_record_1_5.rst`` (each item's estimated and measured gain
+  and cost), ``runs/compare_1_4_1_5.rst`` (1.4 against 1.5 at both grades:
+  slack by class, mode and corner, flat timing, skew, insertion, arrivals,
+  the window, power by group in both windows, IR, SLVT share, cells),
+  ``runs/flow_correlation.rst``, and pictures of both levels.
+- The three-attempt rule: a target that three different, well-founded
+  attempts miss stays in the pending list with its best figure (for the
+  clock, the highest period at which each level closes) and cause.
+
+The first form of this section was read by one reader with no part in it,
+against the specification, the plan's timing and clocking sections and the
+baseline. Its findings, T1 to T14, and what was changed for each are in the
+design review, section Faster speed grade (release 1.5).
+
 Clock domain crossings
 ----------------------
 
@@ -1228,6 +1598,8 @@ period.
 
 The lane keeps 941 - 420 - 28 = 493 ps for its own buffer, wire and register
 in both directions.
+At the fast grade the margin shrinks to 77 ps and the top's share to 357 ps
+(section Faster speed grade, Lane port budgets at the fast grade).
 
 Each ``rx_data`` bit passes one buffer in the south strip and at most 30 um
 of wire (60 ps), and ``rx_clk`` its own buffer and wire (at most 50 ps).

@@ -49,7 +49,8 @@ from_ns = 8624.937
 # The mission's grade keeps release 1.4's power recovery: the block's
 # 354.81 mW in the running window is split so that the parts add up, at most
 # 41.10 mW a lane and 26.0 mW for the top's own cells and SRAMs
-# (requirements, "Faster speed grade"). Floors of +15 ps setup and +5 ps hold
+# (architecture, "Faster speed grade (release 1.5)"). Floors of +15 ps setup
+# and +5 ps hold
 [[goal]]
 figure = "power_mw"
 max = 41.10
