@@ -109,6 +109,11 @@ set sync_first_stage *sync*stage1*
 set scan_bands rows
 set scan_band_width 5.4
 
+# the shift constraints give a lockup latch from the core_clk tree half a core
+# period less the 300 ps scan_clk uncertainty, 100 ps at the fast grade, so the
+# lane's latches are the fast threshold form
+set lockup_latch DLLx1_ASAP7_75t_SL
+
 # placement
 set place_density 0.62
 set slvt_limit_pct 32

@@ -1,7 +1,9 @@
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_cell_pattern TIE*
-set lockup_latch DLLx1_ASAP7_75t_R
+if {![info exists lockup_latch]} {
+  set lockup_latch DLLx1_ASAP7_75t_R
+}
 set port_buffer BUFx3_ASAP7_75t_L
 set manufacturing_grid 0.001
 
