@@ -16,44 +16,32 @@ early_input_cts_lane := build/cts_lane/5_place.def
 early_input_bissau_cts := build/bissau_cts/1_synth.v
 early_options_bissau_cts := -D variant=-synth
 
-# step, level and time limit in minutes, in the order they run
+# chain, step, level and time limit in minutes. The steps of a chain run in
+# order, each on what the one before built; the chains run side by side
+CI_JOBS ?= 6
 CI_STEPS := \
-  ci-grades:all:2 \
-  ci-signoff:cts_lane:30 \
-  ci-signoff:bissau_cts:30 \
-  ci-signoff:cts_lane_1250:15 \
-  ci-signoff:bissau_cts_1250:15 \
-  ci-unit:fast:20 \
-  ci-unit:mission:20 \
-  ci-deskew:fast:10 \
-  ci-deskew:mission:10 \
-  ci-place:cts_lane:60 \
-  ci-equiv:cts_lane:30 \
-  ci-early:cts_lane:20 \
-  ci-floorplan:cts_lane:5 \
-  ci-early:bissau_cts:40
+  units:ci-grades:all:2 \
+  units:ci-unit:fast:20 \
+  units:ci-unit:mission:20 \
+  units:ci-deskew:fast:10 \
+  units:ci-deskew:mission:10 \
+  lane:ci-signoff:cts_lane:30 \
+  top:ci-signoff:bissau_cts:30 \
+  lane_fast:ci-signoff:cts_lane_1250:20 \
+  top_fast:ci-signoff:bissau_cts_1250:20 \
+  layout:ci-place:cts_lane:60 \
+  layout:ci-equiv:cts_lane:30 \
+  layout:ci-early:cts_lane:20 \
+  layout:ci-floorplan:cts_lane:5 \
+  layout:ci-early:bissau_cts:40
 
 .PHONY: ci ci-grades ci-signoff ci-unit ci-deskew ci-early ci-floorplan ci-top-netlist
 
 # each step runs in a make of its own level, without the settings that this make exports
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  target=$${step%%:*}; rest=$${step#*:}; level=$${rest%%:*}; minutes=$${rest#*:}; \
-	  echo "== $$target LEVEL=$$level"; \
-	  if [ $$target = ci-place ] || [ $$target = ci-equiv ]; then \
-	    command="$(MAKE) --no-print-directory -f Makefile $$target LEVEL=$$level"; \
-	  else \
-	    command="$(CI_MAKE) $$target LEVEL=$$level"; \
-	  fi; \
-	  if timeout $$((minutes * 60)) env -u SETTINGS -u SDC_FILE $$command; then \
-	    passed=$$((passed + 1)); echo "PASS $$target LEVEL=$$level"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$target LEVEL=$$level"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@JOBS=$(CI_JOBS) LOGS=$(abspath build/ci) STEP_MAKE="$(CI_MAKE)" \
+	  PLAIN_MAKE="$(MAKE) --no-print-directory -f Makefile" PLAIN_TARGETS="ci-place ci-equiv" \
+	  scripts/run_steps.sh $(CI_STEPS)
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only $(or $(ci_checks_$(LEVEL)),$(CI_CHECKS))
@@ -82,7 +70,8 @@ ci-deskew:
 
 ci-early: $(if $(filter bissau_cts,$(LEVEL)),ci-top-netlist)
 	@test -f $(early_input_$(LEVEL)) || { echo "ci-early: no $(early_input_$(LEVEL))"; exit 1; }
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL)) $(early_options_$(LEVEL))
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(early_input_$(LEVEL)) $(early_options_$(LEVEL)) \
+	  --out build/signoff/$(LEVEL).early
 
 # the top's synthesis reads the lane's timing view, which the flow makes from its placed layout
 ci-top-netlist:
