@@ -85,7 +85,7 @@ else ifeq ($(STEP),scan_shift)
 else ifeq ($(STEP),unit)
 	$(MAKE) --no-print-directory ci-unit LEVEL=$(LEVEL)
 else ifeq ($(STEP),timing_checks)
-	GRADE=$(LEVEL) scripts/timing_checks.sh $(if $(filter mission,$(LEVEL)),clock) flat window
+	GRADE=$(LEVEL) SIGNOFF_DIR=build/signoff scripts/timing_checks.sh $(if $(filter mission,$(LEVEL)),clock) flat window
 else ifeq ($(STEP),gray_report)
 	scripts/gray_report.sh build/$(LEVEL)
 else ifeq ($(STEP),reset_check)

@@ -63,6 +63,8 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # eco on the routed layout
 set eco_setup_margin 20
 set eco_hold_margin 20
+# and 15 ps more between core_clk and axi_clk, for the clock window
+set clock_window_margin 15
 
 # axi_clk has a short tree of its own, so its functional input to the test mux is
 # delayed to the insertion of the top's core_clk registers, which share paths with

@@ -10,11 +10,13 @@ set_thread_count $::env(THREADS)
 read_db $::env(BUILD_DIR)/8_finish.odb
 set spares [spare_state]
 set_mode func
+# the extracted wires come first, since the port budgets' reference register
+# is taken from the clock arrivals when the constraints are read
+read_spef $::env(BUILD_DIR)/8_finish_slow.spef
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/modes.tcl
-read_spef $::env(BUILD_DIR)/8_finish_slow.spef
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 write_summary $reports/eco_before_summary.txt
@@ -39,7 +41,26 @@ foreach balance $clock_balance {
   lappend rebalanced {*}[balance_clock {*}$balance 0]
 }
 
+# paths between core_clk and axi_clk must keep 20 ps of setup and hold slack in
+# sign-off's extraction at both grades, which reads the top a few picoseconds
+# below this one, so the repair gives them a margin of their own through the
+# uncertainty between the two clocks, and the constraints' values come back after it
+proc window_uncertainty {extra} {
+  foreach {launch capture setup} [list core_clk axi_clk [grade_value axi_setup_unc] \
+                                       axi_clk core_clk [grade_value core_setup_unc]] {
+    set from [get_clocks $launch]
+    set to [get_clocks $capture]
+    set_clock_uncertainty -from $from -to $to -setup [expr {$setup + $extra}]
+    set_clock_uncertainty -from $from -to $to -hold [expr {[grade_value hold_unc] + $extra}]
+  }
+}
+if {[info exists clock_window_margin]} {
+  window_uncertainty $clock_window_margin
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+if {[info exists clock_window_margin]} {
+  window_uncertainty 0
+}
 
 # hold repair in the functional mode leaves shift-mode misses on input paths
 # whose scan clock arrives late, so shift mode gets a hold pass of its own
