@@ -29,6 +29,19 @@ case $grade in
 esac
 hold_floor=5
 window_margin=20
+
+# for a record of every class, the paths check can list the endpoints under a
+# wider bound than the floors; nothing else may run then, since it would be
+# judged against that bound
+if [ -n "${PATHS_LIST_SETUP_PS:-}${PATHS_LIST_HOLD_PS:-}" ]; then
+  if [ "${checks[*]}" != paths ] || [ -z "${PATHS_LIST_SETUP_PS:-}" ] || [ -z "${PATHS_LIST_HOLD_PS:-}" ]; then
+    echo "timing_checks: PATHS_LIST_SETUP_PS and PATHS_LIST_HOLD_PS go together, with the paths check alone" >&2
+    exit 2
+  fi
+  setup_floor=$PATHS_LIST_SETUP_PS
+  hold_floor=$PATHS_LIST_HOLD_PS
+  echo "LISTING: endpoints under $setup_floor ps setup and $hold_floor ps hold, not the grade's floors; this run judges nothing"
+fi
 export GRADE=$grade FLAT_SETUP_FLOOR_PS=$setup_floor FLAT_HOLD_FLOOR_PS=$hold_floor WINDOW_MARGIN_PS=$window_margin
 
 # the layout tool named in tools/ takes OpenROAD's commands and times a flat
@@ -458,5 +471,9 @@ if wants paths; then
   fi
 fi
 
-[ $failed = 0 ] && echo "timing checks pass" || echo "timing checks FAIL"
+if [ -n "${PATHS_LIST_SETUP_PS:-}" ]; then
+  [ $failed = 0 ] && echo "listing written, nothing judged" || echo "listing FAIL"
+else
+  [ $failed = 0 ] && echo "timing checks pass" || echo "timing checks FAIL"
+fi
 exit $failed
