@@ -360,6 +360,26 @@ router has run.
      - 0 (sign-off)
      - 15,560 (435 spares)
      - 1,934.1
+   * - layout_1_5_lane
+     - ``cts_lane``
+     - sign-off at both grades, development build 9854893, OPEN on mutants alone; fast grade figures
+     - 32.6
+     - 0
+     - 9.7
+     - 0
+     - 0 (sign-off)
+     - 32,669 (720 spares)
+     - 4,886.3
+   * - layout_1_5_top
+     - ``bissau_cts``
+     - sign-off at both grades, development build 9854893, OPEN on levels alone; fast grade figures
+     - 16.9
+     - 0
+     - 20.1
+     - 0
+     - 0 (sign-off)
+     - 16,667 (435 spares)
+     - 1,990.7
 
 Records
 -------
@@ -432,3 +452,15 @@ Records
 - ``compare_1_3_1_4.rst``: the RTL of 1.3 and 1.4 run side by side through
   the design and lane benches, every output compared at each ``core_clk``
   edge
+- ``speed_baseline_1_4.rst``: the 1.4 layouts timed at the fast grade,
+  every endpoint under the floor in its class (``speed_baseline_1_4.tsv``),
+  the baseline of release 1.5
+- ``flow_correlation.rst``: the flow's slack against sign-off's on the same
+  endpoints, before and after the via resistances, and the ECO stage's
+  reference register
+- ``speed_record_1_5.rst``: the speed items of 1.5, each estimate beside its
+  measured gain and cost, and power at both grades
+  (``power_breakdown_*_1_5.txt``)
+- ``compare_1_4_1_5.rst``: 1.4 against 1.5 at both grades, slack by class
+  (``speed_classes_1_5_fast.tsv``, ``speed_classes_1_5_mission.tsv``),
+  flat timing, clocks, the window, power, IR, SLVT and cells
