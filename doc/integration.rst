@@ -9,23 +9,26 @@ the ports and registers is specified in the interface document (Bissau-CTS
 interface), and the floorplan and budgets are derived in the plan
 (Bissau-CTS plan). These notes give what the chip needs beyond them.
 
-These notes describe release 1.4, a new base of both levels with the
-function of 1.3 and less power while the block runs. Its dies, pins, port
-budgets, constraints and clock arrivals are those of 1.3, so for the chip it
-is a drop-in: nothing outside the views changes. Neither level passes its
-sign-off run with the release bars yet, because the lane's mutant check
-stays one short on the design's bench (README, Open items); every other
-check of both runs passes. Figures that change with each layout stand in
-tables that name their source: the whole sign-off runs of ``make signoff``
-with the release bars at commit 392f259, and the hand-off built from the
-same layouts.
+These notes describe release 1.5, one layout of each level that runs at
+two speed grades: the mission's, ``core_clk`` at 1.0625 GHz, and a fast one
+at 1.25 GHz, sorted as one die into two bins. It keeps the function, dies,
+pins and pin order of 1.4, and at the mission's grade its port budgets,
+constraints and clock arrivals, so for a chip at the mission's grade it is a
+drop-in for 1.3 and 1.4. A chip that runs the fast grade must change what
+section Fast grade lists. Neither level passes its sign-off runs with the
+release bars yet, because the lane's mutant check stays one short on the
+design's bench (README, Open items); every other check of the four runs
+passes. Figures that change with each layout stand in tables that name
+their source: the sign-off runs and the project's own checks of the
+development build of the 1.5 layouts, and the hand-off built from them.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes one folder for each level, ``build/handoff/cts_lane``
 and ``build/handoff/bissau_cts``, from the level's final database of
-release 1.4.
+release 1.5. One set of views serves both grades, each with its own
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +46,10 @@ release 1.4.
      - netlist of the final database, fill and tap cells included
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - parasitics of the final database
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode, the port drivers first, as sign-off reads
-       them
+   * - ``LEVEL_mission_func.sdc``, ``LEVEL_mission_shift.sdc``,
+       ``LEVEL_fast_func.sdc``, ``LEVEL_fast_shift.sdc``
+     - constraints of each grade and mode, the port drivers first, as
+       sign-off reads them, with the grade's periods and budgets written in
    * - ``LEVEL_spares.csv``
      - every spare cell left: instance, cell, location, orientation and the
        tie net of each input (see Spare cells and metal-only changes)
@@ -57,7 +61,9 @@ functional constraints without the port drivers. A driving cell on a clock
 port would otherwise be counted into every arc, and a second corner loaded
 beside the slow one would give the fast view the slow clock-to-output and
 hide hold misses at the chip. The top's views are written with the lane's
-hand-off views.
+hand-off views. The views are written with the fast grade's functional
+constraints; their arcs do not depend on the period, so they serve both
+grades.
 
 Before the manifest is written, every view is read back by the tool that
 consumes it, and any error or warning while it is read fails the hand-off.
@@ -66,7 +72,8 @@ placed as one block in a small design of their own, and their pins must
 agree. The latest output arrival must fall from the slow view through the
 typical to the fast one. The GDS must have the level as its only top cell
 with the outline of the abstract. The netlist is read with each corner's
-parasitics and each mode's constraints in a session of its own, and no more
+parasitics and the constraints of each grade and mode in a session of its
+own (12 sessions a level), and no more
 drivers may lack parasitics than there are drivers without a load (the
 spares' open outputs among them). The spare list is read against the
 netlist and the DEF (each spare by name with its cell, place and
@@ -127,26 +134,46 @@ whole run, which also holds the table load and link-up. It is an estimate,
 because the SRAM models are typical only. Peak current and dynamic drop were
 not analysed.
 
-The figures of this table are refreshed from the final sign-off runs.
+The figures of this table are refreshed from the final sign-off runs
+(here the development build of 1.5 at commit 9854893; the whole-run
+figures from ``scripts/power_whole_run.sh``, the block's whole run composed
+of the top's own part and eight lanes). The running window starts at
+8,624.937 ns at the mission's grade and at 7,331.200 ns at the fast one,
+9,164 core cycles after the start of the workload in both.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, grade
      - Power while running (whole run)
      - Current at 0.70 V while running
      - Of it in SRAMs and lanes
-     - Release 1.3 while running (whole run)
-   * - ``cts_lane``, each copy
-     - 39.8 mW (37.4 mW)
-     - 57 mA
+     - Release 1.4 while running (whole run)
+   * - ``cts_lane``, each copy, mission
+     - 40.6 mW (38.1 mW)
+     - 58 mA
      - 21.7 mW in its six SRAMs
-     - 46.1 mW (43.6 mW)
-   * - ``bissau_cts``, whole block
+     - 39.8 mW (37.4 mW)
+   * - ``cts_lane``, each copy, fast
+     - 47.6 mW (44.7 mW)
+     - 68 mA
+     - 25.4 mW in its six SRAMs
+     -
+   * - ``bissau_cts``, whole block, mission
+     - 350.5 mW (329.8 mW)
+     - 501 mA
+     - 324.6 mW in the eight lanes
      - 344.0 mW (323.8 mW)
-     - 491 mA
-     - 318.6 mW in the eight lanes
-     - 394.2 mW (372.9 mW)
+   * - ``bissau_cts``, whole block, fast
+     - 411.0 mW (386.7 mW)
+     - 587 mA
+     - 380.8 mW in the eight lanes
+     -
+
+At the fast grade the block draws 411.0 mW while running, 4.2% above the
+394.2 mW of release 1.3, whose figure was the first instrument's budget.
+The static drop at that power is 0.69% (``VDD``) and 0.45% (``VSS``) in the
+lane and 0.99% and 0.73% at the top, against 1.0% and 2.0%.
 
 Clocks
 ------
@@ -155,29 +182,36 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Frequency
-     - Setup / hold uncertainty
+     - Mission's grade
+     - Fast grade
+     - Setup / hold uncertainty, mission / fast
      - Relation
    * - ``core_clk``
      - 1.0625 GHz (941.176 ps)
-     - 28 / 8 ps
+     - 1.25 GHz (800 ps)
+     - 28 / 8 ps, 24 / 8 ps
      - chip PLL
    * - ``axi_clk``
      - 531.25 MHz (1,882.353 ps)
-     - 56 / 8 ps
+     - 625 MHz (1,600 ps)
+     - 56 / 8 ps, 48 / 8 ps
      - ``core_clk`` divided by two in the PLL, timed together with it
    * - ``rx_clk0`` to ``rx_clk7``
      - 265.625 MHz (3,764.706 ps)
-     - 113 / 8 ps
+     - 312.5 MHz (3,200 ps)
+     - 113 / 8 ps, 96 / 8 ps
      - recovered by the PHY of each lane, asynchronous to the core and to
        each other
    * - ``scan_clk``
+     - 100 MHz (10 ns)
      - 100 MHz (10 ns)
      - 300 / 8 ps
      - tester, used only while ``test_mode`` is 1
 
 Every clock has a 50% duty cycle in the constraints. The uncertainties are
-the specification's (section Targets). Jitter of the chip's clocks beyond
+the specification's (section Targets) at the mission's grade and 3% of each
+period at the fast grade (Bissau-CTS architecture, section Faster speed
+grade (release 1.5)). Jitter of the chip's clocks beyond
 them is not covered.
 
 ``core_clk`` and ``axi_clk`` must reach their ports with their rising edges
@@ -188,31 +222,44 @@ domain crossings). An offset at the ports moves the slack of the
 paths between the two clocks. If ``axi_clk`` lags ``core_clk`` by d, the
 ``core_clk`` to ``axi_clk`` setup slack and the ``axi_clk`` to ``core_clk``
 hold slack grow by d, and the other two shrink by d. The offset that the
-block tolerates is therefore bounded by the table below, which is refreshed
-from the timing read-back of the final hand-off (``make handoff``, the
-functional mode at each corner).
+block tolerates is therefore bounded by the table below, from the window
+check of ``make signoff`` (``scripts/timing_checks.sh window``, the paths
+between the two clocks timed flat with sign-off's netlists and extraction,
+functional mode, at each grade and corner) on the development build of the
+1.5 layouts at commit 9854893.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade, corner
      - ``core_clk`` to ``axi_clk`` setup / hold
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
-   * - slow
-     - +153.0 / +166.4 ps
-     - +87.6 / +147.0 ps
-     - -147.0 to +87.6 ps
-   * - fast
-     - +519.9 / +80.5 ps
-     - +468.8 / +48.5 ps
-     - -48.5 to +80.5 ps
+   * - mission, slow
+     - +177.4 / +254.1 ps
+     - +195.2 / +99.5 ps
+     - -99.5 to +195.2 ps
+   * - mission, fast
+     - +521.4 / +128.0 ps
+     - +527.9 / +30.6 ps
+     - -30.6 to +128.0 ps
+   * - fast, slow
+     - +44.2 / +254.1 ps
+     - +58.1 / +99.5 ps
+     - -44.2 to +58.1 ps
+   * - fast, fast
+     - +388.2 / +128.0 ps
+     - +390.7 / +30.6 ps
+     - -30.6 to +128.0 ps
 
-Over both corners the block tolerates ``axi_clk`` arriving from 48.5 ps
-before to 80.5 ps after ``core_clk`` at its ports, less whatever margin the
-chip keeps for its own clock skew (the hand-off of the 1.4 layouts, built in
-the development tree from layouts equal to the release run's). Release 1.3
-tolerated -24.0 to +85.3 ps.
+Over both corners the block tolerates ``axi_clk`` arriving from 30.6 ps
+before to 128.0 ps after ``core_clk`` at its ports at the mission's grade,
+and from 30.6 ps before to 58.1 ps after at the fast grade, less whatever
+margin the chip keeps for its own clock skew. Keeping the 20 ps that the
+block holds for the chip, the offset may lie from -10.6 to +108.0 ps at the
+mission's grade and from -10.6 to +38.1 ps at the fast one. Release 1.4
+tolerated -48.5 to +80.5 ps at the mission's grade in its hand-off and no
+offset at all at 1.25 GHz.
 
 The port budgets below count from each clock as it reaches the level's own
 registers, not from the clock port. The constraints take a register at the
@@ -223,10 +270,11 @@ views carry it (their clock tree paths). The chip times its facing
 registers against the mean arrival at the block's port registers: the
 registers on the top's port paths of each clock (393 for ``core_clk``, 111
 for ``axi_clk``) and the 20 registers of each lane that take
-``rx_dataN``. Release 1.4 keeps each within 10 ps of release 1.3 at both
+``rx_dataN``. Release 1.5 keeps each within 10 ps of release 1.3 at both
 corners (``scripts/clock_arrival.py`` in ``make signoff``), so a chip timed
-to 1.3 needs no change. The sign-off command's own figure, the mean over
-every register of a level, is given beside it.
+to 1.3 needs no change; the arrivals do not depend on the grade. The
+sign-off command's own figure, the mean over every register of a level, is
+given beside it (development build of 1.5, sign-off's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -236,21 +284,21 @@ every register of a level, is given beside it.
      - Against 1.3
      - Every register, slow / fast (1.3)
    * - ``core_clk``
-     - 349.2 / 210.3 ps
-     - -7.6 / -2.1 ps
-     - 347.7 / 208.8 ps (357.1 / 211.8 ps)
+     - 353.6 / 210.0 ps
+     - -3.2 / -2.4 ps
+     - 352.4 / 209.7 ps (357.1 / 211.8 ps)
    * - ``axi_clk``
-     - 340.6 / 195.7 ps
-     - -7.0 / -2.0 ps
-     - 341.9 / 195.8 ps (348.5 / 197.8 ps)
+     - 349.1 / 198.7 ps
+     - +1.5 / +1.0 ps
+     - 350.1 / 198.8 ps (348.5 / 197.8 ps)
    * - ``rx_clkN``, in the block
-     - 164.8 to 166.9 / 99.3 to 100.4 ps
-     - +3.6 to +4.0 / +2.3 to +2.5 ps
+     - 166.9 to 169.1 / 100.5 to 101.7 ps
+     - +5.8 to +5.9 / +3.6 to +3.7 ps
      -
    * - ``core_clk``, ``rx_clk`` in the lane alone
      -
      -
-     - 180.9, 147.1 / 110.2, 88.5 ps (176.7, 143.6 / 108.2, 86.2 ps)
+     - 172.8, 148.9 / 105.9, 89.6 ps (176.7, 143.6 / 108.2, 86.2 ps)
 
 The top's ``axi_clk`` tree is delayed at its root to the insertion of the
 top's own ``core_clk`` registers (Bissau-CTS plan, section Clock
@@ -303,10 +351,13 @@ Port budgets
 ------------
 
 The budgets are the external share of each path, as input and output delays
-in ``constraints/bissau_cts_func.sdc`` and ``constraints/bissau_cts_shift.sdc``,
-and are derived in the plan (Bissau-CTS plan, section Floorplan). The link
-budgets count from ``rx_clkN`` at its pin, and all others from the clock at
-the block's registers, as described under Clocks.
+in ``constraints/bissau_cts_func.sdc`` and ``constraints/bissau_cts_shift.sdc``
+with the figures of ``constraints/grades.tcl``, and are derived in the plan
+(Bissau-CTS plan, sections Floorplan and Faster speed grade). At the fast
+grade each maximum keeps the mission's share of its clock's period; the
+minimum budgets do not move. The link budgets count from ``rx_clkN`` at its
+pin, and all others from the clock at the block's registers, as described
+under Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -314,38 +365,38 @@ the block's registers, as described under Clocks.
    * - Interface
      - Ports
      - Clock
-     - Input max / min
-     - Output max / min
+     - Input max / min, mission / fast
+     - Output max / min, mission / fast
    * - Links
      - ``rx_dataN[19:0]``
      - ``rx_clkN`` at the pin
-     - 1,320 / 200 ps
+     - 1,320 / 200 ps, 1,122 / 200 ps
      -
    * - SYSREF
      - ``sysref``
      - ``core_clk``
-     - 470 / 0 ps
+     - 470 / 0 ps, 400 / 0 ps
      -
    * - Register bus
      - ``s_axi_*``
      - ``axi_clk``
-     - 1,030 / 0 ps
-     - 1,030 / 0 ps
+     - 1,030 / 0 ps, 876 / 0 ps
+     - 1,030 / 0 ps, 876 / 0 ps
    * - Sequencer
      - ``seq_phase``, ``seq_blank``
      - ``core_clk``
-     - 420 / 0 ps
+     - 420 / 0 ps, 357 / 0 ps
      -
    * - Readout
      - ``ro_ready``; ``ro_data``, ``ro_valid``, ``ro_last``
      - ``core_clk``
-     - 470 / 0 ps
-     - 470 / 0 ps
+     - 470 / 0 ps, 400 / 0 ps
+     - 470 / 0 ps, 400 / 0 ps
    * - Pass-through
      - ``cd_in_*``; ``cd_out_*``
      - ``core_clk``
-     - 510 / 0 ps
-     - 510 / 0 ps
+     - 510 / 0 ps, 434 / 0 ps
+     - 510 / 0 ps, 434 / 0 ps
    * - Resets
      - ``core_rst_n``, ``axi_rst_n``, ``rx_rst_nN``
      - asynchronous
@@ -416,7 +467,8 @@ The continuum detector's bus enters on the west edge (``cd_in_data[127:0]``,
 from port to port, which makes three cycles from the continuum detector's
 register to the formatter's register (Bissau-CTS interface, section
 Pass-through). The chip's wire and logic on each side must fit the 510 ps
-budget. ``cd_out_valid`` is 0 while the core side is in reset.
+budget (434 ps at the fast grade). ``cd_out_valid`` is 0 while the core
+side is in reset.
 
 Readout
 -------
@@ -443,7 +495,8 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the layouts of release 1.4. The spare flops join no chain.
+on the development build of the 1.5 layouts (commit 9854893), the same as
+in release 1.4. The spare flops join no chain.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +558,7 @@ two), and the tie nets ``spare_NN_low`` and ``spare_NN_high``.
    * - ``bissau_cts``, own rows
      - 29
      - 435
-     - 35.7 um
+     - 35.5 um
 
 ``LEVEL_spares.csv`` in the hand-off gives each spare's instance, cell,
 location, orientation and the tie net of each input. It is read back
@@ -514,8 +567,8 @@ against the hand-off netlist and the GDS before the manifest is written.
 A metal-only change uses the pool as follows. Release 1.3 made the first
 such change on the 1.2 lane (nine spare gates, 26 nets with new wires on M1
 to M3, no cell added, moved or resized), with a spare map and a note of the
-masks in its hand-off. Release 1.4 is a new base with every spare unused,
-so its hand-off has neither. Every tie net of both pools is wired on M1 to
+masks in its hand-off. Releases 1.4 and 1.5 are new bases with every spare
+unused, so their hand-offs have neither. Every tie net of both pools is wired on M1 to
 M3 alone, so a change that holds M4 and above can cut a branch off any tie
 net and use any spare kind.
 
@@ -541,12 +594,44 @@ net and use any spare kind.
    on the layers that may change. The tie nets lie on M1 to M3, which the
    spare report checks.
 
+Fast grade
+----------
+
+The same die runs at the fast grade, ``core_clk`` at 1.25 GHz. The block
+keeps every cycle count of its interface (1,024 core cycles a block, the
+power latency, the release and readout cycles), so at the fast grade each
+of them takes 15% less time. A chip that runs the block at the fast grade
+must change the following.
+
+- Clocks: ``core_clk`` at 800 ps from the PLL, ``axi_clk`` at 1,600 ps
+  divided from it, edges aligned as at the mission's grade.
+- Links: the pixel ADCs deliver 312.5 MS/s over JESD204B lanes at
+  6.25 Gb/s, so each ``rx_clkN`` runs at 312.5 MHz, a quarter of
+  ``core_clk`` and frequency-locked to it. A link left at 5.3125 Gb/s with
+  ``core_clk`` at 1.25 GHz drains its elastic buffer within the first block.
+  The buffers still absorb 16 ``rx_clk`` cycles of skew between lanes,
+  which is 51.2 ns at the fast grade against 60.2 ns.
+- Constraints: the chip's logic that faces the block is timed with
+  ``LEVEL_fast_func.sdc`` and ``LEVEL_fast_shift.sdc`` and must meet the
+  fast grade's port budgets (section Port budgets). The timing views,
+  abstract, netlist and parasitics are the same for both grades.
+- Clock offset: ``axi_clk`` may arrive from 10.6 ps before to 38.1 ps
+  after ``core_clk`` at the block's ports while the block keeps its 20 ps
+  (section Clocks), against -10.6 to +108.0 ps at the mission's grade.
+- Supply: the block draws about 411 mW while running at the fast grade
+  (about 587 mA at 0.70 V), 17% more than at the mission's grade, and the
+  chip's grid must carry it (section Outline, pins and supply).
+- Test: scan shift is unchanged (``scan_clk`` at 10 ns at most). The
+  tester sorts each die by running it at 1.25 GHz; the clock arrivals at
+  the port registers are the same at both grades.
+
 Open items
 ----------
 
-Neither level passes its sign-off run with the release bars yet: the lane's
-mutant check is one short on the design's bench, and the top's levels check
-waits on the lane. What the chip should know of the rest is the following,
+Neither level passes its sign-off runs with the release bars yet, at
+either grade: the lane's mutant check is one short on the design's bench,
+and the top's levels check waits on the lane. The release run of 1.5 has
+not been made, so every figure here is that of the development build. What the chip should know of the rest is the following,
 and the README lists every open item with its figure.
 
 - The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,
@@ -565,5 +650,5 @@ and the README lists every open item with its figure.
 - Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
   and is not timed.
 - The static drop was judged with ideal supplies at every M7 pin of the top
-  (0.82% and 0.61% of the top's 2.0% while the block runs), so the chip's
-  grid down to those pins comes on top.
+  (0.99% and 0.73% of the top's 2.0% while the block runs at the fast
+  grade), so the chip's grid down to those pins comes on top.

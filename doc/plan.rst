@@ -1290,6 +1290,16 @@ the top's SRAM classes; no measured figure has called for it.
      - power goals of the mission-grade runs; ``power_breakdown.py
        --own-max 26.0``
 
+Two items were added after the first layouts of the plan had been measured
+(``runs/speed_record_1_5.rst``). E1: the top's ECO stage read its
+constraints before its extracted wires, so its port budgets counted from a
+reference register chosen on arrivals without wire delay, 17 ps earlier
+than sign-off's, and the first top read +9.8 ps in sign-off against +27.1
+ps in the flow; the stage now reads the SPEF first. E2: the ECO repair gives
+the paths between ``core_clk`` and ``axi_clk`` 15 ps more setup and hold
+margin through the uncertainty between the two clocks, since the first
+layouts left the window at +21.7 and +24.9 ps in the flow's extraction.
+
 A trial build of S1 (development build of 27 December, commit c3c5986 with
 the flow's via resistances, before this plan was read) gave the lane
 32,750 cells (1.4: 30,280 with spares), 4,897.7 um² of cells (+4.4%),

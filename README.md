@@ -18,6 +18,71 @@ The ports, registers and arithmetic are specified in `doc/interface.rst`,
 the plan with its floorplan, clocking and derived budgets is in
 `doc/plan.rst`, and the review table is in `doc/design_review.rst`.
 
+## Release 1.5 (in progress)
+
+Release 1.5 takes the block to a second speed grade, `core_clk` at
+1.25 GHz (`axi_clk` 625 MHz, links at 6.25 Gb/s with `rx_clkN` at
+312.5 MHz), with the function of 1.4 on the same dies and pins: one layout
+of each level, built to the fast grade's constraints and judged at both
+grades, as one die sorted into two bins. It is not released yet: the
+whole release run (`make signoff SIGNOFF_RUN_OPTIONS=--release` from a
+clean checkout) has not been made. The figures below come from the
+development build of 27 December at commit 9854893, judged by the four
+sign-off runs without the release bars and by the project's own checks.
+
+- One table of both grades' periods, uncertainties and port budgets,
+  `constraints/grades.tcl`, feeds every SDC (by `GRADE`) and the design
+  files (`scripts/grade_files.py`); the fast grade has its own
+  configurations, `signoff/cts_lane_1250.toml` and
+  `signoff/bissau_cts_1250.toml`, with the locked fast limits.
+- The 1.4 layouts timed at 800 ps were the baseline (`runs/speed_baseline_1_4.rst`):
+  lane -94.1 ps, top -45.0 ps. The speed plan (`doc/plan.rst`, Faster
+  speed grade) was read by one reader before the first changed layout
+  (review T1 to T14), and `runs/speed_record_1_5.rst` sets each item's
+  estimate beside its result.
+- No RTL change: both levels are synthesized and laid out at 800 ps (S1);
+  the lane's lockup latches take the SLVT form (S3); the top's ECO stage
+  reads its extracted wires before its constraints, so that its port
+  budgets' reference register matches sign-off's, and repairs the paths
+  between `core_clk` and `axi_clk` with 15 ps of extra margin. The flow's
+  extraction sets the via resistances that sign-off sets
+  (`runs/flow_correlation.rst`).
+- `make handoff` packages one set of views with a self-contained SDC for
+  each grade and mode; `doc/integration.rst` gives both grades and what a
+  chip running the fast grade must change.
+
+| Figure | Target | Mission's grade, 1.0625 GHz | Fast grade, 1.25 GHz |
+|---|---|---|---|
+| lane setup (SS) / hold (FF) | floors +15 / +5 ps mission, +10 / +5 ps fast | +103.2 / +9.7 ps | +32.6 / +9.7 ps |
+| top setup (SS) / hold (FF) | as above | +78.1 / +20.1 ps | +16.9 / +20.1 ps |
+| flat timing, setup / hold | as above | +78.2 / +9.7 ps | +17.0 / +9.7 ps |
+| `core_clk` and `axi_clk` window, worst of setup and hold, SS and FF | 20 ps | +30.6 ps | +30.6 ps |
+| tolerated `axi_clk` offset keeping 20 ps | | -10.6 to +108.0 ps | -10.6 to +38.1 ps |
+| lane power, running window | 41.10 mW at the mission's grade | 40.576 mW | 47.594 mW |
+| top's own cells and SRAMs, running window | 26.0 mW at the mission's grade | 25.893 mW | 30.234 mW |
+| block power, running window | 354.81 mW at the mission's grade | 350.50 mW | 410.99 mW (1.3: 394.24) |
+| static IR drop VDD, lane / top | 1.0% / 2.0% at the fast grade's power | 0.58% / 0.84% | 0.69% / 0.99% |
+| clock arrival at the port registers against 1.3 | 10 ps | `core_clk` -3.2 / -2.4 ps, `axi_clk` +1.5 / +1.0 ps, `rx_clkN` up to +5.9 / +3.7 ps (SS / FF) | the same tree |
+| lane / block `core_clk` skew (SS) | 60 / 100 ps | 7.4 / 54.5 ps | the same tree |
+| SLVT share, lane / top | 32% | 11.3% / 17.4% | the same cells |
+
+Verdicts of the development runs (no release bars): `cts_lane` and
+`cts_lane_1250` SIGNOFF OPEN, 27 checks passed and only the mutant row open
+(25 of 30 on the design's bench, the 'tool:' row of 1.4, which covers both
+lane configurations); `bissau_cts` and `bissau_cts_1250` SIGNOFF OPEN, 28
+checks passed and only levels open, which needs the lane's run to pass.
+With the release bars the mutant row is not accepted, so no run of 1.5 can
+sign off either grade while it stands: the lanes end SIGNOFF FAIL on it
+and the tops on levels. Each of the project's own steps of `make signoff`
+passed on the development build: grade table, power window at both
+grades, tree form of both levels, scan shift of 2 and 16 chains at both
+grades, unit tests at both grades, timing checks at both grades (skew,
+insertion, flat timing, window), Gray pointers, four-state reset at both
+grades (39 of 39), SLVT, utilization (58.4%), both spare reports, the
+clock arrival and the top's own power at the mission's grade; the deskew
+trials on the RTL pass at both periods (168 of 168); the netlist deskew
+runs and the whole release run are still to be made.
+
 ## Release 1.4
 
 Release 1.4 is a new tape-out base of both levels, built from the RTL of
@@ -298,17 +363,25 @@ keeps either level from sign-off.
 
 ## Status
 
-Release 1.4 is built at commit 3d2b76a (`runs/release_1_4.rst`). Neither
-level is signed off: with the release bars the lane's sign-off run fails
-only its mutant check (25 of 30 on the design's bench against 26, a 'tool:'
-row of `signoff/pending`; see Open items), and the top's run fails only its
-levels check, which needs the lane's run to pass. Every other check of both
-runs passes, both power goals are met in the running window, and the
-project's own checks are listed in the release record. The figures below
+Release 1.3 (commit 33edcf1) is the last release that passed the release
+bars at both levels: `make signoff SIGNOFF_RUN_OPTIONS=--release` from a
+clean checkout gave SIGNOFF PASS for both levels of its metal-only change
+(`cts_lane_eco`, `bissau_cts_eco`). Release 1.4
+(commit 3d2b76a) lacks one thing: with its new RTL the lane's mutant check
+catches 25 of 30 mutants on the design's bench against the bar of 26 (a
+'tool:' row of `signoff/pending`, see Open items), so the lane's run fails
+with the release bars and the top's levels check with it; every other
+check of both runs and every own check passed. Release 1.5 lacks the same
+row at both grades, and its release run has not been made yet (section
+Release 1.5); its development build passes every other check of the four
+sign-off runs and every own check made so far.
+
+The table below is release 1.4's, at the mission's grade. It was built at
+commit 3d2b76a (`runs/release_1_4.rst`). The figures
 come from the whole sign-off runs of `make signoff
 SIGNOFF_RUN_OPTIONS=--release` from a clean checkout of 3d2b76a and from the
 project's own checks of the same run; the RTL is frozen at commit 8af5c4a
-(the fold) plus the three recovery changes.
+(the fold) plus the three recovery changes, and release 1.5 changes no RTL.
 
 | Target (specification) | Limit | Lane `cts_lane` | Top `bissau_cts` |
 |---|---|---|---|
@@ -339,6 +412,14 @@ Skew, insertion and the axi_clk balance come from
 spare figures from `make spare_report`, and the rest from the sign-off
 command. Own cells are the sign-off figure `placed_cells` of each level
 less its spares (8 x 29,560 + 15,125 = 251,605).
+
+Closed in 1.5 (development build, not yet in a release run): both levels
+close at 800 ps at SS with the fast grade's floors and at 941 ps with the
+mission's, in each level's sign-off and in flat timing; the paths between
+`core_clk` and `axi_clk` keep at least 30.6 ps at both grades and corners;
+the mission-grade power split holds; the flow's extraction sets the via
+resistances, and the top's ECO stage takes its port budgets' reference as
+sign-off does; the hand-off carries the SDC of each grade and mode.
 
 Closed in 1.4: both levels draw at least 10% less while the block runs
 (-13.6% and -12.7%); the top's clock tree keeps one form on small changes of
@@ -390,13 +471,30 @@ Open items and known weaknesses:
   `SE` at 0 under `[[inserted]]` does not set #23 aside. The locked bench
   cannot be given a better test, and an extra bench does not count at a
   release, so the item waits on the check.
-- The mean ``core_clk`` arrival over every register of the top is 9.9 ps
-  early at SS against 1.3 (347.7 against 357.1 ps); at the port registers,
-  which the drop-in rule judges, it is 7.6 ps early. The root pad comes in
-  steps of about 20 ps at SS.
-- The flow extracts without the via resistances that sign-off sets, which
-  read the top's ``core_clk`` tree about 8 ps early; the root pad was
-  therefore sized in sign-off's extraction.
+- Release 1.5's whole release run from a clean checkout, with the netlist
+  deskew trials at 800 ps (lane netlist and both netlists, 4 resets), has
+  not been made; its figures are those of the development build.
+- At the mission's grade the top's own cells and SRAMs draw 25.893 mW
+  against their 26.0 mW share, 0.107 mW to spare; the block keeps 4.3 mW of
+  its 354.81 mW.
+- The top's flow reads its worst setup endpoints (the pass-through inputs)
+  up to 9.6 ps better than sign-off with the same constraints; the cause
+  was not found (`runs/flow_correlation.rst`). The repair margin of 20 ps
+  covers it at the fast grade (+16.9 ps in sign-off against the +10 ps
+  floor).
+- The lane's layout stages, like the top's before release 1.5's ECO
+  change, read their constraints before any extracted wires, so the flow's
+  port budgets there count from a reference register chosen on arrivals
+  without wire delay. The lane's last stage repairs nothing and its port
+  paths keep more than 60 ps at the fast grade in sign-off.
+- The lane's shift constraints give a lockup latch from the `core_clk` tree
+  half a core period less the 300 ps `scan_clk` uncertainty (the
+  architecture's rule, G5); at the chip the lane's `core_clk` pin carries
+  the tester's clock while shifting, so the lane's +32.6 ps at the fast grade
+  is a bound, and flat shift timing reads +630.4 ps.
+- The window's hold figure from `axi_clk` to `core_clk` is +30.6 ps
+  (`u_axi_slave.wr_data[1]` into `u_registers.lane_enable[1]`), 10.6 ps
+  above the 20 ps the clock window needs; 1.4 read +42.8 ps.
 - On the RTL of 1.3 and 1.4 the plain pass of the design bench's buffer run
   loses every lane to the alignment monitor, so the overflow entry is judged
   only in its scrambled pass (5 of 8 lanes).
@@ -427,12 +525,8 @@ Open items and known weaknesses:
 - The spare report holds its own copy of the cluster's kinds and counts,
   which must change with `flow/spares.tcl`, and a whole cluster moved
   together would pass its slot check.
-- The port budgets' reference register is taken per corner, but on the
-  top's worst input path the flow's slow reference still arrives 3.4 ps
-  before sign-off's, since the two pick different registers near the mean
-  (`runs/layout_1_2.rst`). The top's setup margin of 85.8 ps covers it.
-- The top's farthest design cell lies 35.7 um from a cluster centre, 4.3 um
-  inside the reach.
+- The top's farthest design cell lies 35.5 um from a cluster centre, 4.5 um
+  inside the reach (1.5 development build).
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
   signoff` judges the placed top, where they match.
@@ -446,31 +540,42 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks for both levels, the unit benches of `tests/unit` (the mutant script
-among them), the deskew simulation on the RTL, the lane's flow through
+checks for both levels at the mission's grade and the lock, design and bench
+checks of both fast-grade configurations, the check of the grade table
+against the design files and configurations (`scripts/grade_files.py`), the
+unit benches of `tests/unit` at both grades (the mutant script among them),
+the deskew simulation on the RTL at both grades, the lane's flow through
 placement with the placement check, the equivalence check of the placed
 netlist against the RTL, the early checks on both levels (the top's
 synthesized netlist as the variant `bissau_cts-synth`) and the floorplan
-check (`scripts/check_floorplan.py`). `.ci/run` installs what a fresh
-machine lacks (Debian and Python packages) and runs with an empty HOME.
+check (`scripts/check_floorplan.py`). Its steps run in chains side by side
+(`scripts/run_steps.sh`). `.ci/run` installs what a fresh machine lacks
+(Debian and Python packages) and runs with an empty HOME.
 
-`make signoff` builds both levels from a clean checkout to GDS, runs the
-sign-off command on both (`signoff/cts_lane.toml`, `signoff/bissau_cts.toml`;
-`SIGNOFF_RUN_OPTIONS=--release` for a release, `--record` to renew
-`runs/signoff.csv`), then the project's own checks: the early check of the
-placed top, the lane's IR feed points, the clock arrival against release
-1.3 (`scripts/clock_arrival.py`), the power window against the workload
-(`scripts/power_window.sh`), the tree-form check of both levels
-(`scripts/tree_form.sh`), the scan shift simulation of every chain, the
-skew, insertion, axi_clk balance and flat timing checks with the floors of
-+15 ps setup and +5 ps hold, the Gray-pointer report, the four-state reset
-simulation, the deskew simulation on the RTL (20 resets) and on the lane
-netlist and both netlists (4 resets), the SLVT and utilization checks and
-the spare report of each level, and prints a tally. `make handoff` then
-writes each level's GDS, abstract, Liberty at three corners, netlist, SPEF,
-the SDC of each mode and the spare list to `build/handoff/LEVEL` with a
-manifest, after reading each back; `doc/integration.rst` is the chip team's
-guide to them. Other targets take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
+`make signoff` builds both levels from a clean checkout to GDS, once, to
+the fast grade's constraints, and runs the sign-off command on each level at
+both grades (`signoff/cts_lane.toml`, `signoff/bissau_cts.toml` for the
+mission's grade, `signoff/cts_lane_1250.toml`, `signoff/bissau_cts_1250.toml`
+for the fast one; `SIGNOFF_RUN_OPTIONS=--release` for a release, `--record`
+to renew `runs/signoff.csv`), then the project's own checks: the grade table,
+the early check of the placed top, the lane's IR feed points, the top's own
+power at the mission's grade (`scripts/power_breakdown.py --own-max 26.0`),
+the clock arrival against release 1.3 (`scripts/clock_arrival.py`), the
+power window of both grades (`scripts/power_window.sh`), the tree-form check
+of both levels (`scripts/tree_form.sh`), the scan shift simulation of every
+chain, the unit tests at both grades, skew, insertion, the axi_clk balance,
+flat timing and the `core_clk` and `axi_clk` window at each grade with its
+floors (`scripts/timing_checks.sh`), the Gray-pointer report, the four-state
+reset simulation at both grades, the deskew simulation on the RTL at both
+grades (20 resets) and on the lane netlist and both netlists at the fast one
+(4 resets, started in the background after the layouts), the SLVT and
+utilization checks and the spare report of each level, and prints a tally.
+`make handoff` then writes each level's GDS, abstract, Liberty at three
+corners, netlist, SPEF, the SDC of each grade and mode and the spare list to
+`build/handoff/LEVEL` with a manifest, after reading each back;
+`doc/integration.rst` is the chip team's guide to them. The layouts are
+built with `GRADE=fast`, the make default; `GRADE=mission` gives the
+mission's constraints to the flow's own timing. Other targets take `LEVEL=cts_lane` or `LEVEL=bissau_cts`:
 
 | Target | Result |
 |---|---|
