@@ -81,7 +81,11 @@ insertion, flat timing, window), Gray pointers, four-state reset at both
 grades (39 of 39), SLVT, utilization (58.4%), both spare reports, the
 clock arrival and the top's own power at the mission's grade; the deskew
 trials on the RTL pass at both periods (168 of 168); the netlist deskew
-runs and the whole release run are still to be made.
+runs and the whole release run are still to be made. `make handoff` built
+and read back both packages from the same layouts, with the SDC of each
+grade and mode (1 min 53 s). CI (`.ci/run` from a fresh clone with an empty
+HOME) passed 14 of 14 steps at commit 458b0c3 in 7 min 13 s, with its
+chains side by side; later commits change records and documents only.
 
 ## Release 1.4
 
