@@ -1366,9 +1366,10 @@ the fast one, 9,164 core cycles after the start in both), with the whole
 run beside it. At the mission's grade the goals split the block's
 354.81 mW so that the parts add up: each lane at most 41.10 mW (1.4:
 39.824 mW) and the top's own cells and SRAMs at most 26.0 mW (1.4:
-25.415 mW). The lane's goal stands in both lane configurations' goals at the
-mission's grade, the block's in the top's, and the top's own part is checked
-by ``scripts/power_breakdown.py --own-max 26.0`` on the mission run. The
+25.415 mW). The lane's goal is a goal of the lane's mission-grade configuration and
+the block's of the top's, and the top's own part is checked by
+``scripts/power_breakdown.py --own-max 26.0`` on the top's mission-grade
+run. The
 fast grade has no power goal; its figure is set beside 1.3's 394.24 mW. At
 the fast grade dynamic power scales with the clock, so the estimate is
 1.4's power times 1.176 plus S1's cost: about 48 mW a lane and about
