@@ -80,8 +80,9 @@ grades, unit tests at both grades, timing checks at both grades (skew,
 insertion, flat timing, window), Gray pointers, four-state reset at both
 grades (39 of 39), SLVT, utilization (58.4%), both spare reports, the
 clock arrival and the top's own power at the mission's grade; the deskew
-trials on the RTL pass at both periods (168 of 168); the netlist deskew
-runs and the whole release run are still to be made. `make handoff` built
+trials on the RTL pass at both periods (168 of 168), and at 800 ps on the
+lane netlist (136 of 136, 4 resets, 25 min) and on both netlists (136 of
+136, 4 resets, 27 min); the whole release run is still to be made. `make handoff` built
 and read back both packages from the same layouts, with the SDC of each
 grade and mode (1 min 53 s). CI (`.ci/run` from a fresh clone with an empty
 HOME) passed 14 of 14 steps at commit 458b0c3 in 7 min 13 s, with its
@@ -475,9 +476,8 @@ Open items and known weaknesses:
   `SE` at 0 under `[[inserted]]` does not set #23 aside. The locked bench
   cannot be given a better test, and an extra bench does not count at a
   release, so the item waits on the check.
-- Release 1.5's whole release run from a clean checkout, with the netlist
-  deskew trials at 800 ps (lane netlist and both netlists, 4 resets), has
-  not been made; its figures are those of the development build.
+- Release 1.5's whole release run from a clean checkout has not been made;
+  its figures are those of the development build.
 - At the mission's grade the top's own cells and SRAMs draw 25.893 mW
   against their 26.0 mW share, 0.107 mW to spare; the block keeps 4.3 mW of
   its 354.81 mW.
