@@ -252,6 +252,14 @@ module cts_lane_link (
 
   assign sync_phase = (bc_link && !link_previous) || (multiframe_phase == 7'd0);
 
+  // In the cycle in which bc_link rises, multiframe_phase still holds the
+  // count from before the link was down. That cycle is phase 0, and a release
+  // in it (RELEASE_DELAY 6) must be stored at phase 0, or the next release
+  // would read as moved and relink every lane.
+  logic [6:0] link_phase;
+
+  assign link_phase = (bc_link && !link_previous) ? 7'd0 : multiframe_phase;
+
   // A release at another phase of the multiframe clock means that
   // RELEASE_DELAY was written. Every lane sees it in the same cycle, asserts
   // SYNC~ and holds it to the third multiframe boundary after the move, by
@@ -272,7 +280,7 @@ module cts_lane_link (
   logic [2:0] boundary_count;
   logic       release_due;
 
-  assign release_moved = bc_release && release_seen && multiframe_phase != release_phase;
+  assign release_moved = bc_release && release_seen && link_phase != release_phase;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n || !bc_link) begin
@@ -284,7 +292,7 @@ module cts_lane_link (
 
   always_ff @(posedge core_clk) begin
     if (bc_release) begin
-      release_phase <= multiframe_phase;
+      release_phase <= link_phase;
     end
   end
 

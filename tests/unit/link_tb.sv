@@ -179,6 +179,12 @@ module link_tb;
   int sync_fall_cycle = 0;
   int sync_low_shortest = 1000000;
   int last_re = 0;
+  bit last_bc_link = 1'b0;
+  int link_rise_cycle = 0;
+  bit release_at_rise = 1'b0;
+  bit link_rise_pending = 1'b0;
+  int sync_rise_cycle = 0;
+  int start_slot = 0;
 
   always @(posedge core_clk) begin
     int slot_cycle;
@@ -186,6 +192,17 @@ module link_tb;
     int expected;
     bit skip;
     code_errors += int'(code_error === 1'b1);
+    if (bc_link && !last_bc_link) begin
+      link_rise_cycle = cycle;
+      release_at_rise = bc_release;
+      link_rise_pending = 1'b1;
+    end
+    last_bc_link = bc_link;
+    // first SYNC~ deassertion after bc_link rises
+    if (!last_sync_n && rx_sync_n === 1'b1 && link_rise_pending) begin
+      sync_rise_cycle = cycle;
+      link_rise_pending = 1'b0;
+    end
     eb_errors += int'(eb_error === 1'b1);
     running_drops += int'(last_running && running !== 1'b1);
     sync_rises += int'(!last_sync_n && rx_sync_n === 1'b1);
@@ -214,6 +231,7 @@ module link_tb;
       if (cycle - last_sample_cycle != 4) begin
         // a new start reads entry 0 at a release
         starts++;
+        start_slot = slot_cycle;
         expected = int'(sample_re);
         if (phase != 0) begin
           sample_errors++;
@@ -271,6 +289,16 @@ module link_tb;
   // release, as the top drives it
   task automatic raise_link();
     while (cycle % MULTIFRAME != MULTIFRAME - 1) begin
+      @(posedge core_clk);
+    end
+    #1;
+    bc_link = 1'b1;
+  endtask
+
+  // bc_link rises in the cycle of a release, as with RELEASE_DELAY 6 at the
+  // top, where both reach the lane 7 cycles after the block's boundary
+  task automatic raise_link_at_release();
+    while (cycle % MULTIFRAME != RELEASE_PHASE - 1) begin
       @(posedge core_clk);
     end
     #1;
@@ -433,6 +461,9 @@ module link_tb;
     int replaced_a;
     int replaced_f;
     int link_mark;
+    int falls;
+    int fifth_boundary;
+    int due_release;
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -550,6 +581,33 @@ module link_tb;
     core_cycles(8);
     check(link_starts == link_mark + 3 && code_errors == code_before && eb_errors == eb_before, "core reset: rejoin from the first data frame, no error pulse");
     traffic("after core reset", 10);
+
+    // release in the cycle in which bc_link rises, with SYNC~ deasserted in
+    // that cycle, after a core reset that leaves the free-running multiframe
+    // count at another phase there
+    core_rst_n = 1'b0;
+    bc_link = 1'b0;
+    core_cycles(40);
+    while (cycle % MULTIFRAME != 20) begin
+      @(posedge core_clk);
+    end
+    #1;
+    core_rst_n = 1'b1;
+    core_cycles(8 * MULTIFRAME);
+    raise_link_at_release();
+    falls = sync_falls;
+    wait_for(SYNC_N, 1'b1, 200, seen);
+    core_cycles(2);
+    check(seen && release_at_rise && sync_rise_cycle == link_rise_cycle + 1,
+          $sformatf("release in the cycle in which bc_link rises, SYNC~ deasserted after it (%0d cycles)", sync_rise_cycle - link_rise_cycle));
+    wait_for(RUNNING, 1'b1, 12 * MULTIFRAME, seen);
+    core_cycles(8);
+    check(seen && link_starts == link_mark + 4, "release at the link-up: lane starts from the first data frame");
+    check(sync_falls == falls, $sformatf("release at the link-up: no SYNC~ after the link-up (%0d)", sync_falls - falls));
+    fifth_boundary = sync_rise_cycle - 1 + 5 * MULTIFRAME;
+    due_release = fifth_boundary + 1 + ((RELEASE_PHASE - fifth_boundary - 1) % MULTIFRAME + MULTIFRAME) % MULTIFRAME;
+    check(start_slot == due_release, $sformatf("release at the link-up: start at the due release (%0d cycles late)", start_slot - due_release));
+    traffic("after a release at the link-up", 10);
 
     check(sync_falls >= 7 && sync_low_shortest >= 64, $sformatf("SYNC~ asserted for at least 64 cycles (%0d)", sync_low_shortest));
     $display("%0d samples, %0d starts, %0d code errors, %0d eb errors", samples, starts, code_errors, eb_errors);
