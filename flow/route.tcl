@@ -28,6 +28,19 @@ repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# The incremental route reroutes only the nets that repair changed. Where that
+# leaves overflow, every net is routed again, as the first route was. The
+# router keeps its markers in the database and writes them into the next
+# report, so the old ones are removed first.
+if {[file exists $reports/route_congestion.rpt]} {
+  file delete $reports/route_congestion.rpt
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/route_global_paths.txt
