@@ -74,7 +74,7 @@ parasitics (``runs/flat_timing.rst``).
        read-modify-writes run to cycle 538 (547 at the full allowance), so a
        drain starting at cycle 512 collides with the last 11 to 17 of them.
      - moderate
-     - The power window is cycles L to L+511, with L the lane's fixed power
+     - The power window is cycles L + 2 to L + 513, with L the lane's fixed power
        latency. The drain uses the other 512 cycles and starts after the
        period's last write.
      - ``+test=readout`` with periods of one and two frames and
@@ -343,8 +343,8 @@ It found L1 to L6.
      - deskew trials ``delay 40 written`` and ``delay 56 written``, which
        failed on the first form (delay 40 on all 16 seeds run)
    * - L3
-     - The due release moves by a multiframe for a release delay of 0 to 8,
-       and the latency formula holds only from 9 up.
+     - The due release moves by a multiframe for a release delay of 0 to 6,
+       and the latency formula holds only from 7 up.
      - moderate
      - The interface document gives the due release for both ranges and the
        formula's range.

@@ -442,9 +442,10 @@ relink while stopped (Bissau-CTS interface, section SYSREF and multiframe
 clock).
 
 ``sysref`` must reach the converters and the block so that the converters'
-multiframe boundary leads the block's multiframe clock by the window that
-the interface document gives for the release delay in use (Bissau-CTS
-interface, section Elastic buffer and release). At the reset value of
+multiframe boundary leads the block's by the window that the interface
+document gives for the release delay in use, with the lead counted as it
+states (Bissau-CTS interface, section Elastic buffer and release). At the
+reset value of
 ``RELEASE_DELAY`` that window is 41 to 85 core cycles, measured in the
 deskew simulation at that value only. The release delay is chosen for the link latency of the system
 within the window derived in the plan (Bissau-CTS plan, section Elastic

@@ -46,7 +46,10 @@ synchronously from there.
        the multiframe clock and asserts every ``rx_sync_nN``. Each lane's
        core side clears its pointer copy and marks its powers invalid. An AXI
        access that was accepted before the reset is completed with SLVERR,
-       and no new access is accepted until the core side is out of reset.
+       and no new access is accepted until the core side is out of reset. A
+       write is accepted when both its address and its data have been taken,
+       so one whose data are taken after the reset ends is carried out and
+       answered OKAY.
        After the reset all eight integrators are cleared (256 cycles), and a
        start is refused with SLVERR until the clear ends. ``ro_valid`` and
        ``cd_out_valid`` are low during the reset.
@@ -302,8 +305,8 @@ misplaced K28.3 or K28.7 at the end of a frame also relinks a watched lane
 Elastic buffer and release
 --------------------------
 
-This section states releases 1.3 and 1.4, whose function is the same.
-Releases 1.0 to 1.2 differ only where noted at its end.
+This section states release 1.5. Releases 1.0 to 1.2 differ where noted at
+its end.
 
 Each lane's elastic buffer holds 32 samples (one multiframe). The write
 pointer starts at entry 0 with the first sample of the lane's first data
@@ -317,13 +320,14 @@ cycles old and therefore two entries behind the read side. Either gives an
 ``st_eb_error`` pulse, stops the lane and relinks it (see Self-relink).
 
 Which release a lane starts at is fixed by its link-up. ``SYNC~`` deasserts
-only at the multiframe phase at which ``bc_link`` rose, 8 core cycles after
+only at the multiframe phase at which ``bc_link`` rose, 9 core cycles after
 the block's multiframe boundary at the ``rx_sync_nN`` ports, and the lane
 then counts the multiframe boundaries at that phase. Its first start is due
-at the first ``bc_release`` after the fifth boundary. That release comes 631 + ``RELEASE_DELAY`` core
-cycles after ``SYNC~`` deasserts for a delay of 9 to 127 (695 at the reset
-value of 64), and 759 + ``RELEASE_DELAY`` cycles after it for a delay of 0
-to 8. At the due release the lane takes its verdict, once for the link-up:
+at the first ``bc_release`` after the fifth boundary. That release comes
+631 + ``RELEASE_DELAY`` core cycles after ``SYNC~`` deasserts for a delay of
+7 to 127 (695 at the reset value of 64), and 759 + ``RELEASE_DELAY`` cycles
+after it for a delay of 0 to 6. At the due release the lane takes its
+verdict, once for the link-up:
 
 - The lane starts, and ``st_running`` rises, if its link is in the data
   phase, entry 0 is written and synchronized, and fewer than 32 entries are
@@ -338,7 +342,8 @@ A lane that is missed therefore sets its bit of ``ERROR`` again within 128
 cycles of every W1C clear, while ``LINK_STATUS`` shows its link up and the
 lane not running. A lane starts only at its due release, once for each
 link-up. A link that goes down while the lane runs stops the lane with no
-``st_eb_error`` pulse.
+``st_eb_error`` pulse. A lane that asserts ``SYNC~`` stops within 24 core
+cycles, once its receiver has seen it.
 
 The release delay (register ``RELEASE_DELAY``) is chosen so that at the due
 release the latest lane has written and synchronized its first entry and the
@@ -347,7 +352,10 @@ lane-to-lane skew are absorbed, and all lanes start on the same core cycle
 at equal latency. The latency from the transmitter's multiframe boundary
 that starts the first data multiframe to the rise of ``st_running`` is the
 converters' lead plus ``RELEASE_DELAY`` plus 2 core cycles (129 at a lead of
-63 and the reset value), for a delay of 9 to 127. With the reset value the
+63 and the reset value), for a delay of 7 to 127. The lead is counted from
+the converter's multiframe boundary, at which the first line bit of its
+multiframe would enter ``rx_dataN`` with no skew, to the block's multiframe
+boundary (section SYSREF and multiframe clock). With the reset value the
 deskew simulation checks the window at converter leads of 41, 63 and 85 core
 cycles.
 
@@ -365,7 +373,8 @@ judged on its own: a lane whose first entry is synchronized after its due
 release, or whose buffer already holds 32 entries there, is missed. Underflow
 and overflow are judged only while the lane runs, so a lane that fills
 before its start is missed, not stopped. A lane that holds 30 or 31 entries
-at its due release starts and then overflows a few cycles later, and it
+(entries written and not yet read, within one entry by the phase of
+``rx_clk``) at its due release starts and then overflows a few cycles later, and it
 relinks, starts and overflows again after every link-up, each time flagged
 (the deskew simulation saw 29 entries run cleanly at a lead of 88).
 
@@ -540,7 +549,8 @@ Registers
 Registers are 32 bits wide at 4-byte aligned addresses. Accesses to an
 unmapped address, writes to a read-only register, and writes marked "stopped
 only" while running are answered with SLVERR and have no effect. Reads of an
-unmapped address return 0 with SLVERR.
+unmapped address return 0 with SLVERR. Bits that the table does not list
+read 0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +577,9 @@ unmapped address return 0 with SLVERR.
      - RO
      - 0
      - bit 0 running, bit 1 clearing, bit 2 multiframe clock aligned, bit 3
-       relinking, bit 4 draining
+       relinking (``bc_link`` held low, the 1,024 cycles after an alignment
+       or an adopted SYSREF phase; a relink after a ``RELEASE_DELAY`` write
+       does not set it), bit 4 draining
    * - 0x000C
      - ``INT_LENGTH``
      - RW, stopped only
@@ -616,12 +628,14 @@ unmapped address return 0 with SLVERR.
      - ``DROPPED``
      - RO
      - 0
-     - bits 15:0, power frames not integrated because a drain was running
+     - bits 15:0, power frames not integrated because a drain was running.
+       Frames that start after a stop are not counted
    * - 0x0030
      - ``PERIODS``
      - RO
      - 0
-     - bits 15:0, integration periods read out since the last start
+     - bits 15:0, integration periods read out since the last start. A
+       period whose drain is still running at a start is not counted
    * - 0x1000 to 0x17FC
      - ``CHIRP[0..511]``
      - RW, stopped only
@@ -672,7 +686,10 @@ within them. Otherwise its powers go to the ON sums when the phase was 1 and
 to the OFF sums when it was 0.
 
 A start clears all eight integrators and the period count (256 cycles, after
-any drain in progress has finished). The first period starts with the power
+any drain in progress has finished). Block 0 is the first block after the
+start on the block grid, every eighth ``bc_release``. Which release of the
+eight is free, and the grid may move at a core reset, a ``RELEASE_DELAY``
+write or an adopted SYSREF phase. The first period starts with the power
 frame of window 2, which is block 4 after the start. A period is
 ``INT_LENGTH`` power frames. In each frame, each enabled lane's valid powers
 are added to the 32-bit saturating sum of their channel. The header records
@@ -688,7 +705,10 @@ in ``DROPPED`` and not integrated, and no frame is taken while a clear is
 running or pending. The drain ends when the ``ro_last`` word is taken, and
 the next period starts with the first power frame after that. Drain reads use
 only the 512 cycles of each block outside the power window, so a drain takes
-at least four blocks.
+at least four blocks. The integrators take powers in lane cycles L + 2 to
+L + 513. With ``ro_ready`` held at 1, a period's header leaves in lane cycle
+L + 515 of the block of its last frame, and each block then carries 512
+words, in lane cycles L + 517 to L + 1,028.
 
 An enabled lane is marked in the header as having missed a frame when the
 frame was integrated and the lane gave no valid power in it. ``DROPPED``
@@ -728,7 +748,10 @@ SYSREF and multiframe clock
 
 After a core reset the multiframe clock is unaligned. The first SYSREF rising
 edge aligns it, and ``bc_release``, ``bc_block`` and ``SYNC~`` deassertion
-wait for that edge. ``bc_link`` then stays low for 1,024 cycles, so that
+wait for that edge. The block's multiframe boundary is the cycle in which
+``sysref`` is first high at the port for the aligning edge or an adopted one,
+and every 128th cycle after it. After the edge ``bc_link`` stays low for
+1,024 cycles, so that
 every lane has finished code group synchronization when it rises and all
 lanes deassert ``SYNC~`` in one cycle. Each later edge is counted. An edge at another phase is
 counted separately and, while running, sets ``ERROR`` bit 16 and is not

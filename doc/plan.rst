@@ -169,8 +169,8 @@ window position 256+n at cycle 256+n. The forward pass of window b runs
 during block b and writes the bit-reversal buffer. The inverse pass reads it
 in natural order during cycles 512 to 1023 of block b+1, and the powers
 leave the lane during block b+2 at cycles L+1, L+3, ..., L+511, where L is
-``POWER_LATENCY``. The top integrates them in cycles L to L+511 and keeps the
-other 512 cycles of the block for the drain.
+``POWER_LATENCY``. The top integrates them in cycles L + 2 to L + 513 and
+keeps the other 512 cycles of the block for the drain.
 
 The transform's own delay is 511 cycles. Registers and SRAM read latency may
 add at most 32 cycles, so the FFT latency must stay at or below 543 cycles.
@@ -195,8 +195,8 @@ The planned extra is 23 cycles.
 SRAM read latency inside a delay line is absorbed by its read address
 offset and adds nothing. With ``CHIRP_OFFSET`` = 3 the package gives
 L = ``CHIRP_OFFSET`` + ``FFT_LATENCY`` - 505 = 32, and every cycle added to
-the FFT moves L by one. The power window of cycles L to L+511 therefore stays
-within one block for any FFT latency inside the allowance.
+the FFT moves L by one. The power window of cycles L + 2 to L + 513
+therefore stays within one block for any FFT latency inside the allowance.
 
 A lane marks its powers invalid after a core reset, a start or a rejoin, and
 the valid flag travels with each window. The first valid window after an
