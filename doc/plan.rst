@@ -436,9 +436,12 @@ entry resumes at its own latency.
 ``RELEASE_DELAY`` is written only while stopped, but links stay up then, so
 each lane keeps the multiframe phase of the last ``bc_release`` (seven
 flip-flops and a valid bit) and relinks when a release comes at another
-phase. The broadcast reaches all lanes at equal depth, so every lane that is
-up relinks in the same cycle, and all of them take the new delay's due
-release together.
+phase. The phase is counted from the cycle in which ``bc_link`` rises, which
+is phase 0, so a release in that cycle (``RELEASE_DELAY`` 6, where both
+reach the lane 7 cycles after the block's multiframe boundary) is kept at
+phase 0 like every later one. The broadcast reaches all lanes at equal
+depth, so every lane that is up relinks in the same cycle, and all of them
+take the new delay's due release together.
 
 Release 1.1 made the change as a functional ECO on the released lane
 database, as described in the run record (``runs/eco_late_lane.rst``), with
