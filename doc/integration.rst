@@ -11,16 +11,18 @@ interface), and the floorplan and budgets are derived in the plan
 
 These notes describe release 1.5, one layout of each level that runs at
 two speed grades: the mission's, ``core_clk`` at 1.0625 GHz, and a fast one
-at 1.25 GHz, sorted as one die into two bins. It keeps the function, dies,
-pins and pin order of 1.4, and at the mission's grade its port budgets,
-constraints and clock arrivals, so for a chip at the mission's grade it is a
-drop-in for 1.3 and 1.4. A chip that runs the fast grade must change what
-section Fast grade lists. Neither level passes its sign-off runs with the
-release bars yet, because the lane's mutant check stays one short on the
-design's bench (README, Open items); every other check of the four runs
-passes. Figures that change with each layout stand in tables that name
-their source: the sign-off runs and the project's own checks of the
-development build of the 1.5 layouts, and the hand-off built from them.
+at 1.25 GHz, sorted as one die into two bins. It keeps the function of 1.4
+(with a ``RELEASE_DELAY`` of 6 mended), its dies, pins and pin order, and at
+the mission's grade its port budgets and constraints. Its clock arrivals at
+the port registers are about 20 ps earlier than those of 1.3 and 1.4
+(section Clocks), so a chip timed to them must be timed again. A chip that
+runs the fast grade must change what section Fast grade lists. Neither
+level passes its sign-off runs with the release bars yet, because the
+lane's mutant check stays one short on the design's bench (README, Open
+items); every other check of the four runs passes. Figures that change
+with each layout stand in tables that name their source: the sign-off runs
+and the project's own checks of the development build of commit eea84f6,
+and the hand-off built from it.
 
 Hand-off views
 --------------
@@ -225,8 +227,8 @@ hold slack grow by d, and the other two shrink by d. The offset that the
 block tolerates is therefore bounded by the table below, from the window
 check of ``make signoff`` (``scripts/timing_checks.sh window``, the paths
 between the two clocks timed flat with sign-off's netlists and extraction,
-functional mode, at each grade and corner) on the development build of the
-1.5 layouts at commit 9854893.
+functional mode, at each grade and corner) on the development build of
+commit eea84f6.
 
 .. list-table::
    :header-rows: 1
@@ -236,28 +238,28 @@ functional mode, at each grade and corner) on the development build of the
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
    * - mission, slow
-     - +177.4 / +254.1 ps
-     - +195.2 / +99.5 ps
-     - -99.5 to +195.2 ps
+     - +160.1 / +214.9 ps
+     - +216.0 / +138.7 ps
+     - -138.7 to +214.9 ps
    * - mission, fast
-     - +521.4 / +128.0 ps
-     - +527.9 / +30.6 ps
-     - -30.6 to +128.0 ps
+     - +507.1 / +119.2 ps
+     - +534.3 / +41.5 ps
+     - -41.5 to +119.2 ps
    * - fast, slow
-     - +44.2 / +254.1 ps
-     - +58.1 / +99.5 ps
-     - -44.2 to +58.1 ps
+     - +26.9 / +214.9 ps
+     - +78.8 / +138.7 ps
+     - -26.9 to +78.8 ps
    * - fast, fast
-     - +388.2 / +128.0 ps
-     - +390.7 / +30.6 ps
-     - -30.6 to +128.0 ps
+     - +374.0 / +119.2 ps
+     - +397.1 / +41.5 ps
+     - -41.5 to +119.2 ps
 
-Over both corners the block tolerates ``axi_clk`` arriving from 30.6 ps
-before to 128.0 ps after ``core_clk`` at its ports at the mission's grade,
-and from 30.6 ps before to 58.1 ps after at the fast grade, less whatever
+Over both corners the block tolerates ``axi_clk`` arriving from 41.5 ps
+before to 119.2 ps after ``core_clk`` at its ports at the mission's grade,
+and from 26.9 ps before to 78.8 ps after at the fast grade, less whatever
 margin the chip keeps for its own clock skew. Keeping the 20 ps that the
-block holds for the chip, the offset may lie from -10.6 to +108.0 ps at the
-mission's grade and from -10.6 to +38.1 ps at the fast one. Release 1.4
+block holds for the chip, the offset may lie from -21.5 to +99.2 ps at the
+mission's grade and from -6.9 to +58.8 ps at the fast one. Release 1.4
 tolerated -48.5 to +80.5 ps at the mission's grade in its hand-off and no
 offset at all at 1.25 GHz.
 
@@ -270,11 +272,14 @@ views carry it (their clock tree paths). The chip times its facing
 registers against the mean arrival at the block's port registers: the
 registers on the top's port paths of each clock (393 for ``core_clk``, 111
 for ``axi_clk``) and the 20 registers of each lane that take
-``rx_dataN``. Release 1.5 keeps each within 10 ps of release 1.3 at both
-corners (``scripts/clock_arrival.py`` in ``make signoff``), so a chip timed
-to 1.3 needs no change; the arrivals do not depend on the grade. The
-sign-off command's own figure, the mean over every register of a level, is
-given beside it (development build of 1.5, sign-off's extraction).
+``rx_dataN``. ``scripts/clock_arrival.py`` in ``make signoff`` holds each
+to 10 ps of release 1.3 at both corners. The layout of commit eea84f6 misses
+that: ``core_clk`` and ``axi_clk`` arrive about 20 ps early at the slow
+corner and ``rx_clkN`` about 10 ps early, so a chip timed to 1.3 or 1.4
+must be timed again against the table below. The arrivals do not depend on
+the grade. The mean over every register of the top, and the range over
+every register of the lane alone, are given beside them (development build
+of commit eea84f6, sign-off's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -282,23 +287,23 @@ given beside it (development build of 1.5, sign-off's extraction).
    * - Clock
      - Port registers, slow / fast
      - Against 1.3
-     - Every register, slow / fast (1.3)
+     - Every register, slow / fast
    * - ``core_clk``
-     - 353.6 / 210.0 ps
-     - -3.2 / -2.4 ps
-     - 352.4 / 209.7 ps (357.1 / 211.8 ps)
+     - 337.2 / 205.3 ps
+     - -19.6 / -7.0 ps
+     - 337.6 / 205.4 ps, the top's 1,694
    * - ``axi_clk``
-     - 349.1 / 198.7 ps
-     - +1.5 / +1.0 ps
-     - 350.1 / 198.8 ps (348.5 / 197.8 ps)
+     - 326.9 / 186.6 ps
+     - -20.7 / -11.1 ps
+     - 327.9 / 186.6 ps, the top's 118
    * - ``rx_clkN``, in the block
-     - 166.9 to 169.1 / 100.5 to 101.7 ps
-     - +5.8 to +5.9 / +3.6 to +3.7 ps
+     - 151.1 to 152.8 / 90.0 to 91.0 ps
+     - -9.8 to -10.4 / -6.7 to -7.0 ps
      -
    * - ``core_clk``, ``rx_clk`` in the lane alone
      -
      -
-     - 172.8, 148.9 / 105.9, 89.6 ps (176.7, 143.6 / 108.2, 86.2 ps)
+     - 189.9 to 202.5, 133.8 to 145.5 / 117.2 to 128.2, 79.6 to 86.9 ps
 
 The top's ``axi_clk`` tree is delayed at its root to the insertion of the
 top's own ``core_clk`` registers (Bissau-CTS plan, section Clock
@@ -496,8 +501,7 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the development build of the 1.5 layouts (commit 9854893), the same as
-in release 1.4. The spare flops join no chain.
+on the development build of commit eea84f6, the same as in release 1.4. The spare flops join no chain.
 
 .. list-table::
    :header-rows: 1
@@ -616,9 +620,9 @@ must change the following.
   ``LEVEL_fast_func.sdc`` and ``LEVEL_fast_shift.sdc`` and must meet the
   fast grade's port budgets (section Port budgets). The timing views,
   abstract, netlist and parasitics are the same for both grades.
-- Clock offset: ``axi_clk`` may arrive from 10.6 ps before to 38.1 ps
+- Clock offset: ``axi_clk`` may arrive from 6.9 ps before to 58.8 ps
   after ``core_clk`` at the block's ports while the block keeps its 20 ps
-  (section Clocks), against -10.6 to +108.0 ps at the mission's grade.
+  (section Clocks), against -21.5 to +99.2 ps at the mission's grade.
 - Supply: the block draws about 411 mW while running at the fast grade
   (about 587 mA at 0.70 V), 17% more than at the mission's grade, and the
   chip's grid must carry it (section Outline, pins and supply).
@@ -632,7 +636,11 @@ Open items
 Neither level passes its sign-off runs with the release bars yet, at
 either grade: the lane's mutant check is one short on the design's bench,
 and the top's levels check waits on the lane. The release run of 1.5 has
-not been made, so every figure here is that of the development build. What the chip should know of the rest is the following,
+not been made, so every figure here is that of the development build. On
+that build the clock arrivals have moved by more than 10 ps from 1.3's, the
+top's clock tree takes one more buffer level when one register moves two
+sites, and the top's own cells and SRAMs draw 26.038 mW against their
+26.0 mW share at the mission's grade. What the chip should know of the rest is the following,
 and the README lists every open item with its figure.
 
 - The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,

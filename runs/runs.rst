@@ -380,6 +380,36 @@ router has run.
      - 0 (sign-off)
      - 16,667 (435 spares)
      - 1,990.7
+   * - layout_1_5_lane_mend_1
+     - ``cts_lane``
+     - global route after repair, stopped on one overflowing gcell edge
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     -
+   * - layout_1_5_lane_mend
+     - ``cts_lane``
+     - sign-off at both grades, development build eea84f6, OPEN on mutants alone; fast grade figures
+     - 13.6
+     - 0
+     - 9.6
+     - 0
+     - 0 (sign-off)
+     - 32,351 (720 spares)
+     - 4,866.6
+   * - layout_1_5_top_mend
+     - ``bissau_cts``
+     - sign-off at both grades, development build eea84f6, OPEN on levels alone; fast grade figures
+     - 19.2
+     - 0
+     - 10.7
+     - 0
+     - 0 (sign-off)
+     - 17,971 (435 spares)
+     - 2,086.8
 
 Records
 -------
@@ -464,3 +494,7 @@ Records
 - ``compare_1_4_1_5.rst``: 1.4 against 1.5 at both grades, slack by class
   (``speed_classes_1_5_fast.tsv``, ``speed_classes_1_5_mission.tsv``),
   flat timing, clocks, the window, power, IR, SLVT and cells
+- ``release_delay_6.rst``: the ``RELEASE_DELAY`` 6 relink, its mend and unit
+  test, the lane's route stage, both levels laid out again and judged by
+  the four sign-off runs and every own step, and the three own checks that
+  the new layout misses

@@ -22,49 +22,69 @@ the plan with its floorplan, clocking and derived budgets is in
 
 Release 1.5 takes the block to a second speed grade, `core_clk` at
 1.25 GHz (`axi_clk` 625 MHz, links at 6.25 Gb/s with `rx_clkN` at
-312.5 MHz), with the function of 1.4 on the same dies and pins: one layout
-of each level, built to the fast grade's constraints and judged at both
-grades, as one die sorted into two bins. It is not released yet: the
-whole release run (`make signoff SIGNOFF_RUN_OPTIONS=--release` from a
-clean checkout) has not been made. The figures below come from the
-development build of 27 December at commit 9854893, judged by the four
-sign-off runs without the release bars and by the project's own checks.
+312.5 MHz), on the same dies and pins: one layout of each level, built to
+the fast grade's constraints and judged at both grades, as one die sorted
+into two bins. It also mends a fault of the lane's release logic, so its
+function is that of 1.4 but for a `RELEASE_DELAY` of 6. It is not released:
+the whole release run (`make signoff SIGNOFF_RUN_OPTIONS=--release` from a
+clean checkout) has not been made, and three of the project's own checks
+fail on the layout of the mend (below). The figures come from the
+development build of 27 December of commit eea84f6 (the RTL and flow of
+this state; later commits change documents, records and the pending list),
+judged by the four sign-off runs without the release bars and by the
+project's own checks (`runs/release_delay_6.rst`).
 
+- With `RELEASE_DELAY` 6 written before alignment, every lane relinked once
+  after each link-up and started one release late, with no flag: the
+  lane's registered `bc_release` met the rise of `bc_link`, where the
+  lane's multiframe count still held its old value. The release-phase logic
+  now takes that cycle as phase 0 (`rtl/cts_lane_link.sv`). The link unit
+  test's new case fails on the RTL before the mend (one `SYNC~` assertion,
+  start 512 cycles late) and passes after it at both grades; the design and
+  lane benches give the same outputs on every `core_clk` edge before and
+  after (19 runs, `tests/compare`), and the mutant draw and its five
+  survivors are unchanged.
+- The lane was laid out again for the mend. Its incremental route after
+  repair left one gcell edge over by one track, so the route stage now
+  routes every net again where that happens. The top was laid out again on
+  the new lane views with no change of its own.
+- The interface document's due-release ranges (631 + delay for 7 to 127,
+  759 + delay for 0 to 6) and `SYNC~` cycle (9 cycles after the block's
+  multiframe boundary, now defined) are corrected, and ten open points are
+  settled (block 0, the readout's port cycles, `PERIODS` and `DROPPED` at a
+  start or stop, unlisted bits, the fill behind 30 or 31 entries, a write
+  across a core reset, the stop after a lane's own `SYNC~`, `STATUS` bit 3,
+  the converters' lead).
 - One table of both grades' periods, uncertainties and port budgets,
   `constraints/grades.tcl`, feeds every SDC (by `GRADE`) and the design
   files (`scripts/grade_files.py`); the fast grade has its own
   configurations, `signoff/cts_lane_1250.toml` and
   `signoff/bissau_cts_1250.toml`, with the locked fast limits.
-- The 1.4 layouts timed at 800 ps were the baseline (`runs/speed_baseline_1_4.rst`):
-  lane -94.1 ps, top -45.0 ps. The speed plan (`doc/plan.rst`, Faster
-  speed grade) was read by one reader before the first changed layout
-  (review T1 to T14), and `runs/speed_record_1_5.rst` sets each item's
-  estimate beside its result.
-- No RTL change: both levels are synthesized and laid out at 800 ps (S1);
-  the lane's lockup latches take the SLVT form (S3); the top's ECO stage
-  reads its extracted wires before its constraints, so that its port
-  budgets' reference register matches sign-off's, and repairs the paths
-  between `core_clk` and `axi_clk` with 15 ps of extra margin. The flow's
-  extraction sets the via resistances that sign-off sets
-  (`runs/flow_correlation.rst`).
+- The speed work (`runs/speed_record_1_5.rst`, review T1 to T14): both
+  levels are synthesized and laid out at 800 ps, the lane's lockup latches
+  take the SLVT form, the top's ECO stage reads its extracted wires before
+  its constraints and repairs the paths between `core_clk` and `axi_clk`
+  with 15 ps of extra margin, and the flow's extraction sets the via
+  resistances that sign-off sets. Those records, and the 1.4 against 1.5
+  comparison, are of the development build at 9854893, before the mend.
 - `make handoff` packages one set of views with a self-contained SDC for
   each grade and mode; `doc/integration.rst` gives both grades and what a
   chip running the fast grade must change.
 
 | Figure | Target | Mission's grade, 1.0625 GHz | Fast grade, 1.25 GHz |
 |---|---|---|---|
-| lane setup (SS) / hold (FF) | floors +15 / +5 ps mission, +10 / +5 ps fast | +103.2 / +9.7 ps | +32.6 / +9.7 ps |
-| top setup (SS) / hold (FF) | as above | +78.1 / +20.1 ps | +16.9 / +20.1 ps |
-| flat timing, setup / hold | as above | +78.2 / +9.7 ps | +17.0 / +9.7 ps |
-| `core_clk` and `axi_clk` window, worst of setup and hold, SS and FF | 20 ps | +30.6 ps | +30.6 ps |
-| tolerated `axi_clk` offset keeping 20 ps | | -10.6 to +108.0 ps | -10.6 to +38.1 ps |
-| lane power, running window | 41.10 mW at the mission's grade | 40.576 mW | 47.594 mW |
-| top's own cells and SRAMs, running window | 26.0 mW at the mission's grade | 25.893 mW | 30.234 mW |
-| block power, running window | 354.81 mW at the mission's grade | 350.50 mW | 410.99 mW (1.3: 394.24) |
-| static IR drop VDD, lane / top | 1.0% / 2.0% at the fast grade's power | 0.58% / 0.84% | 0.69% / 0.99% |
-| clock arrival at the port registers against 1.3 | 10 ps | `core_clk` -3.2 / -2.4 ps, `axi_clk` +1.5 / +1.0 ps, `rx_clkN` up to +5.9 / +3.7 ps (SS / FF) | the same tree |
-| lane / block `core_clk` skew (SS) | 60 / 100 ps | 7.4 / 54.5 ps | the same tree |
-| SLVT share, lane / top | 32% | 11.3% / 17.4% | the same cells |
+| lane setup (SS) / hold (FF) | floors +15 / +5 ps mission, +10 / +5 ps fast | +84.2 / +9.6 ps (func setup +185.7) | +13.6 / +9.6 ps (func setup +48.5) |
+| top setup (SS) / hold (FF) | as above | +83.1 / +10.7 ps | +19.2 / +10.7 ps |
+| flat timing, setup / hold | as above | +83.4 / +9.5 ps | +22.2 / +9.5 ps |
+| `core_clk` and `axi_clk` window, worst of setup and hold, SS and FF | 20 ps | +41.5 ps | +26.9 ps |
+| tolerated `axi_clk` offset keeping 20 ps | | -21.5 to +99.2 ps | -6.9 to +58.8 ps |
+| lane power, running window | 41.10 mW at the mission's grade | 40.298 mW | 47.267 mW |
+| top's own cells and SRAMs, running window | 26.0 mW at the mission's grade | 26.038 mW (missed) | 30.40 mW |
+| block power, running window | 354.81 mW at the mission's grade | 348.42 mW | 408.54 mW |
+| static IR drop VDD, lane / top | 1.0% / 2.0% at the fast grade's power | 0.37% / 0.83% | 0.43% / 0.98% |
+| clock arrival at the port registers against 1.3, SS / FF | 10 ps | `core_clk` -19.6 / -7.0 ps, `axi_clk` -20.7 / -11.1 ps, `rx_clkN` -9.8 to -10.4 / -6.7 to -7.0 ps (missed) | the same tree |
+| lane / block `core_clk` skew (SS) | 60 / 100 ps | 12.7 / 86.6 ps | the same tree |
+| SLVT share, lane / top | 32% | 12.3% / 19.7% | the same cells |
 
 Verdicts of the development runs (no release bars): `cts_lane` and
 `cts_lane_1250` SIGNOFF OPEN, 27 checks passed and only the mutant row open
@@ -72,21 +92,38 @@ Verdicts of the development runs (no release bars): `cts_lane` and
 lane configurations); `bissau_cts` and `bissau_cts_1250` SIGNOFF OPEN, 28
 checks passed and only levels open, which needs the lane's run to pass.
 With the release bars the mutant row is not accepted, so no run of 1.5 can
-sign off either grade while it stands: the lanes end SIGNOFF FAIL on it
-and the tops on levels. Each of the project's own steps of `make signoff`
-passed on the development build: grade table, power window at both
-grades, tree form of both levels, scan shift of 2 and 16 chains at both
+sign off either grade while it stands. Of the project's own steps of `make
+signoff`, run one by one on the development build, these passed: grade
+table, early check of the placed top, lane IR feed points, power window at
+both grades, tree form of the lane, scan shift of 2 and 16 chains at both
 grades, unit tests at both grades, timing checks at both grades (skew,
 insertion, flat timing, window), Gray pointers, four-state reset at both
-grades (39 of 39), SLVT, utilization (58.4%), both spare reports, the
-clock arrival and the top's own power at the mission's grade; the deskew
-trials on the RTL pass at both periods (168 of 168), and at 800 ps on the
-lane netlist (136 of 136, 4 resets, 25 min) and on both netlists (136 of
-136, 4 resets, 27 min); the whole release run is still to be made. `make handoff` built
-and read back both packages from the same layouts, with the SDC of each
-grade and mode (1 min 53 s). CI (`.ci/run` from a fresh clone with an empty
-HOME) passed 14 of 14 steps at commit 458b0c3 in 7 min 13 s, with its
-chains side by side; later commits change records and documents only.
+grades (39 of 39), deskew on the RTL at both periods (168 of 168) and at
+800 ps on the lane netlist and both netlists (136 of 136 each, 4 resets),
+SLVT, utilization (58.2%) and both spare reports. Three failed, each a
+pending row of `signoff/pending`:
+
+- clock arrival: the top's `core_clk` and `axi_clk` trees reach their
+  port registers about 20 ps earlier at SS than in 1.3 (the development
+  build of 9854893 read -3.2 and +1.5 ps), and the lanes' `rx_clkN` about
+  10 ps earlier (+5.9 before);
+- tree form of the top: one of the three moved placements puts every top
+  flop one buffer deeper (flops 11 to 13 cells against 10 to 13, mean
+  +15.9 ps), so the top's tree now sits at a point where the builder adds
+  a level, which is also where its arrivals moved;
+- the top's own power at the mission's grade: 26.038 mW against 26.0 mW.
+  Synthesis of the top against the new lane views gave 8,633 cells against
+  8,359, and the top's buffers draw 0.158 mW more. The block keeps 6.4 mW
+  of its 354.81 mW.
+
+These follow from laying both levels out again for the mend, which was the
+only change this round allowed; the settings that set the arrivals (the
+root pad) and hold the tree's form were not changed. `make handoff` built
+and read back both packages from this build, with the SDC of each grade and
+mode (3 min 39 s). CI (`.ci/run` from a fresh clone with an empty HOME)
+passed 14 of 14 steps at commit e06e7bc in 16 min 26 s, beside the
+development runs; later commits change records, documents and the pending
+list.
 
 ## Release 1.4
 
@@ -377,9 +414,11 @@ catches 25 of 30 mutants on the design's bench against the bar of 26 (a
 'tool:' row of `signoff/pending`, see Open items), so the lane's run fails
 with the release bars and the top's levels check with it; every other
 check of both runs and every own check passed. Release 1.5 lacks the same
-row at both grades, and its release run has not been made yet (section
-Release 1.5); its development build passes every other check of the four
-sign-off runs and every own check made so far.
+row at both grades, and its release run has not been made (section
+Release 1.5). Its development build with the `RELEASE_DELAY` 6 mend passes
+every other check of the four sign-off runs, and three own checks fail on
+it: the clock arrival against 1.3, the top's tree form and the top's own
+power share at the mission's grade.
 
 The table below is release 1.4's, at the mission's grade. It was built at
 commit 3d2b76a (`runs/release_1_4.rst`). The figures
@@ -418,13 +457,16 @@ spare figures from `make spare_report`, and the rest from the sign-off
 command. Own cells are the sign-off figure `placed_cells` of each level
 less its spares (8 x 29,560 + 15,125 = 251,605).
 
-Closed in 1.5 (development build, not yet in a release run): both levels
-close at 800 ps at SS with the fast grade's floors and at 941 ps with the
-mission's, in each level's sign-off and in flat timing; the paths between
-`core_clk` and `axi_clk` keep at least 30.6 ps at both grades and corners;
-the mission-grade power split holds; the flow's extraction sets the via
-resistances, and the top's ECO stage takes its port budgets' reference as
-sign-off does; the hand-off carries the SDC of each grade and mode.
+Closed in 1.5 (development builds, not yet in a release run): with
+`RELEASE_DELAY` 6 every lane starts at its due release with no relink; both
+levels close at 800 ps at SS with the fast grade's floors and at 941 ps with
+the mission's, in each level's sign-off and in flat timing; the paths
+between `core_clk` and `axi_clk` keep at least 26.9 ps at both grades and
+corners; the block and each lane meet their mission-grade power goals; the
+flow's extraction sets the via resistances, and the top's ECO stage takes
+its port budgets' reference as sign-off does; the hand-off carries the SDC
+of each grade and mode; the interface document's due-release ranges and
+`SYNC~` cycle are corrected.
 
 Closed in 1.4: both levels draw at least 10% less while the block runs
 (-13.6% and -12.7%); the top's clock tree keeps one form on small changes of
@@ -478,13 +520,18 @@ Open items and known weaknesses:
   release, so the item waits on the check.
 - Release 1.5's whole release run from a clean checkout has not been made;
   its figures are those of the development build.
-- At the mission's grade the top's own cells and SRAMs draw 25.893 mW
-  against their 26.0 mW share, 0.107 mW to spare; the block keeps 4.3 mW of
-  its 354.81 mW.
+- On the layout of the `RELEASE_DELAY` 6 mend the block's clock arrivals
+  at the port registers have left the 10 ps of 1.3 (`core_clk` -19.6 ps,
+  `axi_clk` -20.7 ps at SS, `rx_clkN` down to -10.4 ps), the top's tree
+  takes one more buffer level when one register moves two sites, and the
+  top's own cells and SRAMs draw 26.038 mW against their 26.0 mW share at
+  the mission's grade (section Release 1.5, `signoff/pending`). A chip
+  integrated against 1.4's or the earlier 1.5 build's arrivals sees the
+  block's clocks about 20 ps early.
 - The top's flow reads its worst setup endpoints (the pass-through inputs)
   up to 9.6 ps better than sign-off with the same constraints; the cause
   was not found (`runs/flow_correlation.rst`). The repair margin of 20 ps
-  covers it at the fast grade (+16.9 ps in sign-off against the +10 ps
+  covers it at the fast grade (+19.2 ps in sign-off against the +10 ps
   floor).
 - The lane's layout stages, like the top's before release 1.5's ECO
   change, read their constraints before any extracted wires, so the flow's
@@ -494,11 +541,15 @@ Open items and known weaknesses:
 - The lane's shift constraints give a lockup latch from the `core_clk` tree
   half a core period less the 300 ps `scan_clk` uncertainty (the
   architecture's rule, G5); at the chip the lane's `core_clk` pin carries
-  the tester's clock while shifting, so the lane's +32.6 ps at the fast grade
-  is a bound, and flat shift timing reads +630.4 ps.
-- The window's hold figure from `axi_clk` to `core_clk` is +30.6 ps
-  (`u_axi_slave.wr_data[1]` into `u_registers.lane_enable[1]`), 10.6 ps
-  above the 20 ps the clock window needs; 1.4 read +42.8 ps.
+  the tester's clock while shifting, so the lane's +13.6 ps at the fast grade
+  is a bound, and flat shift timing reads +633.1 ps. The layout of the
+  `RELEASE_DELAY` 6 mend took that path from +32.6 to +13.6 ps (latch
+  `scan_lockup_0` into `u_link.u_elastic_buffer.entry[29][10]`).
+- The window's worst figure is +26.9 ps, setup from `core_clk` to
+  `axi_clk` at SS at the fast grade (`u_registers.rd_ack_toggle` into
+  `u_axi_slave.s_axi_rdata[31]`), 6.9 ps above the 20 ps the clock window
+  needs; the tolerated `axi_clk` offset at the fast grade is -6.9 to
+  +58.8 ps.
 - On the RTL of 1.3 and 1.4 the plain pass of the design bench's buffer run
   loses every lane to the alignment monitor, so the overflow entry is judged
   only in its scrambled pass (5 of 8 lanes).
@@ -529,8 +580,8 @@ Open items and known weaknesses:
 - The spare report holds its own copy of the cluster's kinds and counts,
   which must change with `flow/spares.tcl`, and a whole cluster moved
   together would pass its slot check.
-- The top's farthest design cell lies 35.5 um from a cluster centre, 4.5 um
-  inside the reach (1.5 development build).
+- The top's farthest design cell lies 36.0 um from a cluster centre, 4.0 um
+  inside the reach (development build of eea84f6).
 - CI's early check of the synthesized top stays open on one pending row: its
   four scan-port bounds match no path until the chains are stitched. `make
   signoff` judges the placed top, where they match.
