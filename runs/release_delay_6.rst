@@ -78,12 +78,10 @@ Layout
 ------
 
 The lane was laid out again from the mended RTL with the flow of the fast
-grade, at eight threads. The first run stopped at the route stage:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (11.4, 71.8) (13.7, 74.1) um: 104% of what detailed routing can fill
-   Error: route.tcl, 50 route: 1 gcell edges overflow at global route
+grade, at eight threads. The first run stopped at the route stage, whose
+own check found one gcell edge overflowing at global route; the router's
+tightest area was (11.4, 71.8) to (13.7, 74.1) um at 104% of what detailed
+routing can fill (log lines in ``tools/README.rst``, Release 1.5).
 
 The first global route had ended with no overflow. After repair (217 cells
 resized, 152 hold buffers) the incremental route left one vertical gcell
