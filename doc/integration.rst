@@ -137,7 +137,7 @@ because the SRAM models are typical only. Peak current and dynamic drop were
 not analysed.
 
 The figures of this table are refreshed from the final sign-off runs
-(here the development build of 1.5 at commit 9854893; the whole-run
+(here the development build of commit eea84f6; the whole-run
 figures from ``scripts/power_whole_run.sh``, the block's whole run composed
 of the top's own part and eight lanes). The running window starts at
 8,624.937 ns at the mission's grade and at 7,331.200 ns at the fast one,
@@ -152,30 +152,30 @@ of the top's own part and eight lanes). The running window starts at
      - Of it in SRAMs and lanes
      - Release 1.4 while running (whole run)
    * - ``cts_lane``, each copy, mission
-     - 40.6 mW (38.1 mW)
+     - 40.3 mW (37.9 mW)
      - 58 mA
      - 21.7 mW in its six SRAMs
      - 39.8 mW (37.4 mW)
    * - ``cts_lane``, each copy, fast
-     - 47.6 mW (44.7 mW)
+     - 47.3 mW (44.4 mW)
      - 68 mA
      - 25.4 mW in its six SRAMs
      -
    * - ``bissau_cts``, whole block, mission
-     - 350.5 mW (329.8 mW)
-     - 501 mA
-     - 324.6 mW in the eight lanes
+     - 348.4 mW (327.9 mW)
+     - 498 mA
+     - 322.4 mW in the eight lanes
      - 344.0 mW (323.8 mW)
    * - ``bissau_cts``, whole block, fast
-     - 411.0 mW (386.7 mW)
-     - 587 mA
-     - 380.8 mW in the eight lanes
+     - 408.5 mW (384.4 mW)
+     - 584 mA
+     - 378.1 mW in the eight lanes
      -
 
-At the fast grade the block draws 411.0 mW while running, 4.2% above the
+At the fast grade the block draws 408.5 mW while running, 3.6% above the
 394.2 mW of release 1.3, whose figure was the first instrument's budget.
-The static drop at that power is 0.69% (``VDD``) and 0.45% (``VSS``) in the
-lane and 0.99% and 0.73% at the top, against 1.0% and 2.0%.
+The static drop at that power is 0.43% (``VDD``) and 0.45% (``VSS``) in the
+lane and 0.98% and 0.72% at the top, against 1.0% and 2.0%.
 
 Clocks
 ------
@@ -559,11 +559,11 @@ two), and the tie nets ``spare_NN_low`` and ``spare_NN_high``.
    * - ``cts_lane``, each copy
      - 48 (24 over the link and elastic buffer)
      - 720
-     - 12.8 um
+     - 12.9 um
    * - ``bissau_cts``, own rows
      - 29
      - 435
-     - 35.5 um
+     - 36.0 um
 
 ``LEVEL_spares.csv`` in the hand-off gives each spare's instance, cell,
 location, orientation and the tie net of each input. It is read back
@@ -623,8 +623,8 @@ must change the following.
 - Clock offset: ``axi_clk`` may arrive from 6.9 ps before to 58.8 ps
   after ``core_clk`` at the block's ports while the block keeps its 20 ps
   (section Clocks), against -21.5 to +99.2 ps at the mission's grade.
-- Supply: the block draws about 411 mW while running at the fast grade
-  (about 587 mA at 0.70 V), 17% more than at the mission's grade, and the
+- Supply: the block draws about 409 mW while running at the fast grade
+  (about 584 mA at 0.70 V), 17% more than at the mission's grade, and the
   chip's grid must carry it (section Outline, pins and supply).
 - Test: scan shift is unchanged (``scan_clk`` at 10 ns at most). The
   tester sorts each die by running it at 1.25 GHz; the clock arrivals at
@@ -659,5 +659,5 @@ and the README lists every open item with its figure.
 - Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
   and is not timed.
 - The static drop was judged with ideal supplies at every M7 pin of the top
-  (0.99% and 0.73% of the top's 2.0% while the block runs at the fast
+  (0.98% and 0.72% of the top's 2.0% while the block runs at the fast
   grade), so the chip's grid down to those pins comes on top.
