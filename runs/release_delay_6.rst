@@ -243,5 +243,6 @@ draw 4.468 mW against 4.310 mW in the running window. The top's own part reaches
 
 The three misses stand in ``signoff/pending`` with these figures.
 ``make handoff`` built and read back both packages on this build (exit 0,
-3 min 39 s). CI (``.ci/run`` from a fresh clone of e06e7bc with an empty
-HOME) passed 14 of 14 steps in 16 min 26 s, beside the sign-off runs.
+3 min 39 s). CI (``.ci/run`` from a fresh clone with an empty HOME) passed
+14 of 14 steps at e06e7bc in 16 min 26 s, beside the sign-off runs, and at
+7684d2b in 11 min 26 s.

@@ -122,8 +122,9 @@ root pad) and hold the tree's form were not changed. `make handoff` built
 and read back both packages from this build, with the SDC of each grade and
 mode (3 min 39 s). CI (`.ci/run` from a fresh clone with an empty HOME)
 passed 14 of 14 steps at commit e06e7bc in 16 min 26 s, beside the
-development runs; later commits change records, documents and the pending
-list.
+development runs, and again at commit 7684d2b, with the pending rows and
+records of this build, in 11 min 26 s; later commits change documents
+only.
 
 ## Release 1.4
 
