@@ -229,8 +229,11 @@ it builds 174 cells, flops 11 to 13 deep, mean 407.6 ps. The tree step's own
 report reads the top's ``core_clk`` latency at 386.2 ps against 421.1 ps
 before. The shorter form brings the top's port registers about 20 ps
 earlier and widens the block skew, since the lanes' pins keep their place
-in the tree. The lane's ``rx_clk`` tree came out about 16 ps shorter at its
-port registers. The arrival and tree-form checks therefore fail, and the
+in the tree. The lane's trees changed form as well: ``rx_clk`` from 38
+cells six deep under a root of fanout 1 (flop mean 168.0 ps) to 31 cells
+five deep under a root of fanout 4 (155.0 ps), and ``core_clk`` from 260 to
+130 cells at the same depth (205.7 to 212.9 ps), so ``rx_clkN`` reaches the
+lanes' port registers about 16 ps earlier. The arrival and tree-form checks therefore fail, and the
 root pad and the tree settings that would move them back were not changed,
 as the mend was the one change of this round.
 
