@@ -9,6 +9,13 @@ set clock_sink_slew 55
 # view, so the bound is the top's share of the block skew, not the whole 100 ps
 set clock_max_skew 40
 
+# Leaves drive at most 16 registers. With leaves of up to 64, a register moved
+# by two sites regrouped the leaves, and the builder then balanced the upper
+# levels anew against the lanes' latency: the top's flops came out one buffer
+# shallower or deeper and up to 25 ps apart. Leaves of 16 gave one tree on the
+# placement and on eleven moved ones (runs/clock_arrival_1_5.rst)
+set clock_sink_cluster_size 16
+
 # test clock muxes beside their functional clock pins, and each rx_clk port
 # buffered in the south strip with no tree at the top, since each lane builds its own
 set clock_root_cells {
@@ -37,11 +44,24 @@ proc centre_channel_top {} {
   list [microns [expr {([$west xMax] + [$east xMin]) / 2}]] [microns [$west yMax]]
 }
 
-# That tree is shorter than the one of releases 1.2 and 1.3, whose mean clock
-# arrival the chip's facing registers are timed to, so core_clk is padded at its
-# functional mux input by a fixed chain of the tree's own buffers
-set clock_root_pads {
-  {core_clk u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1}
+# The chip's facing registers are timed to the mean clock arrival of release
+# 1.3 at the registers that face the ports (runs/clock_arrival_1_3.csv: core_clk
+# 356.8 ps, axi_clk 347.6 ps at SS in sign-off's extraction). Each clock is
+# delayed at its functional mux input by the tree's own buffers until that mean,
+# in the flow's estimate at SS after the tree, is nearest a target: the 1.3
+# figure plus what the estimate reads above the extracted layout for that
+# tree. A chain of fixed length held the arrival only for the form it was sized
+# on, and axi_clk balanced to core_clk's estimate came out 17 ps later than
+# core_clk in the extraction, where 1.3 had it 9 ps earlier.
+#
+# axi_clk has a short tree of its own, and its chain sits at its functional
+# input to the test mux: while shifting, the tree builder balances scan_clk
+# through both muxes itself, and a delay behind the mux put the axi_clk
+# registers 520 ps after the others. The chains are of the tree's own buffers,
+# so that they scale with the tree between the corners
+set clock_root_targets {
+  {core_clk 424.7 u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1 ports}
+  {axi_clk 369.8 u_clock_control.u_axi_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1 ports}
 }
 
 # timing repair after the tree and at global route, with margins 5 ps above
@@ -65,13 +85,3 @@ set eco_setup_margin 20
 set eco_hold_margin 20
 # and 15 ps more between core_clk and axi_clk, for the clock window
 set clock_window_margin 15
-
-# axi_clk has a short tree of its own, so its functional input to the test mux is
-# delayed to the insertion of the top's core_clk registers, which share paths with
-# it. While shifting, the tree builder balances scan_clk through both muxes itself,
-# and a delay behind the mux put the axi_clk registers 520 ps after the others.
-# The chain is of the tree's own buffers, so that it scales with the tree
-# between the corners
-set clock_balance {
-  {axi_clk core_clk u_clock_control.u_axi_mux/u_mux/A1 BUFx4f_ASAP7_75t_L}
-}

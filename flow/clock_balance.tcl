@@ -1,13 +1,19 @@
 source flow/query.tcl
 
 # mean late arrival of a clock's own rising edge at its registers in one scene,
-# the blocks' and memories' pins left out. The arrival is read by clock, since
-# a register can see another clock (scan_clk while shifting) later than its own
-proc mean_insertion {clock {scene slow}} {
+# the blocks' and memories' pins left out, or at the registers that face the
+# ports where scope is ports. The arrival is read by clock, since a register
+# can see another clock (scan_clk while shifting) later than its own
+proc mean_insertion {clock {scene slow} {scope all}} {
   set head "($clock ^) r "
   set total 0.0
   set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
+  if {$scope eq "ports"} {
+    set pins [port_register_pins $clock]
+  } else {
+    set pins [all_registers -clock $clock -clock_pins]
+  }
+  foreach pin $pins {
     if {[get_property [get_cells -of_objects $pin] is_memory] || [string match u_lane*/* [get_full_name $pin]]} {
       continue
     }
@@ -25,6 +31,49 @@ proc mean_insertion {clock {scene slow}} {
   expr {$total / $count}
 }
 
+# clock pins of the registers at the inner end of every path from an input
+# port or to an output port, which the clock reaches: those that the chip's
+# own registers are timed against
+proc port_register_pins {clock} {
+  global port_register_cache
+  if {[info exists port_register_cache($clock)]} {
+    return $port_register_cache($clock)
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+      set side endpoint
+    } elseif {$direction eq "output"} {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 100000 -unique_paths_to_endpoint]
+      set side startpoint
+    } else {
+      continue
+    }
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[dict exists $clock_pins $cell]} {
+        dict set found $cell [dict get $clock_pins $cell]
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    error "clock balance: no register of $clock faces a port"
+  }
+  puts "clock balance: [dict size $found] registers of $clock face the ports"
+  set port_register_cache($clock) [dict values $found]
+}
+
 # report_arrival prints in the units of the SDC (ps here)
 proc clock_time_scale {} {
   return 1.0
@@ -37,16 +86,24 @@ proc delay_stages {clock} {
 }
 
 # A chain of buffers on the net into root_pin brings the clock's mean register
-# insertion within half a stage of the reference clock's, at the worst corner.
-# Stages are added after the tree, and at the ECO, with extracted wires, the
+# insertion within half a stage of the reference, at the worst corner: another
+# clock's mean insertion, or a time in ps where the reference is a number.
+# Stages are added after the tree, each only where it brings the mean nearer
+# the reference, and at the ECO, with extracted wires, the
 # last stages are taken out again where the tree came out faster than estimated
 # (stages are only added where placement estimates serve). Returns the nets
 # whose wires the change touched.
-proc balance_clock {clock reference root_pin delay_cell {may_add 1}} {
+proc balance_clock {clock reference root_pin delay_cell {may_add 1} {scope all}} {
   set block [ord::get_db_block]
   sta::find_timing
-  set target [mean_insertion $reference]
-  set insertion [mean_insertion $clock]
+  if {[string is double -strict $reference]} {
+    set target $reference
+    set reference_name "the target"
+  } else {
+    set target [mean_insertion $reference]
+    set reference_name $reference
+  }
+  set insertion [mean_insertion $clock slow $scope]
   set stages [delay_stages $clock]
   set stage_delay 20.0
   set touched {}
@@ -62,27 +119,35 @@ proc balance_clock {clock reference root_pin delay_cell {may_add 1}} {
     remove_buffers [list [lindex $stages end]]
     set stages [lrange $stages 0 end-1]
     sta::find_timing
-    set insertion [mean_insertion $clock]
+    set insertion [mean_insertion $clock slow $scope]
   }
 
-  # early: a stage at a time beside the clock's pin
+  # early: a stage at a time beside the clock's pin, as long as each stage
+  # brings the mean nearer the target; one that overshoots by more than it
+  # gains is taken out again
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set location [list [microns [$box xMin]] [microns [$box yMin]]]
   set added 0
-  while {$may_add && $target - $insertion > $stage_delay / 2} {
+  while {$may_add && $target > $insertion} {
     set root [get_nets -of_objects [get_pins $root_pin]]
-    lappend touched [get_full_name $root]
     set before $insertion
     set buffer [insert_buffer -buffer_cell $delay_cell -net $root -location $location \
       -buffer_name ${clock}_delay_[llength $stages] -net_name ${clock}_delay_[llength $stages]]
-    set stages [delay_stages $clock]
     estimate_parasitics -placement
     sta::find_timing
-    set insertion [mean_insertion $clock]
-    set stage_delay [expr {max($insertion - $before, 5.0)}]
+    set insertion [mean_insertion $clock slow $scope]
+    if {abs($target - $insertion) >= abs($target - $before)} {
+      remove_buffers [list [get_full_name $buffer]]
+      estimate_parasitics -placement
+      sta::find_timing
+      set insertion [mean_insertion $clock slow $scope]
+      break
+    }
+    lappend touched [get_full_name $root]
+    set stages [delay_stages $clock]
     incr added
   }
-  puts [format "clock balance: %s has %d stages (%d added), mean insertion %.1f ps against %.1f ps of %s" \
-    $clock [llength $stages] $added $insertion $target $reference]
+  puts [format "clock balance: %s has %d stages (%d added), mean insertion at %s registers %.1f ps against %.1f ps of %s" \
+    $clock [llength $stages] $added [expr {$scope eq "ports" ? "its port" : "all its"}] $insertion $target $reference_name]
   return [lsort -unique $touched]
 }

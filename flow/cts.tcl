@@ -11,6 +11,9 @@ if {![info exists clock_balance]} {
 if {$::env(BACK_HOOK) ne ""} {
   source $::env(BACK_HOOK)
 }
+if {[info exists clock_sink_cluster_size]} {
+  lappend clock_tree_options -sink_clustering_size $clock_sink_cluster_size
+}
 
 read_db $::env(BUILD_DIR)/5_place.odb
 set spares [spare_state]
@@ -72,13 +75,21 @@ if {[info exists clock_root_pads]} {
   }
 }
 
-# a clock that must arrive with another is delayed at its root
+# a clock whose arrival the chip is timed to is delayed at its root to a set
+# mean insertion, whatever form the tree took; a clock that must arrive with
+# another is then delayed at its root to that clock's
 source flow/clock_balance.tcl
 estimate_parasitics -placement
+if {![info exists clock_root_targets]} {
+  set clock_root_targets {}
+}
+foreach target $clock_root_targets {
+  balance_clock {*}$target
+}
 foreach balance $clock_balance {
   balance_clock {*}$balance
 }
-if {[llength $clock_balance] > 0} {
+if {[llength $clock_root_targets] + [llength $clock_balance] > 0} {
   detailed_placement
 }
 

@@ -13,6 +13,15 @@ set clock_root_cells {
   {u_rx_clock_mux/* rx_clk}
 }
 
+# The chip times the registers that face the rx_data ports to the mean rx_clk
+# arrival of release 1.3, so rx_clk is delayed at its functional mux input by
+# the tree's own buffers until its registers' mean insertion, in the flow's
+# estimate at SS after the tree, is nearest a set target. The tree takes five
+# or six levels from placements close to one another, 13 ps apart
+set clock_root_targets {
+  {rx_clk 165.0 u_rx_clock_mux/u_mux/A1 BUFx4f_ASAP7_75t_L}
+}
+
 # timing repair after the tree and at global route, with margins 5 ps above
 # the floors of +15 ps setup and +5 ps hold that sign-off holds each level to
 set setup_margin 20
