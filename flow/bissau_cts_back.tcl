@@ -60,7 +60,7 @@ proc centre_channel_top {} {
 # registers 520 ps after the others. The chains are of the tree's own buffers,
 # so that they scale with the tree between the corners
 set clock_root_targets {
-  {core_clk 424.7 u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1 ports}
+  {core_clk 408.1 u_clock_control.u_core_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1 ports}
   {axi_clk 369.8 u_clock_control.u_axi_mux/u_mux/A1 BUFx4f_ASAP7_75t_L 1 ports}
 }
 

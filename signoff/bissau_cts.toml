@@ -15,11 +15,15 @@ name = "shift"
 sdc = ["constraints/port_drivers.sdc", "constraints/bissau_cts_shift.sdc"]
 vars = { GRADE = "mission" }
 
+# the levels check and the lanes' power read the lane's run at the mission's
+# grade. Left unnamed, the check takes one of the runs of cts_lane under
+# build/signoff, which was the fast grade's where that run came last
 [[macro]]
 name = "cts_lane"
 lef = "build/cts_lane/views/cts_lane.lef"
 gds = "build/cts_lane/final.gds"
 lib = { slow = "build/cts_lane/views/cts_lane_slow.lib", typical = "build/cts_lane/views/cts_lane_typ.lib", fast = "build/cts_lane/views/cts_lane_fast.lib" }
+report = "build/signoff/cts_lane/report.json"
 
 [power]
 # The running part of the workload: from the core clock edge at which the last
