@@ -410,6 +410,56 @@ router has run.
      - 0 (sign-off)
      - 17,971 (435 spares)
      - 2,086.8
+   * - layout_1_5_arrival_1
+     - ``bissau_cts``
+     - tree step with a 30 ps skew bound and the lane's rx_clk chain; the top's tree form failed 1 of 3 moved placements (3 of 11), ``core_clk`` -12.8 ps against 1.3 in the build's extraction
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - layout_1_5_arrival_2
+     - ``bissau_cts``
+     - leaves of 16 and targets at the clock roots (``core_clk`` 424.7 ps, ``axi_clk`` 404.6 ps); ``axi_clk`` +34.8 ps against 1.3 in the build's extraction
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - layout_1_5_arrival_3
+     - ``bissau_cts``
+     - ``axi_clk`` target 369.8 ps; both top sign-off runs: ``core_clk`` +9.9 ps against 1.3 and the clock report's ``axi_clk`` against ``core_clk`` -30.3 ps (limit 30); the mission run read the fast lane run
+     - 18.1
+     - 0
+     - 13.7
+     - 0
+     - 0 (sign-off)
+     - 17,324 (435 spares)
+     - 2,034.6
+   * - layout_1_5_lane_arrival
+     - ``cts_lane``
+     - rx_clk target 165.0 ps (one stage); sign-off at both grades, development build 9379e1d, OPEN on mutants alone; fast grade figures
+     - 18.3
+     - 0
+     - 9.9
+     - 0
+     - 0 (sign-off)
+     - 32,438 (720 spares)
+     - 4,866.0
+   * - layout_1_5_top_arrival
+     - ``bissau_cts``
+     - ``core_clk`` target 408.1 ps (one stage); sign-off at both grades, development build 9379e1d, OPEN on levels alone; fast grade figures
+     - 15.2
+     - 0
+     - 14.0
+     - 0
+     - 0 (sign-off)
+     - 17,283 (435 spares)
+     - 2,026.6
 
 Records
 -------
@@ -494,6 +544,11 @@ Records
 - ``compare_1_4_1_5.rst``: 1.4 against 1.5 at both grades, slack by class
   (``speed_classes_1_5_fast.tsv``, ``speed_classes_1_5_mission.tsv``),
   flat timing, clocks, the window, power, IR, SLVT and cells
+- ``clock_arrival_1_5.rst``: the top's tree form and the clock arrivals on
+  the layout of the ``RELEASE_DELAY`` 6 mend, the trials of the tree's
+  settings on eleven moved placements, the targets at the clock roots, and
+  both levels laid out again and judged by the four sign-off runs and every
+  own step
 - ``release_delay_6.rst``: the ``RELEASE_DELAY`` 6 relink, its mend and unit
   test, the lane's route stage, both levels laid out again and judged by
   the four sign-off runs and every own step, and the three own checks that
