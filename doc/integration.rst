@@ -14,14 +14,14 @@ two speed grades: the mission's, ``core_clk`` at 1.0625 GHz, and a fast one
 at 1.25 GHz, sorted as one die into two bins. It keeps the function of 1.4
 (with a ``RELEASE_DELAY`` of 6 mended), its dies, pins and pin order, and at
 the mission's grade its port budgets and constraints. Its clock arrivals at
-the port registers are about 20 ps earlier than those of 1.3 and 1.4
-(section Clocks), so a chip timed to them must be timed again. A chip that
+the port registers are within 10 ps of those of 1.3 at both corners
+(section Clocks). A chip that
 runs the fast grade must change what section Fast grade lists. Neither
 level passes its sign-off runs with the release bars yet, because the
 lane's mutant check stays one short on the design's bench (README, Open
 items); every other check of the four runs passes. Figures that change
 with each layout stand in tables that name their source: the sign-off runs
-and the project's own checks of the development build of commit eea84f6,
+and the project's own checks of the development build of commit 9379e1d,
 and the hand-off built from it.
 
 Hand-off views
@@ -137,7 +137,7 @@ because the SRAM models are typical only. Peak current and dynamic drop were
 not analysed.
 
 The figures of this table are refreshed from the final sign-off runs
-(here the development build of commit eea84f6; the whole-run
+(here the development build of commit 9379e1d; the whole-run
 figures from ``scripts/power_whole_run.sh``, the block's whole run composed
 of the top's own part and eight lanes). The running window starts at
 8,624.937 ns at the mission's grade and at 7,331.200 ns at the fast one,
@@ -152,30 +152,30 @@ of the top's own part and eight lanes). The running window starts at
      - Of it in SRAMs and lanes
      - Release 1.4 while running (whole run)
    * - ``cts_lane``, each copy, mission
-     - 40.3 mW (37.9 mW)
+     - 40.4 mW (37.9 mW)
      - 58 mA
      - 21.7 mW in its six SRAMs
      - 39.8 mW (37.4 mW)
    * - ``cts_lane``, each copy, fast
-     - 47.3 mW (44.4 mW)
+     - 47.4 mW (44.5 mW)
      - 68 mA
      - 25.4 mW in its six SRAMs
      -
    * - ``bissau_cts``, whole block, mission
-     - 348.4 mW (327.9 mW)
-     - 498 mA
-     - 322.4 mW in the eight lanes
+     - 349.0 mW (328.4 mW)
+     - 499 mA
+     - 323.0 mW in the eight lanes
      - 344.0 mW (323.8 mW)
    * - ``bissau_cts``, whole block, fast
-     - 408.5 mW (384.4 mW)
-     - 584 mA
-     - 378.1 mW in the eight lanes
+     - 409.2 mW (384.9 mW)
+     - 585 mA
+     - 378.8 mW in the eight lanes
      -
 
-At the fast grade the block draws 408.5 mW while running, 3.6% above the
+At the fast grade the block draws 409.2 mW while running, 3.8% above the
 394.2 mW of release 1.3, whose figure was the first instrument's budget.
 The static drop at that power is 0.43% (``VDD``) and 0.45% (``VSS``) in the
-lane and 0.98% and 0.72% at the top, against 1.0% and 2.0%.
+lane and 0.98% and 0.76% at the top, against 1.0% and 2.0%.
 
 Clocks
 ------
@@ -228,7 +228,7 @@ block tolerates is therefore bounded by the table below, from the window
 check of ``make signoff`` (``scripts/timing_checks.sh window``, the paths
 between the two clocks timed flat with sign-off's netlists and extraction,
 functional mode, at each grade and corner) on the development build of
-commit eea84f6.
+commit 9379e1d.
 
 .. list-table::
    :header-rows: 1
@@ -238,28 +238,28 @@ commit eea84f6.
      - ``axi_clk`` to ``core_clk`` setup / hold
      - Offset d tolerated
    * - mission, slow
-     - +160.1 / +214.9 ps
-     - +216.0 / +138.7 ps
-     - -138.7 to +214.9 ps
+     - +170.3 / +276.5 ps
+     - +182.6 / +112.0 ps
+     - -112.0 to +182.6 ps
    * - mission, fast
-     - +507.1 / +119.2 ps
-     - +534.3 / +41.5 ps
-     - -41.5 to +119.2 ps
+     - +512.1 / +140.2 ps
+     - +507.0 / +51.8 ps
+     - -51.8 to +140.2 ps
    * - fast, slow
-     - +26.9 / +214.9 ps
-     - +78.8 / +138.7 ps
-     - -26.9 to +78.8 ps
+     - +37.1 / +276.5 ps
+     - +45.4 / +112.0 ps
+     - -37.1 to +45.4 ps
    * - fast, fast
-     - +374.0 / +119.2 ps
-     - +397.1 / +41.5 ps
-     - -41.5 to +119.2 ps
+     - +378.9 / +140.2 ps
+     - +369.8 / +51.8 ps
+     - -51.8 to +140.2 ps
 
-Over both corners the block tolerates ``axi_clk`` arriving from 41.5 ps
-before to 119.2 ps after ``core_clk`` at its ports at the mission's grade,
-and from 26.9 ps before to 78.8 ps after at the fast grade, less whatever
+Over both corners the block tolerates ``axi_clk`` arriving from 51.8 ps
+before to 140.2 ps after ``core_clk`` at its ports at the mission's grade,
+and from 37.1 ps before to 45.4 ps after at the fast grade, less whatever
 margin the chip keeps for its own clock skew. Keeping the 20 ps that the
-block holds for the chip, the offset may lie from -21.5 to +99.2 ps at the
-mission's grade and from -6.9 to +58.8 ps at the fast one. Release 1.4
+block holds for the chip, the offset may lie from -31.8 to +120.2 ps at the
+mission's grade and from -17.1 to +25.4 ps at the fast one. Release 1.4
 tolerated -48.5 to +80.5 ps at the mission's grade in its hand-off and no
 offset at all at 1.25 GHz.
 
@@ -273,13 +273,12 @@ registers against the mean arrival at the block's port registers: the
 registers on the top's port paths of each clock (393 for ``core_clk``, 111
 for ``axi_clk``) and the 20 registers of each lane that take
 ``rx_dataN``. ``scripts/clock_arrival.py`` in ``make signoff`` holds each
-to 10 ps of release 1.3 at both corners. The layout of commit eea84f6 misses
-that: ``core_clk`` and ``axi_clk`` arrive about 20 ps early at the slow
-corner and ``rx_clkN`` about 10 ps early, so a chip timed to 1.3 or 1.4
-must be timed again against the table below. The arrivals do not depend on
-the grade. The mean over every register of the top, and the range over
-every register of the lane alone, are given beside them (development build
-of commit eea84f6, sign-off's extraction).
+to 10 ps of release 1.3 at both corners, and each clock's root carries a
+chain of tree buffers sized to that arrival (Bissau-CTS plan, section Clock
+distribution). The arrivals do not depend on the grade. The mean over
+every register of the top, and the range over every register of the lane
+alone, are given beside them (development build of commit 9379e1d,
+sign-off's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -289,26 +288,28 @@ of commit eea84f6, sign-off's extraction).
      - Against 1.3
      - Every register, slow / fast
    * - ``core_clk``
-     - 337.2 / 205.3 ps
-     - -19.6 / -7.0 ps
-     - 337.6 / 205.4 ps, the top's 1,694
+     - 352.3 / 211.1 ps
+     - -4.4 / -1.2 ps
+     - 353.5 / 210.2 ps, the top's 1,694
    * - ``axi_clk``
-     - 326.9 / 186.6 ps
-     - -20.7 / -11.1 ps
-     - 327.9 / 186.6 ps, the top's 118
+     - 341.2 / 195.0 ps
+     - -6.4 / -2.7 ps
+     - 342.2 / 195.0 ps, the top's 119
    * - ``rx_clkN``, in the block
-     - 151.1 to 152.8 / 90.0 to 91.0 ps
-     - -9.8 to -10.4 / -6.7 to -7.0 ps
+     - 167.1 to 169.0 / 99.1 to 100.1 ps
+     - +5.8 to +6.2 / +2.1 to +2.3 ps
      -
    * - ``core_clk``, ``rx_clk`` in the lane alone
      -
      -
-     - 189.9 to 202.5, 133.8 to 145.5 / 117.2 to 128.2, 79.6 to 86.9 ps
+     - 190.4 to 203.1, 150.4 to 162.5 / 116.3 to 128.2, 89.0 to 96.6 ps
 
-The top's ``axi_clk`` tree is delayed at its root to the insertion of the
-top's own ``core_clk`` registers (Bissau-CTS plan, section Clock
-distribution), so the two clocks arrive together when they are aligned at the
-ports.
+The top's ``axi_clk`` tree is delayed at its root to its own arrival of
+1.3, which lies 9.2 ps before ``core_clk``'s at the port registers at SS
+(Bissau-CTS plan, section Clock distribution). With the two clocks aligned
+at the ports, the top's ``axi_clk`` registers see their clock 11.3 ps before
+its ``core_clk`` registers at SS and 15.2 ps before at FF on this build
+(every register), which the window figures above include.
 
 Each ``rx_clkN`` enters on the south edge under lane N, with ``rx_dataN``
 beside it, and is timed only against its own data. Its phase against the
@@ -501,7 +502,7 @@ and capture and puts every register on ``scan_clk``. ``scan_en`` is 1 while
 shifting. Both are static in each constrained mode.
 
 The chain figures below come from the scan shift check of ``make signoff``
-on the development build of commit eea84f6, the same as in release 1.4. The spare flops join no chain.
+on the development build of commit 9379e1d, the same as in release 1.4. The spare flops join no chain.
 
 .. list-table::
    :header-rows: 1
@@ -620,11 +621,11 @@ must change the following.
   ``LEVEL_fast_func.sdc`` and ``LEVEL_fast_shift.sdc`` and must meet the
   fast grade's port budgets (section Port budgets). The timing views,
   abstract, netlist and parasitics are the same for both grades.
-- Clock offset: ``axi_clk`` may arrive from 6.9 ps before to 58.8 ps
+- Clock offset: ``axi_clk`` may arrive from 17.1 ps before to 25.4 ps
   after ``core_clk`` at the block's ports while the block keeps its 20 ps
-  (section Clocks), against -21.5 to +99.2 ps at the mission's grade.
+  (section Clocks), against -31.8 to +120.2 ps at the mission's grade.
 - Supply: the block draws about 409 mW while running at the fast grade
-  (about 584 mA at 0.70 V), 17% more than at the mission's grade, and the
+  (about 585 mA at 0.70 V), 17% more than at the mission's grade, and the
   chip's grid must carry it (section Outline, pins and supply).
 - Test: scan shift is unchanged (``scan_clk`` at 10 ns at most). The
   tester sorts each die by running it at 1.25 GHz; the clock arrivals at
@@ -637,11 +638,10 @@ Neither level passes its sign-off runs with the release bars yet, at
 either grade: the lane's mutant check is one short on the design's bench,
 and the top's levels check waits on the lane. The release run of 1.5 has
 not been made, so every figure here is that of the development build. On
-that build the clock arrivals have moved by more than 10 ps from 1.3's, the
-top's clock tree takes one more buffer level when one register moves two
-sites, and the top's own cells and SRAMs draw 26.038 mW against their
-26.0 mW share at the mission's grade. What the chip should know of the rest is the following,
-and the README lists every open item with its figure.
+that build the top's own cells and SRAMs draw 25.974 mW against their 26.0 mW
+share at the mission's grade, and the clock arrivals sit 4.4 to 6.4 ps from
+1.3's. What the chip should know of the rest is the following, and the
+README lists every open item with its figure.
 
 - The SRAMs (``fakeram_256x64``, ``fakeregfile_128x64``,
   ``fakeregfile_64x64``) have abstracts and typical-only timing views but no
@@ -659,5 +659,5 @@ and the README lists every open item with its figure.
 - Capture (``test_mode`` 1, ``scan_en`` 0) has no constraints of its own
   and is not timed.
 - The static drop was judged with ideal supplies at every M7 pin of the top
-  (0.98% and 0.72% of the top's 2.0% while the block runs at the fast
+  (0.98% and 0.76% of the top's 2.0% while the block runs at the fast
   grade), so the chip's grid down to those pins comes on top.

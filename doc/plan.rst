@@ -1027,7 +1027,8 @@ registers' mean ``core_clk`` arrival is 7.6 ps early at SS and 2.1 ps at FF
 at FF, so the chain has one. The flow's own extraction, without the via
 resistances that sign-off sets, read this tree about 8 ps earlier, and the
 trials are judged in sign-off's. The lane's tree held its form with the
-present settings.
+present settings. Release 1.5 replaces the chain by a target at each root
+and holds the top's form by the size of its leaves (Clock distribution).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -1276,7 +1277,8 @@ the top's SRAM classes; no measured figure has called for it.
        ``axi_clk`` are padded together if either moves: the root pad (one
        BUFx4f, about 20 ps at SS and 12 ps at FF) goes to a finer cell
        only if the new tree needs one, and ``axi_clk`` stays balanced to
-       ``core_clk`` so that the window keeps its figures
+       ``core_clk`` so that the window keeps its figures (after the
+       layout of the ``RELEASE_DELAY`` 6 mend: a target at each root, Clock distribution)
      - arrival within 10 ps
      - one or two cells, or none
      - clock arrival check and window check in ``make signoff``
@@ -1664,24 +1666,36 @@ the spread of the eight lane pins. A lane built to the specification's
 80 ps would leave the top 20 ps, and a lane at 78 ps with pins 25 ps apart
 would already reach 103 ps. The lane tree is therefore built to 60 ps, which
 leaves 40 ps for the pin spread and the top's registers at the slow and the
-fast corner. ``axi_clk`` is built to the same insertion as the top's
-``core_clk`` registers. Its own tree is short (about 120 ps against 470 ps),
-so once the ``core_clk`` tree is known a chain of the tree's buffers is put
-on its functional input to the test mux, one stage at a time, until the mean
-insertion of its registers is within half a stage of that of the top's
-``core_clk`` registers at the slow corner. The chain is of the tree's own
-cells, so it scales with the tree at the fast corner. While shifting, the
+fast corner. ``axi_clk``'s own tree is short (about 120 ps against 470 ps)
+and shares paths with the top's ``core_clk`` registers. While shifting, the
 tree builder balances ``scan_clk`` through both muxes itself. The clock
 report judges the difference of the mean insertions at the slow and the fast
 corner against 30 ps.
 
-From release 1.4 the two sysref registers in the south strip, 200 um down
-the centre channel from every other ``core_clk`` sink, are driven by a
-buffer of their own at the top of the channel, placed before the tree is
-built, so the tree builder keeps one form. ``core_clk`` then has one
-fixed tree buffer at its functional input to the test mux, so that its
-mean arrival at the port registers stays within 10 ps of release 1.3's
-(Power recovery, The top's clock tree).
+The two sysref registers in the south strip, 200 um down the centre channel
+from every other ``core_clk`` sink, are driven by a buffer of their own at
+the top of the channel, placed before the tree is built (from release 1.4).
+From release 1.5 the top's tree builds leaves of at most 16 registers: with
+leaves of up to 64, a register moved by two sites regrouped the leaves of
+its stage and the builder balanced the upper levels anew against the lanes'
+latency, so that the top's flops came out one buffer deeper or shallower,
+up to 25 ps apart (``runs/clock_arrival_1_5.rst``). The tree form check
+moves three registers by two sites and asks for the same tree.
+
+The chip times its registers that face the block to the block's mean clock
+arrival at the port registers of release 1.3, within 10 ps at SS and FF
+(Clock arrival). From release 1.5 each of ``core_clk``, ``axi_clk`` (top)
+and ``rx_clk`` (lane) is delayed after its tree by a chain of the tree's
+own buffers at its functional input to the test mux, beside its pin, one
+stage at a time while each brings the mean insertion nearer a target in the
+flow's estimate at the slow corner: for ``core_clk`` and ``axi_clk`` the
+mean over the registers that face the ports, for ``rx_clk`` over all its
+registers. The targets are the 1.3 arrivals plus what the flow's estimate
+read above the extracted layout for the tree of this release, so a new tree
+form needs them measured again. A chain of fixed length (one BUFx4f on
+``core_clk`` in 1.4) and ``axi_clk`` balanced to ``core_clk``'s estimate
+held the arrivals only for the tree they were sized on. The chains are of
+the tree's own cells, so they scale with the tree at the fast corner.
 
 Each ``rx_clkN`` goes straight from its south pin to lane N, where a small
 tree serves the receiver and the write side of the elastic buffer.

@@ -368,6 +368,8 @@ from a cluster centre, lane 12.9 um), scan shift of 2 and 16 chains at both
 grades, unit tests at both grades, four-state reset at both grades (39 of
 39), power window at both grades, power breakdown of the top (25.974 mW),
 clock arrival (20 of 20 pairs), timing checks at both grades, and deskew on
-the RTL at both periods (168 of 168) and at 800 ps on the lane netlist and
-on both netlists (136 of 136 each, 4 resets). ``make handoff`` built and
-read back both packages (3 min 42 s).
+the RTL at both periods (168 of 168) and at 800 ps on the lane netlist
+(136 of 136, 4 resets). The deskew on both netlists passed 136 of 136 on
+the third layout's top netlist (two ``core_clk`` stages, the same lane); its
+run on the final top netlist had not ended when this record was written.
+``make handoff`` built and read back both packages (3 min 42 s).
