@@ -367,9 +367,23 @@ and 58 of 58 tie nets on M1 to M3; the top's farthest design cell 36.6 um
 from a cluster centre, lane 12.9 um), scan shift of 2 and 16 chains at both
 grades, unit tests at both grades, four-state reset at both grades (39 of
 39), power window at both grades, power breakdown of the top (25.974 mW),
-clock arrival (20 of 20 pairs), timing checks at both grades, and deskew on
-the RTL at both periods (168 of 168) and at 800 ps on the lane netlist
-(136 of 136, 4 resets). The deskew on both netlists passed 136 of 136 on
-the third layout's top netlist (two ``core_clk`` stages, the same lane); its
-run on the final top netlist had not ended when this record was written.
+clock arrival (20 of 20 pairs), timing checks at both grades, and deskew
+(below).
+
+The deskew step ran whole on the same build: ``make signoff-step
+STEP=deskew_start`` started both netlist runs at 800 ps with 4 resets in
+the background, and ``make signoff-step STEP=deskew`` ran the RTL at both
+periods and waited for them (exit 0). The runs read the final netlists,
+``build/cts_lane/final.v`` (md5 8202a4f3fc16) and
+``build/bissau_cts/final.v`` (md5 ea11c63c4e55, one ``core_clk`` stage at
+the root), zero delay with the kit's cell functions and no specify blocks,
+on the simulator of ``make``. RTL 168 of 168 trials at 941 ps and at 800 ps
+(20 resets each); the lanes' netlist in the top's RTL 136 of 136 (24 min);
+both netlists 136 of 136 (32 min). Every trial started all eight lanes on
+one release at latency lead + delay + 2, and the overflows and slips
+relinked as expected, as on the RTL. An earlier start of the both-netlist
+run, made while the four sign-off runs and other steps loaded the machine,
+was stopped after over 70 minutes without a result; on the third layout's
+top netlist (two ``core_clk`` stages, the same lane) that run had passed 136
+of 136.
 ``make handoff`` built and read back both packages (3 min 42 s).

@@ -98,6 +98,7 @@ the four sign-off runs without the release bars and by every own step of
 | `axi_clk` against `core_clk`, mean insertion of the top's registers, SS / FF | 30 ps | -13.7 / -16.6 ps | the same tree |
 | lane / block `core_clk` skew (SS) | 60 / 100 ps | 12.7 / 75.6 ps | the same tree |
 | SLVT share, lane / top | 32% | 15.6% / 14.8% | the same cells |
+| lanes released on one core cycle at equal latency, slips included | 20 resets | 168 of 168 trials on the RTL | 168 of 168 on the RTL; 136 of 136 on the lane netlist and on both netlists, 4 resets |
 
 Verdicts of the development runs (no release bars): `cts_lane` and
 `cts_lane_1250` SIGNOFF OPEN, 27 checks passed and only the mutant row open
@@ -113,10 +114,8 @@ tree form of both levels, scan shift of 2 and 16 chains at both grades,
 unit tests at both grades, timing checks at both grades (skew, insertion,
 flat timing, window), Gray pointers, four-state reset at both grades (39 of
 39), deskew on the RTL at both periods (168 of 168) and at 800 ps on the
-lane netlist (136 of 136, 4 resets), SLVT, utilization (58.2%) and both
-spare reports. The deskew on both netlists passed 136 of 136 on the layout
-before the last change of the top's `core_clk` chain (two stages, the same
-lane); its run on the final top netlist had not ended at this commit.
+lane netlist and on both netlists of this build (136 of 136 each, 4
+resets), SLVT, utilization (58.2%) and both spare reports.
 
 Thin margins on this build: the top's own cells and SRAMs draw 25.974 mW
 against their 26.0 mW share; `core_clk` and `axi_clk` reach their port
@@ -420,8 +419,9 @@ with the release bars and the top's levels check with it; every other
 check of both runs and every own check passed. Release 1.5 lacks the same
 row at both grades, and its release run has not been made (section
 Release 1.5). Its development build with the `RELEASE_DELAY` 6 mend and the
-held clock trees passes every other check of the four sign-off runs and
-every own check of `make signoff`.
+held clock trees (commit 9379e1d) passes every other check of the four
+sign-off runs and every own check of `make signoff`, the deskew step on
+its final netlists included.
 
 The table below is release 1.4's, at the mission's grade. It was built at
 commit 3d2b76a (`runs/release_1_4.rst`). The figures
